@@ -1,0 +1,702 @@
+=========================================
+cde_slice: hybrid dispersion equalizer
+=========================================
+
+``cde_slice`` is one slice of the chromatic-dispersion equalizer of a 400G
+coherent metro DSP. It takes whole overlapped blocks of 64 complex samples,
+four samples a cycle, and returns 48 - E equalized samples a block, where E is
+the number of edge taps (``EDGE_TAPS``). A 64-point FFT, a per-bin complex
+multiply and a 64-point IFFT apply the central 17 taps. A time-domain FIR
+applies the E outer taps. The two results are summed, rounded and saturated
+to 8-bit I/Q. The block is hardened flat on ASAP7 at 1.125 GHz.
+
+This document is the specification. It refines the plan (Candlefish-CDE
+architecture) and keeps its names. Targets come from the Requirements
+(Candlefish-CDE requirements, Targets). The reference model in
+``model/cde_model.py`` implements every arithmetic rule below, and the RTL
+must match it bit for bit.
+
+Notation: ``sat_w(v)`` clamps v to the w-bit two's complement range.
+``rnd_s(v)`` is ``floor((v + 2**(s-1)) / 2**s)`` for s > 0 and v itself for
+s = 0: add half an LSB, then truncate toward minus infinity, so ties go toward
+plus infinity (Requirements, Function). A requantization is always
+``sat_w(rnd_s(v))``, in that order, on I and Q separately.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``EDGE_TAPS`` (E)
+     - 2 (4 allowed)
+     - edge taps, in symmetric pairs; E/2 tap values h_p, p = 1..E/2
+   * - ``LATENCY``
+     - set by the RTL, at most 130
+     - cycles from a block's first input beat to its first output beat
+   * - ``N0`` = 8 + E/2
+     - 9 at E = 2
+     - first sample index of a block that is output
+   * - ``NOUT`` = 48 - E
+     - 46 at E = 2
+     - samples output per block
+   * - ``NBEAT`` = ceil(NOUT/4)
+     - 12 at E = 2
+     - output beats per block
+
+``EDGE_TAPS`` is a localparam of ``cde_pkg``, taken from the define
+``CDE_EDGE_TAPS`` when it is given (2 otherwise).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west
+     - 888.889 ps datapath clock
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - west
+     - 5 ns configuration clock, asynchronous to clk_core
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - reset, active low, synchronised into each domain
+   * - ``in_valid``
+     - in
+     - 1
+     - clk_core
+     - south
+     - beat valid
+   * - ``in_sob``
+     - in
+     - 1
+     - clk_core
+     - south
+     - start of block, on the first beat
+   * - ``in_data``
+     - in
+     - 64
+     - clk_core
+     - south
+     - four samples
+   * - ``out_valid``
+     - out
+     - 1
+     - clk_core
+     - south
+     - beat valid
+   * - ``out_data``
+     - out
+     - 64
+     - clk_core
+     - south
+     - four samples, zero when out_valid is low
+   * - ``cfg_req``
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - request, held until cfg_ack rises
+   * - ``cfg_we``
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - 1 write, 0 read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - clk_cfg
+     - west
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - clk_cfg
+     - west
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - clk_cfg
+     - west
+     - read data, valid while cfg_ack is high, zero otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - west
+     - chain outputs, tied low in the RTL, stitched in the layout
+
+Sample lane s (0 is the earliest) of a data bus sits in bits [16s+15:16s],
+I in the upper byte and Q in the lower, each 8-bit two's complement.
+
+The south pin order, west to east, is ``in_valid``, ``in_sob``, then for
+s = 0..3 input lane s (``in_data[16s+15]`` down to ``in_data[16s]``) and
+output lane s (``out_data[16s+15]`` down to ``out_data[16s]``), then
+``out_valid``.
+
+Block framing
+=============
+
+A block is 16 consecutive cycles with ``in_valid`` high, the first with
+``in_sob``. Beat j (j = 0..15) carries samples x[4j+s] on lane s. Blocks
+may follow back to back or with any number of idle cycles between them.
+There is no backpressure.
+
+Each complete block produces ``NBEAT`` consecutive output beats. Output beat
+t carries y[N0 + 4t + s] on lane s; lanes whose sample index would pass
+N0 + NOUT - 1 are zero. The first output beat leaves exactly ``LATENCY``
+cycles after the block's first input beat: ``in_sob`` sampled at rising edge
+T gives ``out_valid`` high at rising edge T + LATENCY, whatever came before.
+``out_valid`` and ``out_data`` are zero at every other cycle.
+
+Input errors:
+
+- ``in_sob`` while a block is open (beats 1..15), or ``in_valid`` low
+  before beat 16: the open block is dropped, gives no output beat, and
+  sets sticky error ``ERR_ABORT``. An ``in_sob`` that drops a block opens
+  the next block at once.
+- ``in_valid`` high without ``in_sob`` and with no block open is ignored
+  and sets sticky error ``ERR_STRAY``.
+- A dropped block does not change the latency of any other block.
+- Beats are ignored while clk_core's reset is active.
+
+Arithmetic
+==========
+
+Word lengths
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - I and Q bits
+     - binary point
+   * - input and output samples
+     - 8
+     - integer
+   * - FFT input (x * 4)
+     - 10
+     - 2 fraction bits
+   * - every internal FD word
+     - 10
+     - fixed by the scaling schedule
+   * - bin coefficient c_k
+     - 8
+     - 7 fraction bits (value c/128)
+   * - edge tap h_p
+     - 8
+     - 7 fraction bits
+   * - twiddle factor
+     - 10
+     - 8 fraction bits (value w/256)
+
+Twiddle factors. For index i, ``TW(i) = (floor(256 cos(2 pi i/64) + 0.5),
+floor(-256 sin(2 pi i/64) + 0.5))``, which is W64^i = e^(-j 2 pi i/64). The
+IFFT uses the conjugate, ``(TW_re(i), -TW_im(i))``. The range of each part is
+-256..256, which fits 10 bits.
+
+Complex twiddle multiply of data a by twiddle w:
+``re = sat10(rnd8(a_re w_re - a_im w_im))``,
+``im = sat10(rnd8(a_re w_im + a_im w_re))``. A product can exceed 10 bits
+(|a_re| + |a_im| up to 1023 times 181/256), so the saturation is needed.
+
+Radix-4 butterfly of inputs a0..a3 with stage shift s, forward:
+``b_k = sat10(rnd_s(sum_i a_i (-j)^(i k)))`` for k = 0..3. The IFFT uses
+(+j)^(i k). The sums are exact (12 bits) before ``rnd_s``.
+
+Scaling schedule (shift s of each butterfly stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - transform
+     - stage 1
+     - stage 2
+     - stage 3
+     - total
+   * - FFT
+     - 2
+     - 1
+     - 1
+     - divide by 16
+   * - IFFT
+     - 1
+     - 1
+     - 0
+     - divide by 4
+
+FFT times IFFT is 64 * 64 / (16 * 4) = 64, which the unnormalized DFT pair
+needs, so the FD path has unit gain and its output keeps 2 fraction bits.
+The schedule keeps a noise-like input of 1/4 full-scale rms at about 64 LSB
+rms inside both transforms, 18 dB below saturation. A full-scale tone or
+constant saturates at its bin; every stage saturates, so no stage wraps.
+The schedule is ``FFT_SHIFT`` and ``IFFT_SHIFT`` in ``cde_pkg`` and in the
+model.
+
+Bin multiply: ``Z_k = sat10(rnd7(X_k c_k))`` (complex product, I and Q
+separately), with c_k = 0 when the block's page is not valid.
+
+Edge taps: ``t[n] = sum_p h_p (x[n - 8 - p] + x[n + 8 + p])`` in full
+precision, with the pre-add of 9 bits and the product exact; h_p = 0 when the
+block's page is not valid. Indices wrap modulo 64, which only touches
+discarded samples.
+
+Sum: ``y[n] = sat8(rnd7(32 * f[n] + t[n]))``, where f[n] is the IFFT output
+(10 bits, 2 fraction bits). This is the only rounding of the TD path.
+
+FFT dataflow
+------------
+
+Sample index n = 16q + 4i + b and bin index k = k1 + 4 k2 + 16 k3, with q,
+i, b, k1, k2, k3 in 0..3. Then W64^(nk) = W4^(q k1) W64^((4i + b) k1)
+W4^(i k2) W16^(b k2) W4^(b k3), and the transform runs in three radix-4
+stages on four lanes, 16 cycles a block. "Cycle c" is the word index within
+the block, 0..15.
+
+1. Input in lane order: cycle m = 4i + b, lane q carries x[16q + m] (times
+   4, as 10 bits). Butterfly across the lanes (stage shift ``FFT_SHIFT[0]``)
+   gives lane k1. Twiddle TW(k1 m) on lane k1 at cycle m; lane 0 needs none.
+2. Transpose by blocks of 4 cycles: input lane k1, cycle 4i + b goes to lane
+   i, cycle 4 k1 + b. Butterfly across the lanes (``FFT_SHIFT[1]``) gives
+   lane k2. Twiddle TW(4 b k2) on lane k2 at cycle 4 k1 + b; lane 0 needs
+   none.
+3. Transpose by single cycles within each group of 4: input lane k2, cycle
+   4 k1 + b goes to lane b, cycle 4 k1 + k2. Butterfly across the lanes
+   (``FFT_SHIFT[2]``) gives lane k3.
+
+Output ("bin order"): cycle c = 4 k1 + k2, lane k3 carries X[k1 + 4 k2 +
+16 k3]. Bin k therefore sits at cycle ``4 (k mod 4) + (k div 4) mod 4``, lane
+``k div 16``.
+
+A transpose of 4 lanes by blocks of D cycles (D = 4 or 1) is a
+delay-switch-delay network: input lane j is delayed by j D cycles, output
+lane t takes input lane (p - t) mod 4 where p is the index of the current
+D-cycle slot within the 4 D-cycle group, and output lane t is then delayed by
+(3 - t) D cycles. Its latency is 3 D cycles and it holds 12 D words.
+
+IFFT dataflow
+-------------
+
+The IFFT takes bin order and returns lane order, with conjugate twiddles and
+the (+j) butterfly:
+
+1. Cycle 4 k1 + k2, lane k3 carries Z[k1 + 4 k2 + 16 k3]. Butterfly across
+   the lanes (``IFFT_SHIFT[0]``) gives lane b. Conjugate twiddle TW(4 b k2)
+   on lane b at cycle 4 k1 + k2; lane 0 needs none.
+2. Transpose by single cycles: lane b, cycle 4 k1 + k2 goes to lane k2,
+   cycle 4 k1 + b. Butterfly across the lanes (``IFFT_SHIFT[1]``) gives lane
+   i.
+3. Transpose by blocks of 4: lane i, cycle 4 k1 + b goes to lane k1, cycle
+   4 i + b = m. Conjugate twiddle TW(k1 m) on lane k1 at cycle m; lane 0
+   needs none. Butterfly across the lanes (``IFFT_SHIFT[2]``) gives lane q.
+
+Output: cycle m, lane q carries f[16q + m], lane order, the order of the FFT
+input.
+
+Each transform has two twiddle stages of three complex multipliers, lanes 1
+to 3 (design review DR-3).
+
+Time-domain path in lane order
+------------------------------
+
+Output sample n = 16q + m needs x[n +- (8 + p)]. The history of a block is
+read once, 16 reads, in the order of virtual words v = 8 - E/2 .. 23 - E/2:
+word v mod 16, with words read after the wrap (v >= 16) rotated by one lane
+(lane q takes lane q + 1 mod 4). Virtual word v, lane q is then x[16q + v].
+The first E words read are held, rotated once more, and extend the sequence
+to v = 24 - E/2 .. 23 + E/2; they are loaded into the hold register E cycles
+after they are read, since the previous block's last outputs still use the
+held set. With r = v - (8 - E/2) the position in that sequence, output m
+on lane q takes the + side of pair p from lane q at r = m + E/2 + p and the
+- side from lane (q - 1) mod 4 at r = m + E/2 - p. The rotation and the bank
+select sit in the history read cycle.
+
+Overlap-save discard
+--------------------
+
+Sample n of a block is output when N0 <= n <= N0 + NOUT - 1, that is
+n = 8 + E/2 .. 55 - E/2.
+
+Pipeline
+========
+
+A free-running 16-cycle frame counter runs in clk_core from reset.
+``u_iro`` starts reading a block at the first frame start at which the
+block's last needed beat has been written (a wait of 0 to 15 cycles), so
+every unit after it sees blocks only at its own fixed frame phase. ``u_oro``
+absorbs the wait and starts each block's output at ``LATENCY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cycles
+   * - ``u_in``
+     - port registers, framing, error detection, page tag
+     - filled in by the RTL
+   * - ``u_iro``, ``u_iro_ram``
+     - natural beats in, lane order out, 4x4 corner turn
+     -
+   * - ``u_fft``
+     - forward transform
+     -
+   * - ``u_cmul``, ``u_coef_ram``
+     - bin multiply
+     -
+   * - ``u_ifft``
+     - inverse transform
+     -
+   * - ``u_hist``, ``u_hist0_ram``, ``u_hist1_ram``
+     - input history, read to meet the IFFT output
+     - parallel
+   * - ``u_td``
+     - edge taps
+     - parallel
+   * - ``u_sum``
+     - sum, round, saturate, discard
+     -
+   * - ``u_oro``, ``u_oro_ram``
+     - lane order to natural beats, output alignment
+     -
+
+The latency table is completed from the RTL's own constants in ``cde_pkg``.
+
+Memories
+========
+
+All five are two-port register files of the kit (one write port, one read
+port), behind the wrappers ``cde_rf64x64`` and ``cde_rf128x64``. Read data
+appears after the read clock edge that samples ``ren_in`` and ``raddr_in``
+(218 ps typical, timed with a 10% derate) and lands in a register beside the
+macro. Only the history bank select and lane rotation may stand before that
+register. A write and a read of the same word in the same cycle never
+happen. The memories have no reset, and no output depends on a word that was
+not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+     - write clock
+     - read clock
+   * - ``u_iro_ram``
+     - fakeregfile_64x64
+     - 4 input blocks, natural beats, address slot * 16 + beat
+     - clk_core
+     - clk_core
+   * - ``u_hist0_ram``, ``u_hist1_ram``
+     - fakeregfile_128x64
+     - lane-order input words, bank = block parity, 8 blocks a bank
+     - clk_core
+     - clk_core
+   * - ``u_coef_ram``
+     - fakeregfile_64x64
+     - word page * 16 + c, lane k3 in bits [16 k3 + 15 : 16 k3], I upper
+     - clk_cfg
+     - clk_core
+   * - ``u_oro_ram``
+     - fakeregfile_64x64
+     - 4 output blocks, natural beats of 8-bit I/Q
+     - clk_core
+     - clk_core
+
+Configuration port
+==================
+
+Four-phase handshake on clk_cfg. The host raises ``cfg_req`` with
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them until ``cfg_ack``
+rises. The host then drops ``cfg_req``, and the slice drops ``cfg_ack``.
+Every request is acknowledged, refused ones included. ``cfg_rdata`` is valid
+while ``cfg_ack`` is high and zero otherwise. The slice acknowledges a
+request no earlier than the cycle after it sees ``cfg_req``, and a new
+request is taken only after ``cfg_ack`` has fallen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00..0x3F
+     - ``BIN[k]``
+     - W
+     - bin coefficient c_k of the inactive page: [15:8] I, [7:0] Q. Reads
+       return 0.
+   * - 0x40..0x40+E/2-1
+     - ``TAP[p]``
+     - RW
+     - edge tap h_(p+1) of the inactive page: [15:8] I, [7:0] Q. A read
+       returns the inactive page's value.
+   * - 0x50
+     - ``CTRL``
+     - W
+     - bit 0: swap request. Writing 0 does nothing.
+   * - 0x51
+     - ``STATUS``
+     - R
+     - see below
+   * - 0x52
+     - ``ERR_CLEAR``
+     - W
+     - write 1 to clear a sticky error bit (bits as in STATUS [7:4])
+   * - 0x53
+     - ``ID``
+     - R
+     - identity word, see below
+   * - others
+     -
+     - RW
+     - a write is refused (``ERR_WRITE``); a read returns 0
+
+``STATUS`` bits: [0] active page, [1] page valid, [2] swap pending,
+[4] ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``,
+other bits 0.
+
+``ID``: [15:8] 0xCE, [7:4] 0, [3:0] ``EDGE_TAPS``.
+
+Pages and the swap
+------------------
+
+``u_cfg`` alone owns the active page number and page-valid. Writes to
+``BIN`` and ``TAP`` go to the inactive page. The inactive page keeps a
+written bit for each of its 64 bins and E/2 taps; all are cleared when it
+becomes inactive and at reset.
+
+Writing ``CTRL`` bit 0:
+
+- with any written bit clear, the swap is refused: ``ERR_SWAP`` is set and
+  nothing else changes.
+- otherwise ``swap pending`` is set, and ``u_cfg`` raises ``swap_req`` with
+  the new page number, both held. The core takes them through two-flop
+  synchronizers. From the rising edge of the synchronized request, every
+  block that opens at ``u_in`` is tagged with the new page and page-valid.
+  The core raises ``swap_ack`` once no block tagged with the old page is
+  left before the end of ``u_td``. It does so by waiting a fixed drain time
+  ``T_DRAIN`` (``cde_pkg``) after the switch, which is longer than any
+  block stays between opening at ``u_in`` and leaving ``u_td``. ``u_cfg``
+  sees the synchronized ``swap_ack``, makes the new page active and valid,
+  clears ``swap pending`` and the new inactive page's written bits, and
+  drops ``swap_req``. The core drops ``swap_ack`` when it sees the request
+  low.
+
+While ``swap pending`` is set, writes to ``BIN``, ``TAP`` and ``CTRL`` are
+not performed; they are acknowledged and set ``ERR_WRITE``.
+
+After reset no page is valid: ``u_cmul`` and ``u_td`` use zero coefficients
+until the first swap, so the output is zero while ``out_valid`` still follows
+the blocks.
+
+Each block carries its tag (page, page-valid) from ``u_in`` to ``u_cmul``
+and ``u_td``. Tap values cross as held data: ``u_cfg`` presents the incoming
+page's taps on ``swap_taps`` and holds them while the swap is pending, and
+``u_ctrl`` copies them into its own register for that page on the rising
+edge of the synchronized ``swap_req``. ``u_td`` reads only those clk_core
+copies, selected by the block's page.
+
+Sticky errors and their clear
+-----------------------------
+
+``ERR_WRITE`` and ``ERR_SWAP`` live in clk_cfg. ``ERR_ABORT`` and
+``ERR_STRAY`` are set and held in clk_core, and cross to clk_cfg as levels
+through two-flop synchronizers.
+
+A write of ``ERR_CLEAR`` clears the clk_cfg bits at once. For the clk_core
+bits it starts a four-phase clear handshake: ``u_cfg`` raises ``err_clr_req``
+with a held two-bit mask; the core, on the rising edge of the synchronized
+request, clears the masked bits once, where an error event in the same cycle
+wins, and then raises ``err_clr_ack``; ``u_cfg`` drops the request on the
+synchronized acknowledge and only then acknowledges the host's write. The
+core drops ``err_clr_ack`` when it sees the request low. An error that
+arrives after the clear cycle stays set. The write's ``cfg_ack`` therefore
+waits for clk_core, which must be running.
+
+Reset
+=====
+
+``rst_n`` is synchronized into each clock by two flops (``cde_rst_sync``)
+and then acts as a synchronous reset. The minimum pulse is 20 ns (four
+clk_cfg cycles) with both clocks running. Every clock gate's enable includes
+its domain's reset, so that registers behind gates see it (design review
+DR-5).
+
+A reset of both domains clears every control register: no block is in
+flight, no page is valid, no swap is pending, every sticky error is clear,
+``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata`` are 0. Memories
+keep their contents, but no output reads a word that was not written since
+reset.
+
+A reset seen by clk_core alone (a pulse shorter than a clk_cfg cycle, or
+clk_cfg stopped) drops every block in flight and clears the core's page copy
+and its sticky errors. A swap that is pending in ``u_cfg`` completes once the
+core leaves reset, since its synchronizer then sees the request rise. If no
+swap is pending, the core uses no valid page (zero coefficients) until the
+next swap, although ``STATUS`` still reports the cfg page as valid.
+
+A reset seen by clk_cfg alone (clk_core stopped) clears the pages, the taps,
+the written bits, the sticky clk_cfg errors and any pending swap. The core's
+page copy is unchanged, but its tap registers now read zero. Output is
+defined (bit-exact) again after the next swap.
+
+While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
+``cfg_req``. The first cycle after reset is a normal cycle for both ports.
+
+Scan and clock gating
+=====================
+
+Every flop is a muxed-D scan flop (SDFHx1, whose only output is QN, so a
+chain inverts at every flop). There are 8 chains: chains 0 to 6 hold the
+clk_core flops and are balanced to within 5%; chain 7 holds the clk_cfg
+flops (design review DR-11). Chains never cross clocks. The scan ports stand
+in the RTL with ``scan_out`` tied low and are stitched after placement by
+location.
+
+Clock gates are ICGx1 cells behind the wrapper ``cde_icg``, with SE on
+``scan_en``. Each unit's pipeline registers are gated by that unit's
+block-in-flight enable, and page and tap registers by their write enables.
+
+Synchronizers
+=============
+
+All crossings use ``cde_sync2`` (two flops) or are held data qualified by a
+synchronized handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``rst_n``
+     - pin
+     - both
+     - reset synchronizer
+   * - ``swap_req``
+     - clk_cfg
+     - clk_core
+     - synchronizer
+   * - ``swap_page``
+     - clk_cfg
+     - clk_core
+     - held data, qualified by ``swap_req``
+   * - ``swap_ack``
+     - clk_core
+     - clk_cfg
+     - synchronizer
+   * - ``err_clr_req``, ``err_clr_mask``
+     - clk_cfg
+     - clk_core
+     - synchronizer; held mask qualified by it
+   * - ``err_clr_ack``
+     - clk_core
+     - clk_cfg
+     - synchronizer
+   * - ``ERR_ABORT``, ``ERR_STRAY``
+     - clk_core
+     - clk_cfg
+     - synchronizer (levels)
+   * - ``swap_taps``
+     - clk_cfg
+     - clk_core
+     - held data, loaded by the synchronized ``swap_req``
+   * - ``u_coef_ram`` contents
+     - clk_cfg
+     - clk_core
+     - inside the macro; qualified by the swap
+
+Unit interfaces
+===============
+
+Inside the slice every unit runs on clk_core unless named otherwise. ``rst``
+is the domain's synchronized reset, active high and synchronous. A stream is
+``valid``, ``first`` and ``data``: a block is 16 consecutive words with
+``valid`` high, the first with ``first``, and successive blocks start a
+multiple of 16 cycles apart. A unit's latency L means that a word presented
+in cycle t leaves in cycle t + L.
+
+Data words: lane order and natural beats of 8-bit samples use the port
+format (64 bits). Internal FD words are 80 bits, lane l in bits
+[20l+19:20l], I in the upper 10 bits and Q in the lower 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module (instance)
+     - inputs
+     - outputs
+   * - ``cde_fft`` (``u_fft``)
+     - ``i_valid``, ``i_first``, ``i_data[63:0]`` (lane order)
+     - ``o_valid``, ``o_first``, ``o_data[79:0]`` (bin order), after
+       ``LAT_FFT``
+   * - ``cde_cmul`` (``u_cmul``)
+     - stream ``[79:0]``, ``i_tag`` (``page_tag_t``, valid with
+       ``i_first``), ``coef_rdata[63:0]``
+     - ``coef_ren``, ``coef_raddr[5:0]``, stream ``[79:0]`` after
+       ``LAT_CMUL``
+   * - ``cde_ifft`` (``u_ifft``)
+     - stream ``[79:0]`` (bin order)
+     - stream ``[79:0]`` (lane order) after ``LAT_IFFT``
+   * - ``cde_cfg`` (``u_cfg``, clk_cfg)
+     - host port, ``swap_ack``, ``core_err[1:0]``, ``err_clr_ack`` (raw,
+       synchronized inside)
+     - host port, COEF write port (``coef_wen``, ``coef_waddr[5:0]``,
+       ``coef_wdata[63:0]``, ``coef_wmask[63:0]``), ``swap_taps``,
+       ``swap_req``, ``swap_page``, ``err_clr_req``, ``err_clr_mask[1:0]``
+   * - ``cde_ctrl`` (``u_ctrl``)
+     - ``swap_req``, ``swap_page``, ``swap_taps``, ``err_clr_req``,
+       ``err_clr_mask`` (raw, synchronized or qualified inside),
+       ``ev_abort``, ``ev_stray`` (one-cycle events from ``u_in``)
+     - ``swap_ack``, ``err_clr_ack``, ``core_err[1:0]``, ``cur_tag`` (the
+       tag for the next block that opens), ``core_taps`` (both pages)
+
+``swap_taps`` holds tap index p (0 .. NPAIR-1, holding h_(p+1)) in bits
+[p * 16 + 15 : p * 16]. ``core_taps`` holds page P, tap index p in bits
+[(P * NPAIR + p) * 16 + 15 : (P * NPAIR + p) * 16].
+
+Every unit gates its pipeline registers through ``cde_icg`` with an enable
+that is high while a block is in flight in the unit, or ``rst`` is high.
+Valid, first and tag registers are not gated and are reset.
