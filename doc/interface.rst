@@ -1,0 +1,288 @@
+=====================
+cde_slice interface
+=====================
+
+This page is the contract at the ports of ``cde_slice``: what a distributor,
+a combiner and a host see, cycle by cycle, and what the slice does when
+requests meet on one address or resource. The arithmetic behind the data is
+in the specification (cde_slice specification, Arithmetic).
+
+Clocks and reset
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``clk_core``
+     - 888.889 ps (1.125 GHz); every ``in_*`` and ``out_*`` port is timed on
+       its rising edge
+   * - ``clk_cfg``
+     - 5 ns (200 MHz), asynchronous to clk_core; every ``cfg_*`` port is
+       timed on its rising edge
+   * - ``rst_n``
+     - asynchronous, active low, at least 20 ns with both clocks running
+
+Both clocks run at 10 ns in scan shift (``scan_en`` = 1).
+
+Data ports
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``in_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``in_sob``
+     - in
+     - 1
+     - first beat of a block (ignored when ``in_valid`` is low)
+   * - ``in_data``
+     - in
+     - 64
+     - lane s in bits [16s+15:16s], I in the upper byte, Q in the lower
+   * - ``out_valid``
+     - out
+     - 1
+     - beat valid
+   * - ``out_data``
+     - out
+     - 64
+     - as ``in_data``; zero whenever ``out_valid`` is low
+
+A block is 16 consecutive beats with ``in_valid`` high, the first with
+``in_sob``; beat j carries samples x[4j .. 4j+3]. Blocks may follow back to
+back or after any number of idle cycles. There is no backpressure.
+
+A block whose 16 beats all arrive produces ``NBEAT`` output beats on
+consecutive cycles. The first leaves ``LATENCY`` cycles after the block's
+``in_sob`` beat: ``in_sob`` sampled at rising edge T gives ``out_valid`` at
+rising edge T + ``LATENCY``. Output beat t carries y[N0 + 4t + s] on lane s,
+and lanes beyond the block's last output sample are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - E = 2
+     - E = 4
+   * - ``N0`` (first output sample index)
+     - 9
+     - 10
+   * - ``NOUT`` (samples a block)
+     - 46
+     - 44
+   * - ``NBEAT`` (output beats a block)
+     - 12
+     - 11
+   * - zero lanes in the last beat
+     - 2
+     - 0
+
+``LATENCY`` is the same for both values of E (see the README for its value
+at the current commit); it is at most 130 cycles.
+
+Input events
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``in_valid`` with ``in_sob``, no block open
+     - a block opens; this is its beat 0
+   * - ``in_valid`` with ``in_sob`` while a block is open (beats 1 to 15)
+     - the open block is dropped and sets ``ERR_ABORT``; a new block opens
+       with this beat as its beat 0
+   * - ``in_valid`` low while a block is open
+     - the open block is dropped and sets ``ERR_ABORT``
+   * - ``in_valid`` without ``in_sob``, no block open
+     - ignored; sets ``ERR_STRAY``
+   * - any beat while clk_core's reset is active
+     - ignored, no error
+   * - a block dropped at any beat
+     - no output beat for it; the latency of every other block is
+       unchanged
+
+Configuration port
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cfg_req``
+     - in
+     - 1
+     - request; held until ``cfg_ack`` rises
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 write, 0 read; held with the request
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register address; held with the request
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data; held with the request
+   * - ``cfg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - read data while ``cfg_ack`` is high; zero otherwise
+
+A transfer is a four-phase handshake: the host raises ``cfg_req``; the
+slice performs the access and raises ``cfg_ack``; the host drops
+``cfg_req``; the slice drops ``cfg_ack``. The slice raises ``cfg_ack`` no
+earlier than the clk_cfg cycle after it first sees ``cfg_req``. The host
+starts the next transfer only once ``cfg_ack`` is low. Every request is
+acknowledged, refused ones included.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00 to 0x3F
+     - ``BIN[k]``
+     - W
+     - coefficient c_k of bin k of the inactive page, [15:8] I, [7:0] Q;
+       reads return 0
+   * - 0x40 to 0x40 + E/2 - 1
+     - ``TAP[p]``
+     - RW
+     - edge tap h_(p+1) of the inactive page, [15:8] I, [7:0] Q
+   * - 0x50
+     - ``CTRL``
+     - W
+     - bit 0 set: swap the pages
+   * - 0x51
+     - ``STATUS``
+     - R
+     - [0] active page, [1] page valid, [2] swap pending, [4]
+       ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7]
+       ``ERR_SWAP``
+   * - 0x52
+     - ``ERR_CLEAR``
+     - W
+     - a 1 in bits [7:4] clears that sticky error
+   * - 0x53
+     - ``ID``
+     - R
+     - [15:8] 0xCE, [3:0] ``EDGE_TAPS``
+   * - others
+     - none
+     - RW
+     - a write is refused and sets ``ERR_WRITE``; a read returns 0
+
+Bin k is in natural order: X[k] = sum x[n] e^(-j 2 pi n k / 64). Coefficients
+and taps are 8-bit two's complement with 7 fraction bits.
+
+Pages
+-----
+
+The slice holds two pages of bin coefficients and edge taps. Blocks use the
+active page; the host writes the inactive one. The inactive page records
+which of its 64 bins and E/2 taps have been written since it last became
+inactive. A swap makes the inactive page active:
+
+1. The host writes every bin and tap of the inactive page, then writes
+   ``CTRL`` bit 0.
+2. If any bin or tap is unwritten, the swap is refused and ``ERR_SWAP`` is
+   set. Otherwise ``STATUS`` shows swap pending.
+3. Every block whose ``in_sob`` arrives after the core has seen the swap
+   uses the new page. A block that is already open keeps the old page.
+4. Once no block with the old page can still be before the end of the
+   time-domain path, the swap completes: the new page is active and valid,
+   swap pending clears, and the new inactive page has nothing written.
+
+After reset no page is valid and every block's output samples are zero.
+
+Sticky errors
+-------------
+
+``ERR_ABORT`` and ``ERR_STRAY`` are set in clk_core by the input events
+above; ``ERR_WRITE`` and ``ERR_SWAP`` in clk_cfg by refused accesses. A bit
+stays set until the host writes a 1 to it in ``ERR_CLEAR``. The write's
+``cfg_ack`` rises after the bits are clear in both domains, so a ``STATUS``
+read after it shows the cleared state, or a bit set again by an event that
+came after the clear.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - write ``BIN``, ``TAP`` or ``CTRL`` while a swap is pending
+     - not performed; acknowledged; ``ERR_WRITE`` set
+   * - ``CTRL`` swap with an unwritten bin or tap
+     - refused; acknowledged; ``ERR_SWAP`` set
+   * - a block's ``in_sob`` within a few cycles of a swap request
+     - the order is free: the block uses the old or the new page, and every
+       later block uses the new page
+   * - an input error in the same clk_core cycle as the clear of that bit
+     - the error wins: the bit stays set
+   * - an input error after the clear, before the write's ``cfg_ack``
+     - the bit stays set
+   * - ``ERR_CLEAR`` of a clk_cfg bit together with a refused write of the
+       same transfer
+     - not possible: one transfer does one access
+   * - two writes to the same ``BIN`` or ``TAP`` before a swap
+     - the last write counts
+   * - a read of ``TAP`` after a write to it
+     - returns the written value
+   * - ``cfg_req`` or a beat while its domain's reset is active
+     - ignored; a request held through the end of reset is served after it
+
+Reset
+=====
+
+A reset of both domains (20 ns or more, both clocks running) drops every
+block in flight, makes no page valid, ends any pending swap and clears every
+sticky error. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``
+are 0 from the third clock edge of the reset onwards. Each domain leaves
+reset two or three of its clock edges after ``rst_n`` rises: a beat or a
+request sampled at the fourth rising edge after ``rst_n`` rises, or later,
+is taken normally. A block whose ``in_sob`` came earlier is not seen, and
+its remaining beats set ``ERR_STRAY``.
+
+A reset seen by clk_core alone drops every block in flight and clears
+``ERR_ABORT`` and ``ERR_STRAY``. A pending swap then completes normally.
+Without one, blocks use no valid page (zero output) until the next swap,
+although ``STATUS`` still shows the page as valid.
+
+A reset seen by clk_cfg alone makes no page valid, clears the taps, the
+written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. The output
+is bit-exact again after the next swap.
+
+Scan
+====
+
+``scan_en`` = 1 selects scan shift in both domains. ``scan_in[6:0]`` and
+``scan_out[6:0]`` are the clk_core chains, ``scan_in[7]`` and
+``scan_out[7]`` the clk_cfg chain. Every flop inverts, so a chain of odd
+length inverts its data. ``scan_en`` must be 0 in functional mode.

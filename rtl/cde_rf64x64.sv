@@ -1,0 +1,28 @@
+module cde_rf64x64 (
+  // write port
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+
+  // read port
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_mem (
+    .wclk     (wclk),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in (wmask),
+    .rclk     (rclk),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
