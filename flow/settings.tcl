@@ -1,0 +1,131 @@
+set design cde_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set thread_count $::env(PNR_THREADS)
+
+# libraries
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+
+# the slow corner for setup; hold is repaired after the clock tree
+set corner SS
+
+# cells the flow never chooses
+# xp and x1p sizes crowd the pins (stock kit setting), DFFHQx4 has no scan twin,
+# wider clock gates and scan flops would undo the scan and clock-gate plan
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DFFASR* DHL* DLL*
+  SDFL* SDFHx2* SDFHx3* SDFHx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+
+# routing: signals stay on M7 and below, M8 and M9 carry power alone;
+# M1 holds the cells' pins and rails, so routes start on M2, and clocks on M4 for their lower resistance
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 2.2
+# die margin of 2.16 um: a whole number of rows (0.27), sites (0.054) and M4 and M5 tracks (0.048)
+set die_margin 2.16
+# grid on which macros are put: it keeps their M4 pins on M4 tracks and their edges on rows
+set macro_grid 2.16
+set site asap7sc7p5t
+set row_height 0.27
+
+# taps: the kit allows a cell 30 um from a tap along each well
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# taps also end every row; for the core estimate each row counts its two ends and one tap every tap distance,
+# and the floorplan report gives the area that tapcell placed
+set tap_ends_per_row 2
+
+# strip along the south edge for the port flops and their buffers, 20 rows
+set port_strip_height 5.4
+
+# macro row, west to east: instance name, x of the macro centre as a share of the core width,
+# and the side its pins face. MY mirrors the pins from west to east. The history banks stand
+# about 20 um apart for u_hist and u_td, and every row piece beside a macro is over 14 um long,
+# since shorter ones get no tap.
+set south_macros {
+  {iro_ram   0.13 west}
+  {hist0_ram 0.38 east}
+  {hist1_ram 0.54 west}
+  {oro_ram   0.79 east}
+}
+# u_coef_ram sits on the north edge, pins west toward u_cmul, which takes the centre
+set north_macros {
+  {coef_ram  0.53 west}
+}
+
+# rows are cut 1.08 um beside a macro and 0.54 um above and below it, which keeps cells off its pin edge
+set macro_row_halo_x 1.08
+set macro_row_halo_y 0.54
+
+# on the pin side, a band where the placer puts no logic is left for hold buffers:
+# five BUFx2 (0.0875 um2) for each input pin, filled to 50%
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_band_fill 0.5
+
+# pins: the south edge carries the data buses on M5, the west edge the rest on M4
+set pin_layer_south M5
+set pin_layer_west M4
+# west edge from south to north: reset and scan, clocks, config port, as shares of the edge
+set west_pin_bands {
+  {reset_scan 0.05 0.30}
+  {clocks     0.45 0.55}
+  {config     0.65 0.95}
+}
+
+# scan
+set scan_master_base SDFHx1_ASAP7_75t
+set core_chains 7
+set core_clock clk_core
+set cfg_clock clk_cfg
+set scan_enable_port scan_en
+# inputs that no clock times: a flop that takes one directly is a synchronizer's first stage
+set async_ports {rst_n}
+# gates searched before a flop's data pin for such a source: a reset gate and an inverter or two
+set sync_cone_depth 3
+# flops are ordered in bands of this height, each band west to east then back
+set scan_band_height 10.8
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+# M1 and M2 rails on every row, as the cells' supply pins run
+set rail_width 0.018
+# M5 and M6 straps as the stock kit grid has them: the vias down to M2 stand on M5
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+# M7 straps of 0.544 um, the width that passed the sign-off deck, every second M6 pitch
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+# M8 and M9 mesh of 1.6 um straps, each net every 21.6 um from 5.4 um in;
+# the supply pins of the block are the M9 straps
+set mesh_width 1.6
+set mesh_pitch 21.6
+set mesh_offset 5.4
+# via cut pitches that pass the deck: V6 spacing and the M8-M9 stack
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+# M8 and M9 have no resistance in the platform: the extraction rules' values, in the units of its other layers
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+# macro power pins are M4 bars that M5 straps cross; the macro grid stays inside the rows' halo
+set macro_grid_halo 0.5
+
+# placement: a target density a little over the 53 % start spreads the cells over the whole core
+# and leaves room near them for repair buffers
+set place_density 0.62
+# the clock tree is built from M5 wires, not the platform's estimate of 51 ohm per um
+set clock_wire_layer M5
