@@ -36,7 +36,7 @@ export PNR_THREADS
 export RESULTS_DIR
 export REPORTS_DIR
 
-.PHONY: all synth synth-edge4 floorplan place picture ci-place clean FORCE
+.PHONY: all synth synth-edge2 floorplan place picture ci-place clean FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
@@ -63,9 +63,9 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sha
 
 synth: $(BUILD)/1_synth.v
 
-# the same synthesis at four edge taps, for the size comparison
-synth-edge4:
-	$(MAKE) synth EDGE_TAPS=4 BUILD=$(BUILD)_edge4
+# the same synthesis at two edge taps, for the size comparison
+synth-edge2:
+	$(MAKE) synth EDGE_TAPS=2 BUILD=$(BUILD)_edge2
 
 # floorplan: die, macros, taps, pins, power grid, scan flops
 $(BUILD)/floorplan.sha: $(BUILD)/1_synth.v FORCE
@@ -105,6 +105,6 @@ ci-place: $(BUILD)/3_1_gpl.odb
 	DB=$(BUILD)/3_1_gpl.odb SDC=$(SDC) $(PNR_CHECK_CMD) flow/check_place.tcl 2>&1 | tee $(LOGS_DIR)/check_place.log
 
 clean:
-	rm -rf $(BUILD) $(BUILD)_edge4
+	rm -rf $(BUILD) $(BUILD)_edge2
 
 FORCE:

@@ -70,8 +70,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/cde_slice_func.sdc",
-   "constraints/cde_slice_shift.sdc"
+   "constraints/cde_slice_func.sdc"
   ]
  },
  "goal": {

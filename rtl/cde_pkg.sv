@@ -1,10 +1,12 @@
 package cde_pkg;
 
   // sizing
+  // Four edge taps: the first synthesis gave 38,378 cells at two and 41,986 at
+  // four, and four lands nearer the planned 52,000.
 `ifdef CDE_EDGE_TAPS
   localparam int EDGE_TAPS = `CDE_EDGE_TAPS;
 `else
-  localparam int EDGE_TAPS = 2;
+  localparam int EDGE_TAPS = 4;
 `endif
   localparam int NPAIR = EDGE_TAPS / 2;
   localparam int N0 = 8 + NPAIR;

@@ -32,23 +32,28 @@ Parameters
      - value
      - meaning
    * - ``EDGE_TAPS`` (E)
-     - 2 (4 allowed)
+     - 4 (2 allowed)
      - edge taps, in symmetric pairs; E/2 tap values h_p, p = 1..E/2
    * - ``LATENCY``
-     - set by the RTL, at most 130
+     - 115
      - cycles from a block's first input beat to its first output beat
    * - ``N0`` = 8 + E/2
-     - 9 at E = 2
+     - 10
      - first sample index of a block that is output
    * - ``NOUT`` = 48 - E
-     - 46 at E = 2
+     - 44
      - samples output per block
    * - ``NBEAT`` = ceil(NOUT/4)
-     - 12 at E = 2
+     - 11
      - output beats per block
 
 ``EDGE_TAPS`` is a localparam of ``cde_pkg``, taken from the define
-``CDE_EDGE_TAPS`` when it is given (2 otherwise).
+``CDE_EDGE_TAPS`` when it is given (4 otherwise). The plan set it at the
+first synthesis to land nearest 52,000 cells: that synthesis gave 38,378
+cells at E = 2 and 41,986 at E = 4 (see Size), so E = 4. The slice then
+outputs 44 new samples a 16-cycle block (2.75 a cycle, 3.09 GS/s), which
+the requirements accept (Requirements, Function: 2 to 4 edge taps).
+``LATENCY`` does not depend on E.
 
 Ports
 =====
@@ -361,10 +366,26 @@ Pipeline
 ========
 
 A free-running 16-cycle frame counter runs in clk_core from reset.
-``u_iro`` starts reading a block at the first frame start at which the
-block's last needed beat has been written (a wait of 0 to 15 cycles), so
-every unit after it sees blocks only at its own fixed frame phase. ``u_oro``
-absorbs the wait and starts each block's output at ``LATENCY``.
+``u_iro`` reads natural beats in the order 4 (t mod 4) + t div 4, t =
+0..15, so beat 12 is read in read cycle 3. A block's read may start at the
+first frame start after its beat 9 has been written, since every beat is
+then read after its write; the wait from that point is 0 to 15 cycles.
+Every unit after ``u_iro`` sees blocks only at its own fixed frame phase.
+``u_oro`` absorbs the wait and starts each block's output at ``LATENCY``.
+
+A block takes one of the four slots of ``u_iro_ram`` at its ``in_sob``. The
+slot advances when the open block completes or starts its read, so a block
+dropped before its read started gives its slot to the next block, and a
+burst of aborted blocks never reaches a slot that a complete block is
+still reading. A block dropped after its read started flows on, and
+``u_oro`` gives no output for it. Two blocks never want the same frame:
+a block that completes opened at least 16 cycles after the previous one,
+and a block that was dropped before its read gave up its frame.
+
+Each read frame carries a record (``frame_rec_t``: active, dropped, wait,
+page tag) that ``u_iro`` writes and the later units read at fixed frame
+offsets: ``u_cmul`` and ``u_td`` take the page tag, ``u_oro`` the wait and
+the dropped flag.
 
 .. list-table::
    :header-rows: 1
@@ -374,33 +395,44 @@ absorbs the wait and starts each block's output at ``LATENCY``.
      - cycles
    * - ``u_in``
      - port registers, framing, error detection, page tag
-     - filled in by the RTL
+     - 2 (``LAT_IN``)
    * - ``u_iro``, ``u_iro_ram``
      - natural beats in, lane order out, 4x4 corner turn
-     -
+     - 16 (``LAT_IRO``): 10 until the read may start, then address, macro,
+       landing register, corner turn of 3, output register
+   * - wait
+     - frame alignment, taken back by ``u_oro``
+     - 15 (``WAIT_MAX``)
    * - ``u_fft``
-     - forward transform
-     -
+     - forward transform: butterfly 2, twiddle 3, transpose 12, butterfly
+       2, twiddle 3, transpose 3, butterfly 2
+     - 27 (``LAT_FFT``)
    * - ``u_cmul``, ``u_coef_ram``
-     - bin multiply
-     -
+     - bin multiply: read and landing 2, product, sum, saturate
+     - 5 (``LAT_CMUL``)
    * - ``u_ifft``
-     - inverse transform
-     -
+     - inverse transform, one register more after the 12-cycle transpose
+     - 28 (``LAT_IFFT``)
    * - ``u_hist``, ``u_hist0_ram``, ``u_hist1_ram``
-     - input history, read to meet the IFFT output
+     - input history, read E + 5 cycles before the IFFT output
      - parallel
    * - ``u_td``
-     - edge taps
+     - edge taps: window, pre-add, product, sum
      - parallel
    * - ``u_sum``
      - sum, round, saturate, discard
-     -
+     - 2 (``LAT_SUM``)
    * - ``u_oro``, ``u_oro_ram``
-     - lane order to natural beats, output alignment
+     - corner turn, write, wait for the last beat read, address, macro,
+       landing, output register
+     - 20 (``LAT_ORO``)
+   * - total
      -
+     - 115 (``LATENCY``), against the limit of 130
 
-The latency table is completed from the RTL's own constants in ``cde_pkg``.
+The figures are the constants of ``cde_pkg``. The FFT, IFFT and bin
+multiply stop elaboration when their pipeline depth differs from their
+constant; the other units derive their timing from the constants.
 
 Memories
 ========
@@ -577,12 +609,19 @@ swap is pending, the core uses no valid page (zero coefficients) until the
 next swap, although ``STATUS`` still reports the cfg page as valid.
 
 A reset seen by clk_cfg alone (clk_core stopped) clears the pages, the taps,
-the written bits, the sticky clk_cfg errors and any pending swap. The core's
-page copy is unchanged, but its tap registers now read zero. Output is
-defined (bit-exact) again after the next swap.
+the written bits, the sticky clk_cfg errors and any pending swap. The core
+keeps its page copy and its copies of the taps, so blocks stay bit-exact
+with that page until the host writes it again, which ``u_cfg`` now allows
+because it takes that page as inactive. Output is defined again after the
+next swap.
 
 While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
-``cfg_req``. The first cycle after reset is a normal cycle for both ports.
+``cfg_req``. A domain's reset ends two clock edges after ``rst_n`` rises, or
+three when ``rst_n`` rises close to an edge, because of the two synchronizer
+flops. The first cycle after reset is therefore the one that ends at the
+fourth rising edge after ``rst_n`` rises: a beat or request sampled at that
+edge or later is taken normally. A block whose ``in_sob`` was ignored in
+reset is not seen, and its later beats are stray beats (``ERR_STRAY``).
 
 Scan and clock gating
 =====================

@@ -1,0 +1,118 @@
+# run from the project's root: CHECK_DEF=DEF openroad -no_init -exit checks/clock_tree.tcl (CHECK_SDC is optional)
+
+# the tree's nominal spread at each clock's registers, as a share of its period:
+# with it every register lies within the band that sign-off gives port registers about the mean
+set skew_share 0.05
+set corner SS
+
+proc fail {message} {
+  puts "error: $message"
+  puts "FAIL clock_tree"
+  exit 1
+}
+
+proc latency_of {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -digits 2
+  set text [sta::redirect_string_end]
+  set rising [string first "rise -> rise" $text]
+  if {$rising < 0} {
+    fail "no rising-edge latency reported for $clock"
+  }
+  set section [string range $text $rising end]
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $section -> low high]} {
+    fail "the latency line of $clock can't be read"
+  }
+  return [list $low $high]
+}
+
+proc check {} {
+  global skew_share corner
+  if {![info exists ::env(CHECK_DEF)] || ![file isfile $::env(CHECK_DEF)]} {
+    fail "set CHECK_DEF to a DEF after clock tree synthesis"
+  }
+  set sdc constraints/cde_slice_func.sdc
+  if {[info exists ::env(CHECK_SDC)]} {
+    set sdc $::env(CHECK_SDC)
+  }
+  if {![file isfile $sdc]} {
+    fail "no constraints at $sdc"
+  }
+  set platform $::env(FLOW_HOME)/platforms/asap7
+
+  # technology, cells and register files
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef [glob $platform/lef/fakeregfile_*.lef] {
+    read_lef $lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+      read_liberty $lib
+    }
+  }
+  foreach lib [glob $platform/lib/NLDM/fakeregfile_*.lib] {
+    read_liberty $lib
+  }
+
+  read_def $::env(CHECK_DEF)
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+
+  set failures 0
+  set clocks {}
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+
+    # a built tree: the clock port drives no register's clock pin itself
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "clock $name has no port or no net"
+    }
+    set direct 0
+    foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]]] {
+      if {[get_property $pin is_register_clock]} {
+        incr direct
+      }
+    }
+    if {$direct > 1} {
+      puts "fail: $name drives $direct register clock pins straight from its port: no tree was built"
+      incr failures
+      continue
+    }
+    dict set clocks $name [get_property $clock period]
+  }
+
+  # latencies as timed, then without the derates, which give the tree's own spread
+  set timed {}
+  dict for {name period} $clocks {
+    dict set timed $name [latency_of $name]
+  }
+  unset_timing_derate
+  dict for {name period} $clocks {
+    lassign [dict get $timed $name] timed_low timed_high
+    lassign [latency_of $name] low high
+    set skew [expr {$high - $low}]
+    set limit [expr {$skew_share * $period}]
+    puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps (limit %.1f ps); with the derates %.1f to %.1f ps" \
+      $name $low $high $skew $limit $timed_low $timed_high]
+    if {$skew > $limit} {
+      puts [format "fail: %s skew %.1f ps is over %.1f ps" $name $skew $limit]
+      incr failures
+    }
+  }
+  if {$failures} {
+    puts "FAIL clock_tree"
+    exit 1
+  }
+  puts "PASS clock_tree"
+}
+
+if {[catch check message]} {
+  fail $message
+}
+exit 0
