@@ -61,11 +61,15 @@
    "+test=swap",
    "+test=reset",
    "+test=errors"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "spec/cde_slice.rst",
  "model": "model/cde_model.py",
- "macros": [],
+ "macros": [
+  "fakeregfile_64x64",
+  "fakeregfile_128x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "Makefile",
