@@ -55,154 +55,15 @@ outputs 44 new samples a 16-cycle block (2.75 a cycle, 3.09 GS/s), which
 the requirements accept (Requirements, Function: 2 to 4 edge taps).
 ``LATENCY`` does not depend on E.
 
-Ports
-=====
+Ports and framing
+=================
 
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - clock
-     - edge
-     - use
-   * - ``clk_core``
-     - in
-     - 1
-     -
-     - west
-     - 888.889 ps datapath clock
-   * - ``clk_cfg``
-     - in
-     - 1
-     -
-     - west
-     - 5 ns configuration clock, asynchronous to clk_core
-   * - ``rst_n``
-     - in
-     - 1
-     - async
-     - west
-     - reset, active low, synchronised into each domain
-   * - ``in_valid``
-     - in
-     - 1
-     - clk_core
-     - south
-     - beat valid
-   * - ``in_sob``
-     - in
-     - 1
-     - clk_core
-     - south
-     - start of block, on the first beat
-   * - ``in_data``
-     - in
-     - 64
-     - clk_core
-     - south
-     - four samples
-   * - ``out_valid``
-     - out
-     - 1
-     - clk_core
-     - south
-     - beat valid
-   * - ``out_data``
-     - out
-     - 64
-     - clk_core
-     - south
-     - four samples, zero when out_valid is low
-   * - ``cfg_req``
-     - in
-     - 1
-     - clk_cfg
-     - west
-     - request, held until cfg_ack rises
-   * - ``cfg_we``
-     - in
-     - 1
-     - clk_cfg
-     - west
-     - 1 write, 0 read
-   * - ``cfg_addr``
-     - in
-     - 8
-     - clk_cfg
-     - west
-     - register address
-   * - ``cfg_wdata``
-     - in
-     - 16
-     - clk_cfg
-     - west
-     - write data
-   * - ``cfg_ack``
-     - out
-     - 1
-     - clk_cfg
-     - west
-     - acknowledge
-   * - ``cfg_rdata``
-     - out
-     - 16
-     - clk_cfg
-     - west
-     - read data, valid while cfg_ack is high, zero otherwise
-   * - ``scan_en``
-     - in
-     - 1
-     - both
-     - west
-     - scan shift enable
-   * - ``scan_in``
-     - in
-     - 8
-     - both
-     - west
-     - chain inputs
-   * - ``scan_out``
-     - out
-     - 8
-     - both
-     - west
-     - chain outputs, tied low in the RTL, stitched in the layout
-
-Sample lane s (0 is the earliest) of a data bus sits in bits [16s+15:16s],
-I in the upper byte and Q in the lower, each 8-bit two's complement.
-
-The south pin order, west to east, is ``in_valid``, ``in_sob``, then for
-s = 0..3 input lane s (``in_data[16s+15]`` down to ``in_data[16s]``) and
-output lane s (``out_data[16s+15]`` down to ``out_data[16s]``), then
-``out_valid``.
-
-Block framing
-=============
-
-A block is 16 consecutive cycles with ``in_valid`` high, the first with
-``in_sob``. Beat j (j = 0..15) carries samples x[4j+s] on lane s. Blocks
-may follow back to back or with any number of idle cycles between them.
-There is no backpressure.
-
-Each complete block produces ``NBEAT`` consecutive output beats. Output beat
-t carries y[N0 + 4t + s] on lane s; lanes whose sample index would pass
-N0 + NOUT - 1 are zero. The first output beat leaves exactly ``LATENCY``
-cycles after the block's first input beat: ``in_sob`` sampled at rising edge
-T gives ``out_valid`` high at rising edge T + LATENCY, whatever came before.
-``out_valid`` and ``out_data`` are zero at every other cycle.
-
-Input errors:
-
-- ``in_sob`` while a block is open (beats 1..15), or ``in_valid`` low
-  before beat 16: the open block is dropped, gives no output beat, and
-  sets sticky error ``ERR_ABORT``. An ``in_sob`` that drops a block opens
-  the next block at once.
-- ``in_valid`` high without ``in_sob`` and with no block open is ignored
-  and sets sticky error ``ERR_STRAY``.
-- A dropped block does not change the latency of any other block.
-- Beats are ignored while clk_core's reset is active.
+The ports, the block framing, the input errors, the register map, the
+handshakes and the reset behaviour seen at the ports are specified in the
+interface document (cde_slice interface). This specification covers the
+design behind them. Data words keep the port format inside the slice:
+sample lane s in bits [16s+15:16s], I in the upper byte and Q in the lower,
+each 8-bit two's complement.
 
 Arithmetic
 ==========
@@ -243,7 +104,7 @@ IFFT uses the conjugate, ``(TW_re(i), -TW_im(i))``. The range of each part is
 Complex twiddle multiply of data a by twiddle w:
 ``re = sat10(rnd8(a_re w_re - a_im w_im))``,
 ``im = sat10(rnd8(a_re w_im + a_im w_re))``. A product can exceed 10 bits
-(|a_re| + |a_im| up to 1023 times 181/256), so the saturation is needed.
+(the sum of the magnitudes of ``a_re`` and ``a_im``, up to 1023, times 181/256), so the saturation is needed.
 
 Radix-4 butterfly of inputs a0..a3 with stage shift s, forward:
 ``b_k = sat10(rnd_s(sum_i a_i (-j)^(i k)))`` for k = 0..3. The IFFT uses
@@ -475,60 +336,19 @@ not written.
      - clk_core
      - clk_core
 
-Configuration port
-==================
+Configuration
+=============
 
-Four-phase handshake on clk_cfg. The host raises ``cfg_req`` with
-``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them until ``cfg_ack``
-rises. The host then drops ``cfg_req``, and the slice drops ``cfg_ack``.
-Every request is acknowledged, refused ones included. ``cfg_rdata`` is valid
-while ``cfg_ack`` is high and zero otherwise. The slice acknowledges a
-request no earlier than the cycle after it sees ``cfg_req``, and a new
-request is taken only after ``cfg_ack`` has fallen.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - content
-   * - 0x00..0x3F
-     - ``BIN[k]``
-     - W
-     - bin coefficient c_k of the inactive page: [15:8] I, [7:0] Q. Reads
-       return 0.
-   * - 0x40..0x40+E/2-1
-     - ``TAP[p]``
-     - RW
-     - edge tap h_(p+1) of the inactive page: [15:8] I, [7:0] Q. A read
-       returns the inactive page's value.
-   * - 0x50
-     - ``CTRL``
-     - W
-     - bit 0: swap request. Writing 0 does nothing.
-   * - 0x51
-     - ``STATUS``
-     - R
-     - see below
-   * - 0x52
-     - ``ERR_CLEAR``
-     - W
-     - write 1 to clear a sticky error bit (bits as in STATUS [7:4])
-   * - 0x53
-     - ``ID``
-     - R
-     - identity word, see below
-   * - others
-     -
-     - RW
-     - a write is refused (``ERR_WRITE``); a read returns 0
-
-``STATUS`` bits: [0] active page, [1] page valid, [2] swap pending,
-[4] ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``,
-other bits 0.
-
-``ID``: [15:8] 0xCE, [7:4] 0, [3:0] ``EDGE_TAPS``.
+``u_cfg`` decodes the register map of the interface document. It takes a
+request at the first clk_cfg edge that samples ``cfg_req`` high and
+``cfg_ack`` low, performs it in that cycle and raises ``cfg_ack`` from a
+register, except for an ``ERR_CLEAR`` of a clk_core bit, whose
+acknowledge waits for the clear handshake below. A write to ``BIN[k]``
+becomes one masked write of ``u_coef_ram`` at word page * 16 + c, lane k3,
+with c = 4 (k mod 4) + (k div 4) mod 4 and k3 = k div 16. Reads of
+``STATUS`` and ``ID`` and writes to them follow the map: both are read-only,
+so a write to either is refused. A new swap or clear request waits until
+the acknowledge of the previous one has fallen.
 
 Pages and the swap
 ------------------
@@ -595,10 +415,8 @@ clk_cfg cycles) with both clocks running. Every clock gate's enable includes
 its domain's reset, so that registers behind gates see it (design review
 DR-5).
 
-A reset of both domains clears every control register: no block is in
-flight, no page is valid, no swap is pending, every sticky error is clear,
-``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata`` are 0. Memories
-keep their contents, but no output reads a word that was not written since
+A reset of both domains clears every control register. Memories keep
+their contents, but no output reads a word that was not written since
 reset.
 
 A reset seen by clk_core alone (a pulse shorter than a clk_cfg cycle, or
@@ -616,12 +434,8 @@ because it takes that page as inactive. Output is defined again after the
 next swap.
 
 While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
-``cfg_req``. A domain's reset ends two clock edges after ``rst_n`` rises, or
-three when ``rst_n`` rises close to an edge, because of the two synchronizer
-flops. The first cycle after reset is therefore the one that ends at the
-fourth rising edge after ``rst_n`` rises: a beat or request sampled at that
-edge or later is taken normally. A block whose ``in_sob`` was ignored in
-reset is not seen, and its later beats are stray beats (``ERR_STRAY``).
+``cfg_req``. The interface document gives the edge from which each port
+takes transfers after reset.
 
 Scan and clock gating
 =====================
@@ -687,6 +501,162 @@ synchronized handshake:
      - clk_core
      - inside the macro; qualified by the swap
 
+Clocks and timing budget
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - uncertainty setup / hold
+     - source
+   * - ``clk_core``
+     - func
+     - 888.889 ps
+     - 27 / 8 ps
+     - Requirements, Targets
+   * - ``clk_cfg``
+     - func
+     - 5 ns
+     - 150 / 8 ps
+     - Requirements, Targets
+   * - both
+     - shift
+     - 10 ns
+     - as in func
+     - Requirements, Targets (scan shift at 100 MHz)
+
+Setup is judged at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV early
+and late on cells and nets and 10% on the register files, which have a
+typical view only. The two clocks are asynchronous: every path between them
+passes a synchronizer or is held data (see Synchronizers) and is bounded by
+``set_max_delay -ignore_clock_latency`` of one clk_core period, with its
+hold check removed. ``rst_n`` is bounded the same way into its two reset
+synchronizers.
+
+A clk_core stage has 888.9 ps. Uncertainty takes 27 ps, setup of the scan
+flop about 40 ps, clock-to-output of the flop 65 to 80 ps and OCV on the
+unshared clock path about 15 ps, which leaves about 705 ps of logic (design
+review DR-9). The RTL is pipelined for that figure:
+
+- a radix-4 butterfly takes two stages: the pair sums with the rounding
+  constant, then the final sums with shift and saturation;
+- a complex multiply (twiddle 10 x 10, bin 10 x 8, edge tap 9 x 8) takes
+  its products in one stage, the sums with rounding in the next and the
+  saturation in a third;
+- every register file's read data lands in a register beside the macro,
+  with only the history bank select and lane rotation before it;
+- ``in_*`` go straight into flops, and ``out_*`` come straight from flops,
+  since 355 ps and 400 ps of each period lie outside the slice.
+
+The trial placement met this with 47.7 ps to spare at SS with ideal
+clocks, every one of its worst paths a single product stage (run record
+01). Flops came out 94% RVT; the plan's LVT flops were not needed.
+
+Floorplan
+=========
+
+The core is sized from the synthesized netlist so that standard cells, taps
+and macros fill 53% of it (design review DR-12), with an aspect of 2.2 and
+the long edge south. The die adds a margin of 2.16 um, a whole number of
+rows, sites and routing tracks. At ``EDGE_TAPS`` = 4 the core is 186.5 x
+84.8 um and the die 190.8 x 89.1 um.
+
+The data runs in a U. The input and output pins and a strip of port flops
+(5.4 um) lie along the south edge. Above them, a row of four register files
+stands upright, west to east: ``u_iro_ram`` with its pins west, toward
+``u_in`` and ``u_iro``; ``u_hist0_ram`` with its pins east and
+``u_hist1_ram`` with its pins west, facing a channel of about 20 um for
+``u_hist`` and ``u_td``; and ``u_oro_ram`` with its pins east. ``u_fft``
+fills the west half above them, ``u_cmul`` the north centre, with
+``u_coef_ram`` on the north edge, pins west, and ``u_ifft`` the east half.
+``u_sum`` and ``u_oro`` sit south of the IFFT's end, near the output pins.
+Macros are never rotated; a mirror about the vertical axis turns their pins
+east. Each has a band on its pin side where the placer puts no logic, sized
+for five hold buffers on every input pin.
+
+Pins:
+
+- South edge, west to east, on M5: ``in_valid``, ``in_sob``, then for
+  s = 0..3 input lane s (``in_data[16s+15]`` down to ``in_data[16s]``) and
+  output lane s (``out_data[16s+15]`` down to ``out_data[16s]``), then
+  ``out_valid``. This is the spine's order, with input and output
+  interleaved by sample lane.
+- West edge, on M4: reset and scan in the southern third, the clocks in the
+  middle, the configuration port in the northern third.
+- North and east edges: no pins.
+
+Signals route on M2 to M7 (M1 holds the cells' pins and rails) and clocks
+on M4 to M7. The power grid has M1 and M2 rails on every row, M5 and M6
+straps at 5.4 um, M7 straps of 0.544 um at 10.8 um and an M8/M9 mesh of
+1.6 um straps at 21.6 um; the M9 straps are the block's supply pins.
+
+Size
+====
+
+The architecture planned about 52,000 cells. The first synthesis gave the
+following unit counts (run record 01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - E = 2
+     - E = 4
+   * - ``u_fft``
+     - 15,000
+     - 12,530
+     - 12,007
+   * - ``u_ifft``
+     - 15,000
+     - 12,812
+     - 12,374
+   * - ``u_cmul``
+     - 5,000
+     - 4,315
+     - 4,140
+   * - ``u_td``
+     - 4,000 (8,000 at E = 4)
+     - 4,388
+     - 8,974
+   * - ``u_iro``
+     - 2,000
+     - 958
+     - 948
+   * - ``u_oro``
+     - 2,500
+     - 1,097
+     - 1,068
+   * - ``u_hist``
+     - 1,000
+     - 398
+     - 397
+   * - ``u_sum``
+     - 1,000
+     - 677
+     - 690
+   * - ``u_cfg``
+     - 1,500
+     - 482
+     - 566
+   * - ``u_in``, ``u_ctrl``, top
+     - 5,000
+     - 716
+     - 817
+   * - total
+     - 52,000
+     - 38,378
+     - 41,986
+
+Four edge taps land nearer the plan, so ``EDGE_TAPS`` is 4. The slice stays
+19% under the estimate at E = 4. The transforms account for most of the
+gap: a delay-switch-delay transpose holds 12 D words (960 registers for
+D = 4) and each transform has six complex multipliers, about 12,000 cells
+each rather than 15,000. Nothing was added to reach the estimate.
+
 Unit interfaces
 ===============
 
@@ -739,3 +709,9 @@ format (64 bits). Internal FD words are 80 bits, lane l in bits
 Every unit gates its pipeline registers through ``cde_icg`` with an enable
 that is high while a block is in flight in the unit, or ``rst`` is high.
 Valid, first and tag registers are not gated and are reset.
+
+Review findings
+===============
+
+.. include:: ../doc/design_review.rst
+   :start-line: 4

@@ -1,0 +1,28 @@
+# the test command that CI runs: function first, then the flow through global placement
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 early check-floorplan
+
+test: test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv early
+
+test-model:
+	python3 model/test_model.py
+
+test-unit:
+	bash tests/unit/run_fd.sh
+	bash tests/unit/run_cfg.sh
+	bash tests/unit/run_smoke.sh
+
+# the design's own edge-tap count runs in the sign-off; the other count runs here
+test-bench-edge2:
+	bash tests/run_bench.sh 2
+
+test-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+early: $(BUILD)/3_1_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_gpl.def --out build/signoff_early
+
+check-floorplan: $(BUILD)/3_1_gpl.odb
+	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_1_gpl.def --settings flow/settings.tcl
