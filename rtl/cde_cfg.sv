@@ -335,9 +335,12 @@ module cde_cfg
   assign coef_waddr = {1'b0, coef_word_address};
   assign coef_wdata = {4{coef_word}};
 
+  // one lane select per lane: a variable part-select here came out of the
+  // mutation flow's netlist writer as an out-of-range select
   always_comb begin
-    coef_wmask = '0;
-    coef_wmask[coef_lane*16 +: 16] = 16'hFFFF;
+    for (int lane = 0; lane < 4; lane++) begin
+      coef_wmask[lane*16 +: 16] = {16{coef_lane == 2'(lane)}};
+    end
   end
 
 endmodule
