@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-unit test-signoff test-bench-edge2 early check-floorplan
 
-test: test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv early
+test: test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv scan-flush xcheck early
 
 test-model:
 	python3 model/test_model.py
