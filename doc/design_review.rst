@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any RTL was written, from the requirements and
 the plan alone. Each finding below gives the failing case, its severity, the
 fix that the specification now carries, the test or run that covers it and
-its state at the commit named in the README. A second review of the plan
+its state at the commit named in the README. The bench runs named below
+are those of the top-level bench (``tb/cde_slice_tb.sv``). A second review of the plan
 added R2-1 and R2-2.
 
 Severity: A breaks function or a target, B breaks it in a corner case or
@@ -29,7 +30,7 @@ error path, C costs margin or leaves a target unproven.
        frame start; ``u_oro`` restores the constant ``LATENCY``.
      - bench run ``gaps`` (gaps of 1 to 15 and 17 or more cycles), latency
        assertion on every block
-     - see README
+     - pass: 28 blocks, gaps of 0 to 18, 20, 23, 31 to 33 and 47 cycles
    * - DR-2
      - E = 2, output word 0 needs words 7 and 9; reading the history in
        natural order puts the TD result 16 cycles off the FD result.
@@ -38,7 +39,7 @@ error path, C costs margin or leaves a target unproven.
        wrap, hold the first E.
      - bench run ``td_only`` at E = 2 in the sign-off and at E = 4 in the
        project's own run
-     - see README
+     - pass at E = 4 and E = 2
    * - DR-3
      - Back-to-back blocks put non-trivial twiddles on three lanes a cycle;
        two multipliers cannot carry them.
@@ -46,7 +47,7 @@ error path, C costs margin or leaves a target unproven.
      - Two twiddle stages of three complex multipliers in each transform.
      - unit cell table of the first synthesis; bench run ``workload`` at
        full rate
-     - see README
+     - pass: 6 multipliers a transform; workload bit-exact
    * - DR-4
      - Swap requested on an idle link, block 1 ns later tagged with the old
        page, stale status clears the pending swap, the next write lands in
@@ -56,7 +57,7 @@ error path, C costs margin or leaves a target unproven.
        blocks from the synchronized request and acknowledges after a drain
        time longer than any block's stay before the end of ``u_td``.
      - bench run ``swap``
-     - see README
+     - pass
    * - DR-5
      - Valid and page registers behind closed clock gates keep power-up
        values through reset; ``out_valid`` pulses before any input.
@@ -64,7 +65,7 @@ error path, C costs margin or leaves a target unproven.
      - Every clock gate enable includes its domain's synchronized reset.
      - gate simulation from random starts; bench assertion that outputs are
        0 and known from reset until the first block
-     - see README
+     - pass: gate simulation from 4 starts on both netlists
    * - DR-6
      - A reset shorter than a clk_cfg cycle reaches the core alone; the
        copies of the page disagree.
@@ -72,48 +73,48 @@ error path, C costs margin or leaves a target unproven.
      - ``u_cfg`` alone owns page and page-valid; minimum reset 20 ns with
        both clocks running; the one-clock case is specified.
      - bench run ``reset``
-     - see README
+     - pass
    * - DR-7
      - A one-cycle error strobe sampled by the 5 ns clock is missed about
        82% of the time.
      - B
      - Sticky bits held in clk_core, crossing as levels.
      - bench run ``errors``
-     - see README
+     - pass
    * - DR-8
      - Bins 0 to 31 written, then a swap: bins 32 to 63 use power-up
        content.
      - B
      - A written bit per bin and tap; a swap with any bit clear is refused.
      - bench run ``swap``; gate simulation from random memory content
-     - see README
+     - pass
    * - DR-9
      - A stage of 740 ps of logic misses by 36 ps with LVT flops.
      - C
      - About 705 ps of logic per stage with LVT flops.
      - placed timing at SS with the flop Vt reported
-     - see README
+     - pass: +47.7 ps placed, flops 94% RVT
    * - DR-10
      - The -44 ps trial bar holds at 36% SLVT, leaving no slack for the
        later return to RVT.
      - C
      - The bar holds only with SLVT at or under 35% in the same netlist.
      - trial report: slack and Vt shares side by side
-     - see README
+     - pass: +47.7 ps at 9.4% SLVT
    * - DR-11
      - Chain 7 holds only the clk_cfg flops, so 8 chains within 5% is
        impossible.
      - C
      - Chains 0 to 6 within 5%; chain 7 at its own length.
      - the project's chain check; chain flush in simulation
-     - see README
+     - pass: 1,360 x 7 within 0.0%, chain 7 191
    * - DR-12
      - 186 x 85 um with no margin gives 54.2% utilization, 59% with a 2 um
        margin.
      - C
      - Core sized at 53% with taps counted; the margin lies outside.
      - the project's utilization check at the floorplan
-     - see README
+     - pass: 53.0% at the floorplan
    * - R2-1
      - Constant 127+127j input, 45-degree unit-gain coefficient 91+91j:
        a 10-bit intermediate of 722 wraps to -302 and the output turns
@@ -122,7 +123,7 @@ error path, C costs margin or leaves a target unproven.
      - Every requantization adds half an LSB, truncates and saturates, in
        the RTL and the model (specification, Arithmetic).
      - bench run ``saturate``; model self-test of the same case
-     - see README
+     - pass: output positive (saturated), never wrapped
    * - R2-2
      - A clear held as a level for 11 to 19 core cycles erases a block
        abort that arrives meanwhile.
@@ -130,4 +131,4 @@ error path, C costs margin or leaves a target unproven.
      - The clear is a four-phase handshake; the core clears once on the
        synchronized request's rising edge, a simultaneous error wins.
      - bench run ``errors``; unit bench of ``u_cfg`` and ``u_ctrl``
-     - see README
+     - pass
