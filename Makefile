@@ -17,7 +17,15 @@ SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
 EDGE_TAPS ?=
 DEFINES := $(if $(EDGE_TAPS),CDE_EDGE_TAPS=$(EDGE_TAPS))
 
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+# each stage is redone when its own scripts, or the shared ones, change
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl flow/report_stage.tcl
+GRT_SCRIPTS := flow/global_route.tcl flow/report_stage.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/report_stage.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIBERTY := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*))
 MACRO_LIBERTY := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
@@ -36,7 +44,7 @@ export PNR_THREADS
 export RESULTS_DIR
 export REPORTS_DIR
 
-.PHONY: all synth synth-edge2 floorplan place picture ci-place clean FORCE
+.PHONY: all synth synth-edge2 floorplan place cts grt route final gds views picture ci-place clean FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
@@ -69,7 +77,7 @@ synth-edge2:
 
 # floorplan: die, macros, taps, pins, power grid, scan flops
 $(BUILD)/floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(SDC) $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sha
 	NETLIST=$(BUILD)/1_synth.v SDC=$(SDC) $(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LOGS_DIR)/2_floorplan.log
@@ -78,14 +86,14 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 # first global placement and scan stitching
 $(BUILD)/gpl.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(GPL_SCRIPTS))
 
 $(BUILD)/3_1_gpl.odb: $(BUILD)/gpl.sha
 	DB=$(BUILD)/2_floorplan.odb SDC=$(SDC) $(PNR_CMD) flow/global_place.tcl 2>&1 | tee $(LOGS_DIR)/3_1_gpl.log
 
 # repair, detailed placement, timing repair
 $(BUILD)/place.sha: $(BUILD)/3_1_gpl.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(PLACE_SCRIPTS))
 
 $(BUILD)/3_place.odb: $(BUILD)/place.sha
 	DB=$(BUILD)/3_1_gpl.odb SDC=$(SDC) $(PNR_CMD) flow/place.tcl 2>&1 | tee $(LOGS_DIR)/3_place.log
@@ -94,11 +102,87 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha
 
 place: $(BUILD)/3_place.odb
 
-# the picture is drawn from the DEF, which openroad reads
-$(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.odb
-	DEF=$(abspath $(BUILD)/3_place.def) IMAGE=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(LOGS_DIR)/picture.log
+# clock trees, then setup repair at SS and hold repair at FF
+$(BUILD)/cts.sha: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(CTS_SCRIPTS))
 
-picture: $(BUILD)/$(DESIGN)_place.png
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha
+	DB=$(BUILD)/3_place.odb SDC=$(SDC) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LOGS_DIR)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# global route, and repair on its parasitics
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(GRT_SCRIPTS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha
+	DB=$(BUILD)/4_cts.odb SDC=$(SDC) $(PNR_CMD) flow/global_route.tcl 2>&1 | tee $(LOGS_DIR)/5_1_grt.log
+
+grt: $(BUILD)/5_1_grt.odb
+
+# detailed route on the global route's guides, antenna check, fill
+$(BUILD)/route.sha: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< $(BUILD)/5_1_grt.guide $(FLOW_COMMON) $(ROUTE_SCRIPTS))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sha
+	DB=$(BUILD)/5_1_grt.odb GUIDES=$(BUILD)/5_1_grt.guide $(PNR_CMD) flow/route.tcl 2>&1 | tee $(LOGS_DIR)/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+# final database, DEF and netlist, timed on extracted parasitics
+$(BUILD)/final.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(FINAL_SCRIPTS))
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sha
+	DB=$(BUILD)/5_route.odb SDC=$(SDC) $(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
+
+final: $(BUILD)/6_final.odb
+
+# GDS from the final DEF, with the kit's cell layouts; the register files have no layout
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) --gds $(GDS_FILES) \
+	  --allow-empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(LOGS_DIR)/6_gds.log
+
+gds: $(BUILD)/6_final.gds
+
+# hand-off views: abstract, netlist, Liberty and SPEF at each corner, and the constraints
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
+VIEW_ENV = DB=$(BUILD)/6_final.odb VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR)
+
+# the timing models are written without the input drivers, which they would count into every arc
+$(VIEW_SDC): $(SDC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	cp $(SDC) $(SDC_SHIFT) $(@D)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=slow $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_slow.log
+
+$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=fast $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_fast.log
+
+views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+
+# pictures are drawn from the DEF, which openroad reads
+$(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.odb flow/picture.tcl
+	DEF=$(abspath $(BUILD)/3_place.def) IMAGE=$(abspath $@) HIDDEN_LAYERS="M2 M3 M6 M7 M8 M9" \
+	  $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(LOGS_DIR)/picture_place.log
+
+$(BUILD)/$(DESIGN)_final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	DEF=$(abspath $(BUILD)/6_final.def) IMAGE=$(abspath $@) HIDDEN_LAYERS="M8 M9" \
+	  $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(LOGS_DIR)/picture_final.log
+
+# congestion map of a global route on the placement that was routed, with its table in percent per gcell
+$(BUILD)/$(DESIGN)_congestion.png: $(BUILD)/5_1_grt.odb flow/congestion.tcl
+	DEF=$(abspath $(BUILD)/5_1_grt.def) IMAGE=$(abspath $@) TABLE=$(abspath $(REPORTS_DIR)/congestion_map.csv) \
+	  $(PICTURE_CMD) flow/congestion.tcl 2>&1 | tee $(LOGS_DIR)/picture_congestion.log
+
+picture: $(BUILD)/$(DESIGN)_place.png $(BUILD)/$(DESIGN)_final.png $(BUILD)/$(DESIGN)_congestion.png
 
 # CI: through global placement, then the checks of the placed database
 ci-place: $(BUILD)/3_1_gpl.odb
@@ -108,3 +192,7 @@ clean:
 	rm -rf $(BUILD) $(BUILD)_edge2
 
 FORCE:
+
+include test.mk
+
+include verify.mk

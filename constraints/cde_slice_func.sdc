@@ -88,7 +88,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # reset
-# rst_n is asynchronous and reaches only the reset synchronizers of both clocks
+# rst_n is asynchronous and reaches only the reset synchronizers of both clocks.
+# An arrival at each clock's edge gives the timer a start for the bound below, which replaces it.
+set_input_delay 0 -clock clk_core [get_ports rst_n]
+set_input_delay 0 -clock clk_cfg -add_delay [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
 # the reset synchronizer's first stage has no hold relation to the pin
 set_false_path -hold -from [get_ports rst_n]

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $::env(DB)
 read_constraints $::env(SDC) 0
+
+# the router's own end checks that hold at global placement: legal rows, hold, the grid
+# through the cells and the pulse limits come with later stages
+check_run {clocked timed}
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set failures {}

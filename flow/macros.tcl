@@ -87,6 +87,17 @@ proc place_unit_macro {unit share side edge} {
   }
   set blockage [odb::dbBlockage_create $::block {*}$corners]
   $blockage setSoft
+
+  # no M5 over the pin column where the supply bars stand too close to the pins for a via's enclosure
+  if {[lsearch -exact $::pin_via_keepout_masters [$master getName]] >= 0} {
+    set column [expr {$side eq "west" ? [list $x [expr {$x + $::pin_via_keepout}]] \
+      : [list [expr {$x + $width - $::pin_via_keepout}] [expr {$x + $width}]]}]
+    set keepout {}
+    foreach value [list [lindex $column 0] $y [lindex $column 1] [expr {$y + $height}]] {
+      lappend keepout [expr {round($value * $::dbu)}]
+    }
+    odb::dbObstruction_create $::block [[$::block getTech] findLayer M5] {*}$keepout
+  }
   puts [format "macro %s (%s) at %.3f %.3f %s, pins %s, hold band %.2f um" \
     [$inst getName] [$master getName] $x $y $orientation $side $band]
 }

@@ -9,9 +9,10 @@ foreach macro $macro_masters {
 }
 read_def $::env(DEF)
 
-# cells, macros and pins; the grid's straps on M2, M3 and M6 to M9 would hide them
+# the placement shows cells, macros and pins, which the grid's straps on M2, M3 and M6 to M9 would hide;
+# the routed layout hides only the M8 and M9 mesh
 set options {}
-foreach layer {M2 M3 M6 M7 M8 M9} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+save_image -resolution $picture_resolution {*}$options $::env(IMAGE)

@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 # the scan connections move the flops a little
 global_placement -incremental -timing_driven -density $place_density
 
+# every port that switches gets a buffer of its own, which the sign-off asks for;
+# scan_en is under case analysis here and gets its tree below, the clocks get theirs from the tree builder
+buffer_ports -buffer_cell $port_buffer_master
+
 # slew, load and fanout. scan_en is freed from its case analysis for this step alone,
 # since a net held constant gets no buffer tree.
 estimate_parasitics -placement

@@ -13,35 +13,4 @@ puts [exec cat $reports/place_timing.txt]
 
 report_outline $reports/place_outline.txt
 
-# the scan enable tree: buffers and inverters behind the port, and the largest fanout of one net
-set nets [list [[$block findBTerm $scan_enable_port] getNet]]
-set buffers 0
-set largest 0
-set scan_enable_pins 0
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$iterm getInst]
-      set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-      if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-        incr buffers
-        lappend next [[lindex $outputs 0] getNet]
-      } else {
-        incr scan_enable_pins
-      }
-    }
-    set largest [expr {max($largest, $loads)}]
-  }
-  set nets $next
-}
-set tree [open $reports/place_scan_enable.txt w]
-puts $tree "$scan_enable_port: $scan_enable_pins pins behind $buffers buffers and inverters, largest fanout $largest"
-close $tree
-puts [exec cat $reports/place_scan_enable.txt]
+report_scan_enable $reports/place_scan_enable.txt

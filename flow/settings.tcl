@@ -12,6 +12,9 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 
 # the slow corner for setup; hold is repaired after the clock tree
 set corner SS
+# from the clock tree on, setup at SS and hold at FF. The kit has one set of RC rules,
+# so the fast corner's minimum RC is that set too, as in the sign-off's extraction.
+set timing_corners {slow SS fast FF}
 
 # cells the flow never chooses
 # xp and x1p sizes crowd the pins (stock kit setting), DFFHQx4 has no scan twin,
@@ -60,6 +63,11 @@ set south_macros {
 set north_macros {
   {coef_ram  0.53 west}
 }
+
+# the 128x64 register file's M4 supply bars stand 24 nm from its pins. Where an M5 track crosses a pin,
+# the router drops a via into it, and the via's M4 enclosure shorts the bar: the pins are reached on M4 alone.
+set pin_via_keepout_masters {fakeregfile_128x64}
+set pin_via_keepout 0.048
 
 # rows are cut 1.08 um beside a macro and 0.54 um above and below it, which keeps cells off its pin edge
 set macro_row_halo_x 1.08
@@ -124,8 +132,34 @@ set m9_resistance 8.9e-3
 # macro power pins are M4 bars that M5 straps cross; the macro grid stays inside the rows' halo
 set macro_grid_halo 0.5
 
+# port buffers in RVT, as the threshold plan wants for cells with slack; x4 matches the sign-off's driver
+set port_buffer_master BUFx4_ASAP7_75t_R
+
 # placement: a target density a little over the 53 % start spreads the cells over the whole core
 # and leaves room near them for repair buffers
 set place_density 0.62
 # the clock tree is built from M5 wires, not the platform's estimate of 51 ohm per um
 set clock_wire_layer M5
+
+# clock tree
+set macro_clock_pin_names {wclk rclk}
+set clock_gate_pattern {^ICG}
+# each register file clock pin gets this buffer, the tree's leaf cell, and tries the 16 tree nets nearest it
+set macro_clock_buffer BUFx4f_ASAP7_75t_R
+set macro_clock_feeds 16
+# skew bound of the tree: the sign-off holds port registers to 5 % of the period (44 ps) about the mean arrival
+set clock_max_skew 25
+# hold is aimed 10 ps past zero for the step from estimated to extracted wires
+set hold_margin 10
+# setup is aimed 10 ps past zero at the clock tree, for the detours of routing
+set setup_margin 10
+
+# fill: the kit's plain fillers of two sites and one, in every threshold flavor, since a gap takes the implant
+# of the cells beside it; no decap cells, which could break spacing to wires
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# pictures: cells show at 0.1 um a pixel; the congestion map, at 0.3 um a pixel, is about 640 by 300 pixels
+# and small enough to keep in the repository
+set picture_resolution 0.1
+set congestion_resolution 0.3

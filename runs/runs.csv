@@ -1,0 +1,9 @@
+run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells
+03_clock_tree scan_en free,cts,-1694.2,-15513832.9,,,,7394.7,
+03_clock_tree false path from scan_en,cts,30.1,0.0,10.0,,,7545.6,
+04_macro_pin_access planned floorplan,route,,,,0,315,,
+04_macro_pin_access hist1 at 97.2 um,route,,,,0,322,,
+04_macro_pin_access M5 keepout,final,26.6,0.0,9.8,0,0,7596.6,
+05_port_buffers sign-off before,final,35.3,0.0,9.1,0,0,7596.6,
+05_port_buffers sign-off after,final,27.9,0.0,8.1,0,0,7608.6,
+03_clock_tree feed chosen by arrival (sign-off),final,31.6,0.0,10.2,0,0,7581.0,47537
