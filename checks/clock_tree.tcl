@@ -1,4 +1,5 @@
-# run from the project's root: CHECK_DEF=DEF openroad -no_init -exit checks/clock_tree.tcl (CHECK_SDC is optional)
+# run from the project's root: CHECK_DEF=DEF openroad -no_init -exit checks/clock_tree.tcl
+# (CHECK_SDC is optional; CHECK_SPEF gives extracted wires, else wires are estimated from placement)
 
 # the tree's nominal spread at each clock's registers, as a share of its period:
 # with it every register lies within the band that sign-off gives port registers about the mean
@@ -61,7 +62,16 @@ proc check {} {
   set ::clock_tree_built 1
   read_sdc $sdc
   source $platform/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file isfile $::env(CHECK_SPEF)]} {
+      fail "no parasitics at $::env(CHECK_SPEF)"
+    }
+    read_spef $::env(CHECK_SPEF)
+    puts "wires: extracted, $::env(CHECK_SPEF)"
+  } else {
+    estimate_parasitics -placement
+    puts "wires: estimated from placement"
+  }
 
   set failures 0
   set clocks {}
