@@ -2,46 +2,59 @@
 
 `cde_slice` is the hybrid chromatic-dispersion equalizer slice of a 400G
 coherent metro DSP. It takes overlapped 64-sample blocks of 8-bit complex
-samples, four a cycle, and applies a 21-tap dispersion filter: a 64-point
+samples, four a cycle, and applies a 21-tap dispersion filter. A 64-point
 FFT, a per-bin complex multiply and a 64-point IFFT give the central 17
 taps, and a four-lane time-domain FIR gives the four edge taps. Each block
 returns 44 new 8-bit samples, bit-exact against the model in `model/`. The
 slice is hardened flat on ASAP7 at 1.125 GHz with five two-port register
 files.
 
-![cde_slice after placement](doc/img/cde_slice_place.png)
+![cde_slice, routed](doc/img/cde_slice_final.png)
 
-Layout after placement (commit eb336d0): the register files stand in a row
-above the south port strip, and the coefficient file sits on the north edge
-between the FFT (west half) and the IFFT (east half).
+The routed layout (commit 5663e05). The register files stand in a row above
+the south port strip, and the coefficient file sits on the north edge
+between the FFT (west half) and the IFFT (east half). The placement and the
+congestion map are in `doc/img/`.
+
+**Not signed off.** The whole sign-off run (run record 08) passes 27
+checks and fails one: the static IR drop is 5.37% on VDD and 4.59% on VSS
+against 3%. That and three misses of the project's own checks stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit eb336d0 unless a row says otherwise. The design is
-**not signed off**: the sign-off has run on the function checks only, and
-no clock tree, routing or GDS exists yet.
+Figures come from the whole sign-off run on commit 3a21491's layout
+(`runs/signoff.csv`, run record 08) unless a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps, slack >= 0 | +47.7 ps worst setup, ideal clocks | placement, runs/01_trial_place.rst |
-| trial bar (placed, SS, SLVT <= 35%) | >= -44 ps | +47.7 ps | placement |
-| SLVT share of cells | <= 35% | 9.4% | placement |
-| RVT share of cells | >= 30% | 72.5% | placement |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888.9 ps | +31.6 ps | sign-off slack, func |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.2 ps (FF) | sign-off slack |
+| clk_cfg at 5 ns, 150 ps uncertainty | slack >= 0 | met (within the +31.6 ps worst) | sign-off slack |
+| scan shift at 10 ns, both clocks | slack >= 0 | setup +502 ps, hold +10.2 ps | sign-off slack, shift |
+| input delay 355 ps, output delay 400 ps, config 2.5 ns | port budgets | met | sign-off sdc, slack |
 | latency, first input beat to first output beat | <= 130 cycles | 115 cycles | bench, workload run |
 | new samples a 16-cycle block | >= 48 - E = 44 | 44 | bench, workload run |
 | edge taps | 2 to 4 | 4 | bench, ID register |
-| cells | about 52,000 (estimate) | 41,986 synthesized, 44,483 placed | synthesis, placement |
+| static IR drop per rail | <= 3% | **5.37% VDD, 4.59% VSS** | sign-off ir (open) |
+| SLVT share of cells | <= 35% | 9.4% | placement, `flow/cell_mix.py` |
+| RVT share of cells | >= 30% | 72.5% | placement |
+| signals on M1 to M7, power on M8 and M9 | | met | sign-off routing |
+| DRC, LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
+| cells | about 52,000 (estimate) | 41,981 synthesized | sign-off size |
 | utilization at the floorplan | 53% | 53.0% | floorplan report |
 | outline | about 2.2:1, long edge south | core 186.5 x 84.8 um (2.20:1), die 190.8 x 89.1 um | floorplan report |
-| scan chains | 7 clk_core within 5%, 1 clk_cfg | 1,360 each (0.0%), 191 | scan chain report |
-| clk_cfg 200 MHz, hold at FF, I/O budgets, IR drop, DRC, LVS | see limits | not run yet | |
+| scan | full scan, 8 chains | 1,360 flops x 7 on clk_core (0.0% apart), 191 on clk_cfg | `checks/scan_chains.py`, `make scan-flush` |
+| power on the workload at TT | | 76.1 mW (register files 40.5) | sign-off power |
+| leakage at TT before and after the return to RVT | on record | 0.69 mW before; after: not yet run | sign-off power |
 
 ## Cells by unit
 
-Synthesis at 888.889 ps, SS, commit eb336d0 (`EDGE_TAPS` = 4), against the
-plan's estimate. `EDGE_TAPS` was set to 4 because the first synthesis gave
-38,378 cells at two edge taps and 41,986 at four, nearer the planned
-52,000. The count stays 19% under the plan; nothing was added to reach it.
+Synthesis at 888.889 ps, SS, `EDGE_TAPS` = 4, against the plan's
+estimate. `EDGE_TAPS` was set to 4 because the first synthesis gave 38,378
+cells at two edge taps and 41,986 at four, nearer the planned 52,000. The
+count stays 19% under the plan; nothing was added to reach it (run record
+01).
 
 | unit | plan | cells |
 |---|---|---|
@@ -57,33 +70,55 @@ plan's estimate. `EDGE_TAPS` was set to 4 because the first synthesis gave
 | u_in, u_ctrl, top | 5,000 | 817 |
 | total | 52,000 | 41,986 |
 
+## RTL freeze
+
+The RTL is frozen at commit 6a47b06: `EDGE_TAPS` = 4, 41,981 synthesized
+cells, core 186.462 x 84.780 um at (2.16, 2.16) in a die of 190.782 x
+89.100 um, 53.0% utilization at the floorplan (56.4% routed). A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
+
 ## What is closed and what is open
 
-Closed at commit eb336d0:
+Closed, with the figures above:
 - specification (`spec/cde_slice.rst`), interface (`doc/interface.rst`),
-  design review table (`doc/design_review.rst`);
-- reference model with its self-tests;
-- RTL of every unit at full size, with unit benches;
-- the top-level bench (7 runs) at both edge-tap counts;
-- constraints for `func` and `shift`;
-- synthesis, floorplan, scan insertion and placement with the trial bar met.
+  integration notes, design review table (`doc/design_review.rst`, every
+  finding covered and passing);
+- reference model and its 29 self-tests;
+- RTL of every unit, unit benches, the top-level bench (7 runs, both
+  edge-tap counts), coverage over 90%, mutants 29 of 30 and 18 of 20 (the
+  three survivors are shown uncatchable in run record 02);
+- constraints for `func` and `shift`; synthesis, floorplan, scan, clock
+  trees, routing, GDS and views;
+- timing in both modes at all three corners, electrical, clocks, DRC, LVS,
+  equivalence, gate simulation and crossings in the sign-off.
 
-Open:
-- clock trees, routing, GDS and a whole sign-off run;
-- coverage and mutants;
-- hand-off views.
+Open (`signoff/pending`):
+- static IR drop, 5.37% and 4.59% against 3%; the grid is being
+  strengthened. The sign-off counts each register file's Liberty clock-pin
+  power on top of the 2 or 3 mW that the requirements give for it (40.5 mW
+  in all where the requirements give 12 mW);
+- the project's clock check: clk_core skew over all sinks 58.2 ps against
+  its own bound of 44.4 ps;
+- the project's four-state check: `scan_out[6:0]` unknown after reset on
+  stitched netlists;
+- the return of cells to RVT after closure, with leakage at TT before and
+  after.
 
 ## Building and testing
 
 The test command is `make test`; CI (`.ci/run`) calls it. It runs the
-model's self-tests, the sign-off's lock, design and bench checks, the
-project's own bench at two edge taps, the flow through global placement
-with its checks, the equivalence proof of that netlist, and `signoff run
+model's self-tests, the unit benches, the sign-off's lock, design, bench,
+coverage and mutants checks, the project's own bench at two edge taps, the
+flow through global placement with its checks, the equivalence proof of
+that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
 
-Other targets: `make synth`, `make place`, `make picture`, `make
-synth-edge2`. Build outputs go to `build/`, which may be a link to a cache
-folder.
+Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
+picture`, `make equiv NETLIST=...`, `make scan-flush NETLIST=...`, `make
+synth-edge2`. The whole sign-off is `signoff run signoff/cde_slice.toml`
+after `make gds`. Build outputs go to `build/`, which may be a link to a
+cache folder.
 
 The project needs the machine's sign-off command `signoff`, the tools
 listed in `tools/README.rst` (synthesis, place and route, simulation,
@@ -96,12 +131,15 @@ equivalence), Verilator, OpenROAD for pictures, KLayout and Python 3.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register files' pins |
 | `tb/` | the top-level bench |
-| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, the bench script |
+| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan and reset checks |
 | `model/` | the bit-exact reference model and its self-tests |
 | `constraints/` | one SDC per mode |
 | `flow/` | the layout's Tcl library |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration and locked limits |
-| `spec/`, `doc/` | specification, interface, design review |
-| `runs/` | run records |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `spec/`, `doc/` | specification, interface, integration notes, design review, pictures |
+| `runs/` | run table, sign-off figures and run records |
+
+The pictures in `doc/img/` are made by `make picture` and scaled to 900
+pixels wide with ImageMagick.
