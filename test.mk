@@ -2,9 +2,14 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-unit test-signoff test-bench-edge2 early check-floorplan
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 early check-floorplan test-steps
 
-test: test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv scan-flush xcheck early
+TEST_STEPS := test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv scan-flush xcheck early
+
+test: $(TEST_STEPS)
+
+test-steps:
+	@echo $(TEST_STEPS)
 
 test-model:
 	python3 model/test_model.py

@@ -107,7 +107,8 @@ Open (`signoff/pending`):
 
 ## Building and testing
 
-The test command is `make test`; CI (`.ci/run`) calls it. It runs the
+The test command is `make test`; CI (`.ci/run`) runs its steps one by one
+and counts them. It runs the
 model's self-tests, the unit benches, the sign-off's lock, design, bench,
 coverage and mutants checks, the project's own bench at two edge taps, the
 flow through global placement with its checks, the equivalence proof of
