@@ -20,11 +20,12 @@ DEFINES := $(if $(EDGE_TAPS),CDE_EDGE_TAPS=$(EDGE_TAPS))
 # each stage is redone when its own scripts, or the shared ones, change
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl
+GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/scan_reset.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl flow/report_stage.tcl
 GRT_SCRIPTS := flow/global_route.tcl flow/report_stage.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+VT_SCRIPTS := flow/vt_recover.tcl flow/vt_swap.tcl flow/vt_twins.tcl flow/vt_timing.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/report_stage.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIBERTY := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*))
@@ -44,7 +45,7 @@ export PNR_THREADS
 export RESULTS_DIR
 export REPORTS_DIR
 
-.PHONY: all synth synth-edge2 floorplan place cts grt route final gds views picture ci-place clean FORCE
+.PHONY: all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
@@ -129,12 +130,25 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sha
 
 route: $(BUILD)/5_route.odb
 
+# threshold recovery: cells with slack go back to RVT, chosen on extracted wires in one session
+# and swapped on the routed database in another; the footprints agree, so no wire changes
+$(BUILD)/vt.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(VT_SCRIPTS))
+
+$(BUILD)/5_3_vt.odb: $(BUILD)/vt.sha
+	DB=$(BUILD)/5_route.odb SDC=$(SDC) $(PNR_CMD) flow/vt_recover.tcl 2>&1 | tee $(LOGS_DIR)/5_3_vt_recover.log
+	DB=$(BUILD)/5_route.odb SWAPS=$(BUILD)/5_3_vt_swaps.txt $(PNR_CMD) flow/vt_swap.tcl 2>&1 | tee $(LOGS_DIR)/5_3_vt_swap.log
+	python3 flow/cell_mix.py --units $(BUILD)/5_3_vt.v > $(REPORTS_DIR)/vt_mix.txt
+	cat $(REPORTS_DIR)/vt_mix.txt
+
+vt: $(BUILD)/5_3_vt.odb
+
 # final database, DEF and netlist, timed on extracted parasitics
-$(BUILD)/final.sha: $(BUILD)/5_route.odb FORCE
+$(BUILD)/final.sha: $(BUILD)/5_3_vt.odb FORCE
 	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(FINAL_SCRIPTS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sha
-	DB=$(BUILD)/5_route.odb SDC=$(SDC) $(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
+	DB=$(BUILD)/5_3_vt.odb SDC=$(SDC) $(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
 
 final: $(BUILD)/6_final.odb
 

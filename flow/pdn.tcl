@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# the macros' M4 supply bars take vias from the M5 straps that cross them
+# over each register file, M5 straps of its own take vias onto every M4 supply bar and up to the core's M6;
+# the core's M5 straps stop at the halo
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_grid_halo
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

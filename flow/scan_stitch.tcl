@@ -1,7 +1,9 @@
 # chains 0 to 6 take the clk_core flops and chain 7 the clk_cfg flops, each ordered by place.
-# A chain never ends on the first stage of a synchronizer, whose input comes from the other clock.
+# A chain ends on a flop that is known from reset on, never on the first stage of a synchronizer,
+# whose input comes from the other clock.
 
 source [file join [file dirname [info script]] scan_domains.tcl]
+source [file join [file dirname [info script]] scan_reset.tcl]
 
 # order: bands of fixed height from south to north, west to east in even bands and back in odd ones
 proc place_order {names} {
@@ -34,18 +36,22 @@ proc split_chains {names count} {
   return $chains
 }
 
-# a chain that would end on a synchronizer's first stage ends on its last other flop instead
+proc chain_end {name} {
+  return [expr {[dict exists $::reset_known $name] && ![first_stage $name]}]
+}
+
+# a chain whose last flop can't end it ends on its last flop that can
 proc fix_end {chain} {
-  if {![first_stage [lindex $chain end]]} {
+  if {[chain_end [lindex $chain end]]} {
     return $chain
   }
   for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
     set name [lindex $chain $index]
-    if {![first_stage $name]} {
+    if {[chain_end $name]} {
       return [concat [lreplace $chain $index $index] [list $name]]
     }
   }
-  error "chain holds only synchronizer first stages"
+  error "chain from [lindex $chain 0] holds no flop that is known from reset on"
 }
 
 proc port_net {name} {
@@ -119,13 +125,16 @@ set chains [split_chains [place_order $core_flops] $core_chains]
 lappend chains [place_order $cfg_flops]
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "flops set by reset within %d cycles: %d, known from reset on: %d" \
+  $reset_cycles [dict size $reset_round] [dict size $reset_known]]
 set lengths {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [fix_end [lindex $chains $index]]
   stitch $index $chain
   set first_stages [llength [lmap name $chain {expr {[first_stage $name] ? 1 : [continue]}}]]
-  puts $report [format "chain %d: %d flops, %s, ends on %s (%d synchronizer first stages inside)" \
-    $index [llength $chain] [dict get $flop_clock [lindex $chain 0]] [lindex $chain end] $first_stages]
+  set last [lindex $chain end]
+  puts $report [format "chain %d: %d flops, %s, ends on %s, set by reset at cycle %d (%d synchronizer first stages inside)" \
+    $index [llength $chain] [dict get $flop_clock [lindex $chain 0]] $last [dict get $reset_round $last] $first_stages]
   if {$index < $core_chains} {
     lappend lengths [llength $chain]
   }

@@ -101,6 +101,10 @@ set async_ports {rst_n}
 set sync_cone_depth 3
 # flops are ordered in bands of this height, each band west to east then back
 set scan_band_height 10.8
+# chains end on flops that the reset sets; the reset is held for the shortest pulse of the specification,
+# four clk_cfg cycles (20 ns), counted as four edges of each clock
+set reset_port rst_n
+set reset_cycles 4
 
 # power grid
 set supply_net VDD
@@ -118,10 +122,12 @@ set m6_offset 0.513
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.7
-# M8 and M9 mesh of 1.6 um straps, each net every 21.6 um from 5.4 um in;
-# the supply pins of the block are the M9 straps
+# M8 and M9 mesh of 1.6 um straps, the width that passed the sign-off deck; the M9 straps are the block's
+# supply pins. Each net every 7.2 um from 5.4 um in (VSS at 7.56 um, VDD 3.6 um east of it), so every bump,
+# 43.2 um from the next of its net and 10.8 um from the other net's, stands on a strap of its net.
+# At a pitch of 21.6 um the mesh alone dropped 2 to 3 % at 76 mW.
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 7.2
 set mesh_offset 5.4
 # via cut pitches that pass the deck: V6 spacing and the M8-M9 stack
 set v6_cut_pitch 0.078
@@ -131,6 +137,12 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 # macro power pins are M4 bars that M5 straps cross; the macro grid stays inside the rows' halo
 set macro_grid_halo 0.5
+# the register files draw up to 9.2 mW each in the drop analysis, over ten times the cells' density.
+# Their own M5 straps of 0.216 um, each net every 1.2 um: 13 across the 8.36 um macro, 0.58 um in from
+# each edge, clear of the pin column; VSS over the middle of the bars, VDD 0.6 um to either side
+set macro_m5_width 0.216
+set macro_m5_pitch 1.2
+set macro_m5_offset 0.58
 
 # port buffers in RVT, as the threshold plan wants for cells with slack; x4 matches the sign-off's driver
 set port_buffer_master BUFx4_ASAP7_75t_R
@@ -153,6 +165,17 @@ set clock_max_skew 25
 set hold_margin 10
 # setup is aimed 10 ps past zero at the clock tree, for the detours of routing
 set setup_margin 10
+
+# threshold recovery on the routed database: LVT and SLVT cells return to their RVT twins where the slack
+# allows, to cut leakage
+set recover_target_tag R
+# SLVT first: at TT one of its cells leaks about ten times an LVT cell and a hundred times an RVT one
+set recover_order {SL L}
+# a cell is tried only with this much setup slack over setup_margin, in ps:
+# about what one gate gains in delay from SLVT to RVT at SS (8 to 18 ps in the kit's tables at mid slew and load)
+set recover_slack_guard 10
+# cells in the first and in the largest batch
+set recover_batch 2000
 
 # fill: the kit's plain fillers of two sites and one, in every threshold flavor, since a gap takes the implant
 # of the cells beside it; no decap cells, which could break spacing to wires

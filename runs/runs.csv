@@ -7,3 +7,7 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 05_port_buffers sign-off before,final,35.3,0.0,9.1,0,0,7596.6,
 05_port_buffers sign-off after,final,27.9,0.0,8.1,0,0,7608.6,
 03_clock_tree feed chosen by arrival (sign-off),final,31.6,0.0,10.2,0,0,7581.0,47537
+06_vt_recovery before (sign-off),final,33.3,0.0,8.9,0,0,7657.8,48146
+06_vt_recovery after (sign-off),final,13.5,0.0,8.9,0,0,7657.8,48146
+07_power_grid before: mesh 21.6 um (sign-off; ir failed),final,31.6,0.0,10.2,0,0,7581.0,47537
+07_power_grid after: mesh 7.2 um and macro M5 straps (sign-off; ir passed),final,14.1,0.0,10.0,0,0,7669.6,48179
