@@ -12,21 +12,6 @@ proc fail {message} {
   exit 1
 }
 
-proc latency_of {clock} {
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -digits 2
-  set text [sta::redirect_string_end]
-  set rising [string first "rise -> rise" $text]
-  if {$rising < 0} {
-    fail "no rising-edge latency reported for $clock"
-  }
-  set section [string range $text $rising end]
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $section -> low high]} {
-    fail "the latency line of $clock can't be read"
-  }
-  return [list $low $high]
-}
-
 proc check {} {
   global skew_share corner
   if {![info exists ::env(CHECK_DEF)] || ![file isfile $::env(CHECK_DEF)]} {
@@ -97,19 +82,65 @@ proc check {} {
     dict set clocks $name [get_property $clock period]
   }
 
-  # latencies as timed, then without the derates, which give the tree's own spread
-  set timed {}
-  dict for {name period} $clocks {
-    dict set timed $name [latency_of $name]
-  }
+  # arrival at every register and register-file clock pin, without the derates, which gives the
+  # tree's own spread; clock gates' own clock pins sit upstream of their branches and are left out
   unset_timing_derate
+  set sinks {}
+  foreach pin [get_pins -hierarchical *] {
+    set direction [get_property $pin direction]
+    if {$direction ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set name [get_property $pin lib_pin_name]
+    set is_macro [expr {[string match fakeregfile_* $master] && $name in {rclk wclk}}]
+    if {!$is_macro && ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend sinks [get_name $clock] [list $arrival $is_macro [get_full_name $pin]]
+    }
+  }
   dict for {name period} $clocks {
-    lassign [dict get $timed $name] timed_low timed_high
-    lassign [latency_of $name] low high
+    if {![dict exists $sinks $name]} {
+      puts "fail: no clock pin of $name has an arrival"
+      incr failures
+      continue
+    }
+    set flops {}
+    set all {}
+    set macro_pins {}
+    foreach sink [dict get $sinks $name] {
+      lassign $sink arrival is_macro pin
+      lappend all $arrival
+      if {$is_macro} {
+        lappend macro_pins [format "%s %.1f" $pin $arrival]
+      } else {
+        lappend flops $arrival
+      }
+    }
+    set all [lsort -real $all]
+    set low [lindex $all 0]
+    set high [lindex $all end]
     set skew [expr {$high - $low}]
     set limit [expr {$skew_share * $period}]
-    puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps (limit %.1f ps); with the derates %.1f to %.1f ps" \
-      $name $low $high $skew $limit $timed_low $timed_high]
+    if {[llength $flops] > 0} {
+      set flops [lsort -real $flops]
+      puts [format "%s: %d register clock pins from %.1f to %.1f ps (spread %.1f ps)" \
+        $name [llength $flops] [lindex $flops 0] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+    }
+    foreach macro_pin $macro_pins {
+      puts "  register file clock pin $macro_pin ps"
+    }
+    puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps over every sink (limit %.1f ps)" $name $low $high $skew $limit]
     if {$skew > $limit} {
       puts [format "fail: %s skew %.1f ps is over %.1f ps" $name $skew $limit]
       incr failures

@@ -132,9 +132,47 @@ proc attach_macro_clocks {pins} {
       }
       $buffer_input disconnect
     }
-    $buffer_input connect [lindex $best 1]
-    lappend report [format "%s: fed from %s, %+.1f ps from the registers' mean of %.1f ps" \
-      [$inst getName]/[[$iterm getMTerm] getName] [[lindex $best 1] getName] [lindex $best 0] $target]
+    lassign $best miss feed
+    $buffer_input connect $feed
+
+    # a pin that still comes early gets buffers in front of its own, one at a time,
+    # as long as each brings the arrival nearer the mean
+    set chain_input $buffer_input
+    set stages 0
+    while {$miss < -$::macro_clock_early && $stages < $::macro_clock_delay_stages} {
+      incr stages
+      set delay [odb::dbInst_create $block $buffer_master "${name}_delay$stages"]
+      $delay setLocation [expr {int($x)}] [expr {int($y)}]
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block "${name}_delay${stages}_net"]
+      $delay_net setSigType CLOCK
+      foreach delay_pin [$delay getITerms] {
+        if {[$delay_pin isOutputSignal]} {
+          set delay_output $delay_pin
+        } elseif {[$delay_pin isInputSignal]} {
+          set delay_input $delay_pin
+        }
+      }
+      $chain_input disconnect
+      $delay_input connect $feed
+      $delay_output connect $delay_net
+      $chain_input connect $delay_net
+      set delayed [expr {[pin_arrival $iterm] - $target}]
+      if {abs($delayed) >= abs($miss)} {
+        $chain_input disconnect
+        $delay_input disconnect
+        $delay_output disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        $chain_input connect $feed
+        incr stages -1
+        break
+      }
+      set miss $delayed
+      set chain_input $delay_input
+    }
+    lappend report [format "%s: fed from %s through %d more buffers, %+.1f ps from the registers' mean of %.1f ps" \
+      [$inst getName]/[[$iterm getMTerm] getName] [$feed getName] $stages $miss $target]
   }
   return $report
 }

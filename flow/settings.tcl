@@ -156,9 +156,13 @@ set clock_wire_layer M5
 # clock tree
 set macro_clock_pin_names {wclk rclk}
 set clock_gate_pattern {^ICG}
-# each register file clock pin gets this buffer, the tree's leaf cell, and tries the 16 tree nets nearest it
+# each register file clock pin gets this buffer, the tree's leaf cell, and tries the 48 tree nets nearest it:
+# with 16, the nearest were all leaf nets, and two files were clocked 42 ps before the registers' mean
 set macro_clock_buffer BUFx4f_ASAP7_75t_R
-set macro_clock_feeds 16
+set macro_clock_feeds 48
+# a pin still more than 8 ps early gets up to three more buffers in front of its own, about 15 ps each
+set macro_clock_early 8
+set macro_clock_delay_stages 3
 # skew bound of the tree: the sign-off holds port registers to 5 % of the period (44 ps) about the mean arrival
 set clock_max_skew 25
 # hold is aimed 10 ps past zero for the step from estimated to extracted wires
