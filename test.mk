@@ -31,3 +31,21 @@ early: $(BUILD)/3_1_gpl.odb
 
 check-floorplan: $(BUILD)/3_1_gpl.odb
 	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_1_gpl.def --settings flow/settings.tcl
+
+# the whole sign-off: the layout to GDS, the command, then the project's own scripts on the final layout
+SIGNED := $(BUILD)/6_final
+
+.PHONY: signoff own-checks
+
+signoff: $(SIGNED).gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+own-checks: $(SIGNED).gds
+	$(MAKE) equiv scan-flush NETLIST=$(SIGNED).v
+	$(MAKE) xcheck XCHECK_NETLIST=$(SIGNED).v
+	python3 checks/utilization.py $(BUILD)/2_floorplan.def
+	python3 checks/vt_mix.py $(SIGNED).def
+	python3 checks/scan_chains.py $(SIGNED).def
+	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(SIGNED).def --settings flow/settings.tcl
+	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl

@@ -11,3 +11,5 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 06_vt_recovery after (sign-off),final,13.5,0.0,8.9,0,0,7657.8,48146
 07_power_grid before: mesh 21.6 um (sign-off; ir failed),final,31.6,0.0,10.2,0,0,7581.0,47537
 07_power_grid after: mesh 7.2 um and macro M5 straps (sign-off; ir passed),final,14.1,0.0,10.0,0,0,7669.6,48179
+09_signoff_pass run two (sign-off; ir rows stale),final,14.1,0.0,10.0,0,0,7669.6,48179
+09_signoff_pass run three (sign-off PASS),final,13.9,0.0,10.6,0,0,7655.6,48010

@@ -4,17 +4,17 @@ cde_slice,bench_latency_cycles,115
 cde_slice,bench_samples_per_block,44
 cde_slice,bench_traffic_end_ns,1798
 cde_slice,bench_traffic_start_ns,1231
-cde_slice,cell_area_um2,7580.97
+cde_slice,cell_area_um2,7655.64
 cde_slice,core_area_um2,15808.2
 cde_slice,die_area_um2,16998.7
 cde_slice,excepted_endpoints,316
 cde_slice,exceptions,14
-cde_slice,hold_slack_ns,0.010194
+cde_slice,hold_slack_ns,0.010586
 cde_slice,max_delays_ns,0.888889
 cde_slice,period_ns,0.888889
-cde_slice,power_mw,76.1003
-cde_slice,setup_slack_ns,0.031643
+cde_slice,power_mw,76.4378
+cde_slice,setup_slack_ns,0.013939
 cde_slice,synth_cells,41981
 cde_slice,throughput_vs_taps,48
 cde_slice,timed_endpoints,39898
-cde_slice,wire_length_um,216403
+cde_slice,wire_length_um,216953

@@ -591,7 +591,34 @@ Pins:
 Signals route on M2 to M7 (M1 holds the cells' pins and rails) and clocks
 on M4 to M7. The power grid has M1 and M2 rails on every row, M5 and M6
 straps at 5.4 um, M7 straps of 0.544 um at 10.8 um and an M8/M9 mesh of
-1.6 um straps at 21.6 um; the M9 straps are the block's supply pins.
+1.6 um straps at 7.2 um a rail; the M9 straps are the block's supply pins.
+Each register file has M5 straps of its own, 0.216 um every 1.2 um a rail,
+with vias onto every M4 supply bar and up to M6, clear of its pin column.
+The static drop is judged with the chip's bumps as feed points, about 43 um
+apart and staggered by rail (run record 07).
+
+Clock trees
+===========
+
+Each clock gets a buffered tree built on M5 wires with a skew bound of 25
+ps. The register files' clock pins are taken off the clock nets while the
+trees are built, since the tree builder would give them a tree of their own
+that reaches them well before the registers. Each pin then gets a buffer of
+its own, fed from the ungated tree net, among the 48 nearest, whose arrival
+comes nearest the registers' mean, with up to three more buffers while it
+is still early. On the routed layout the registers of clk_core are clocked
+320 to 355 ps after the clock pin and the register files 315 to 351 ps
+(skew 39.9 ps over every sink); clk_cfg's registers 189 to 197 ps.
+
+Threshold voltages
+==================
+
+Synthesis maps RVT, LVT and SLVT together, and placement keeps each cell's
+flavour when it sizes. After routing, a scripted stage returns LVT and SLVT
+cells to their RVT twins, which have the same footprint, wherever setup at
+SS and hold at FF keep the flow's 10 ps margins; it times after every batch
+and undoes a batch that fails. On the signed-off layout 89.3% of the cells
+are RVT, 7.2% LVT and 3.5% SLVT (run record 06).
 
 Size
 ====
