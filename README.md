@@ -11,42 +11,42 @@ files.
 
 ![cde_slice, routed](doc/img/cde_slice_final.png)
 
-The routed layout (commit 5663e05). The register files stand in a row above
+The routed layout (commit 5d423a6). The register files stand in a row above
 the south port strip, and the coefficient file sits on the north edge
 between the FFT (west half) and the IFFT (east half). The placement and the
 congestion map are in `doc/img/`.
 
-**Not signed off.** The whole sign-off run (run record 08) passes 27
-checks and fails one: the static IR drop is 5.37% on VDD and 4.59% on VSS
-against 3%. That and three misses of the project's own checks stand in
-`signoff/pending`.
+**Signed off.** `signoff run signoff/cde_slice.toml` on the layout of
+commit 5d423a6 gives SIGNOFF PASS (28 checks; run record 09), and the
+project's own scripts pass on the same layout. The pending list is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit 3a21491's layout
-(`runs/signoff.csv`, run record 08) unless a row names another source.
+Figures come from that run (`runs/signoff.csv`, run record 09) unless a row
+names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888.9 ps | +31.6 ps | sign-off slack, func |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.2 ps (FF) | sign-off slack |
-| clk_cfg at 5 ns, 150 ps uncertainty | slack >= 0 | met (within the +31.6 ps worst) | sign-off slack |
-| scan shift at 10 ns, both clocks | slack >= 0 | setup +502 ps, hold +10.2 ps | sign-off slack, shift |
-| input delay 355 ps, output delay 400 ps, config 2.5 ns | port budgets | met | sign-off sdc, slack |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888.9 ps | +13.9 ps | sign-off slack, func |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.6 ps (FF), +31.8 ps (SS) | sign-off slack |
+| clk_cfg at 5 ns, 150 ps uncertainty | slack >= 0 | met | sign-off slack |
+| scan shift at 10 ns, both clocks | slack >= 0 | setup +502.4 ps, hold +10.6 ps | sign-off slack, shift |
+| input delay 355 ps, output delay 400 ps, config 2.5 ns, from the mean clock arrival | port budgets | met; port registers within 30.8 ps of the mean | sign-off sdc, slack, clocks |
 | latency, first input beat to first output beat | <= 130 cycles | 115 cycles | bench, workload run |
-| new samples a 16-cycle block | >= 48 - E = 44 | 44 | bench, workload run |
+| new samples a 16-cycle block | >= 48 - E = 44 | 44 (2.75 a cycle, 3.09 GS/s) | bench, workload run |
 | edge taps | 2 to 4 | 4 | bench, ID register |
-| static IR drop per rail | <= 3% | **5.37% VDD, 4.59% VSS** | sign-off ir (open) |
-| SLVT share of cells | <= 35% | 9.4% | placement, `flow/cell_mix.py` |
-| RVT share of cells | >= 30% | 72.5% | placement |
+| static IR drop per rail, 3 mW per 128x64 and 2 mW per 64x64 file | <= 3% | 2.08% VDD, 2.03% VSS (estimate: typical-only file views) | sign-off ir |
+| SLVT share of cells | <= 35% | 3.46% | `checks/vt_mix.py` on the final layout |
+| RVT share of cells | >= 30% | 89.31% | `checks/vt_mix.py` |
+| leakage at TT, before and after the return to RVT | on record | 0.692 mW before, 0.668 mW after (cells alone 0.047 and 0.024 mW) | sign-off power, run record 06 |
 | signals on M1 to M7, power on M8 and M9 | | met | sign-off routing |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
-| cells | about 52,000 (estimate) | 41,981 synthesized | sign-off size |
-| utilization at the floorplan | 53% | 53.0% | floorplan report |
+| cells | about 52,000 (estimate) | 41,981 synthesized, 48,010 placed | sign-off size, placement |
+| utilization at the floorplan | 53% | 52.9% (56.9% routed) | `checks/utilization.py`, sign-off placement |
 | outline | about 2.2:1, long edge south | core 186.5 x 84.8 um (2.20:1), die 190.8 x 89.1 um | floorplan report |
-| scan | full scan, 8 chains | 1,360 flops x 7 on clk_core (0.0% apart), 191 on clk_cfg | `checks/scan_chains.py`, `make scan-flush` |
-| power on the workload at TT | | 76.1 mW (register files 40.5) | sign-off power |
-| leakage at TT before and after the return to RVT | on record | 0.69 mW before; after: not yet run | sign-off power |
+| full scan, 8 chains | chains 0 to 6 within 5% | 1,360 flops x 7 on clk_core (0.0% apart), 191 on clk_cfg | `checks/scan_chains.py`, `make scan-flush` |
+| clock trees | built, balanced | clk_core 315 to 355 ps at SS over every sink (39.9 ps), clk_cfg registers 8.0 ps apart | `checks/clock_tree.tcl` |
+| power on the workload at TT | | 76.4 mW (register files 40.5) | sign-off power |
 
 ## Cells by unit
 
@@ -74,36 +74,36 @@ count stays 19% under the plan; nothing was added to reach it (run record
 
 The RTL is frozen at commit 6a47b06: `EDGE_TAPS` = 4, 41,981 synthesized
 cells, core 186.462 x 84.780 um at (2.16, 2.16) in a die of 190.782 x
-89.100 um, 53.0% utilization at the floorplan (56.4% routed). A later RTL
+89.100 um, 52.9% utilization at the floorplan (56.9% routed). A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
 ## What is closed and what is open
 
-Closed, with the figures above:
+Closed, at commit 5d423a6 for the layout and af937ec for its records:
 - specification (`spec/cde_slice.rst`), interface (`doc/interface.rst`),
   integration notes, design review table (`doc/design_review.rst`, every
   finding covered and passing);
 - reference model and its 29 self-tests;
 - RTL of every unit, unit benches, the top-level bench (7 runs, both
-  edge-tap counts), coverage over 90%, mutants 29 of 30 and 18 of 20 (the
-  three survivors are shown uncatchable in run record 02);
+  edge-tap counts), coverage over 90%, mutants 29 of 30 and 18 of 20;
 - constraints for `func` and `shift`; synthesis, floorplan, scan, clock
-  trees, routing, GDS and views;
-- timing in both modes at all three corners, electrical, clocks, DRC, LVS,
-  equivalence, gate simulation and crossings in the sign-off.
+  trees, routing, the return to RVT, GDS and hand-off views;
+- the whole sign-off and the project's own scripts.
 
-Open (`signoff/pending`):
-- static IR drop, 5.37% and 4.59% against 3%; the grid is being
-  strengthened. The sign-off counts each register file's Liberty clock-pin
-  power on top of the 2 or 3 mW that the requirements give for it (40.5 mW
-  in all where the requirements give 12 mW);
-- the project's clock check: clk_core skew over all sinks 58.2 ps against
-  its own bound of 44.4 ps;
-- the project's four-state check: `scan_out[6:0]` unknown after reset on
-  stitched netlists;
-- the return of cells to RVT after closure, with leakage at TT before and
-  after.
+Known weaknesses, none of them a failing check:
+- three mutants survive; one is proved unable to change any output, and
+  two (a clock-gate enable of `u_td` stuck open) are argued and simulated
+  so, not proved (run record 02);
+- the register files have typical-only timing views, so their paths,
+  power and the drop are estimates. The sign-off adds the 2 and 3 mW that
+  the requirements give for each file to the file's own Liberty clock-pin
+  power, so the files count 40.5 mW where the requirements give 12 mW; the
+  drop meets 3% on that larger figure;
+- setup at SS ends at +13.9 ps, since the return to RVT spends slack down
+  to the flow's 10 ps margin;
+- the mutation and coverage checks run the RTL, and the gate simulations
+  the bench's seven runs; DRC judges 36 of the die's 180 windows.
 
 ## Building and testing
 
@@ -115,10 +115,13 @@ flow through global placement with its checks, the equivalence proof of
 that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
 
-Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
-picture`, `make equiv NETLIST=...`, `make scan-flush NETLIST=...`, `make
-synth-edge2`. The whole sign-off is `signoff run signoff/cde_slice.toml`
-after `make gds`. Build outputs go to `build/`, which may be a link to a
+`make signoff` rebuilds the layout to GDS and the views, runs the whole
+sign-off (about 19 minutes at 12 cores) and then the project's
+own scripts on the final layout (`make own-checks`). Other targets: `make
+synth`, `make place`, `make gds`, `make views` (GDS, LEF, Liberty at SS and
+FF, netlist, SPEF, SDC under `build/cde_slice/views` and `build/cde_slice`),
+`make picture`, `make equiv NETLIST=...`, `make scan-flush NETLIST=...`,
+`make synth-edge2`. Build outputs go to `build/`, which may be a link to a
 cache folder.
 
 The project needs the machine's sign-off command `signoff`, the tools
@@ -138,7 +141,7 @@ equivalence), Verilator, OpenROAD for pictures, KLayout and Python 3.
 | `flow/` | the layout's Tcl library |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `spec/`, `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
