@@ -92,3 +92,27 @@ all 8 chains (18 passed), the four-state reset check of the final netlist
 LVT 7.24%, SLVT 3.46%, scan chains 1,360 x 7 and 191, the floorplan
 targets, and the clock check (clk_core 39.9 ps over every sink, clk_cfg
 registers 8.0 ps apart) all pass.
+
+Worst paths of run three
+========================
+
+The worst setup and hold path of each mode and corner, from the sign-off's
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. code-block:: text
+
+   func  SS setup   +13.9 ps  u_ifft.u_bfly1.o_data[53]$_DFF_P_ -> u_ifft.u_twiddle1.g_lane[2].u_mul.product_rr[18]$_DFF_P_
+   func  SS hold    +31.8 ps  u_fft.u_bfly2.o_data[32]$_DFF_P_ -> u_fft.u_twiddle2.g_lane[1].u_rom.o_twiddle[11]$_DFF_P_
+   func  TT setup  +249.3 ps  u_oro.out_data[16]$_DFF_P_ -> out_data[16]
+   func  TT hold    +18.9 ps  cfg_addr[5] -> u_cfg.coef_lane[1]$_DFF_P_
+   func  FF setup  +318.7 ps  u_oro.out_data[7]$_DFF_P_ -> out_data[7]
+   func  FF hold    +10.6 ps  u_fft.u_twiddle2.g_lane[1].u_mul.product_ii[13]$_DFF_P_ -> u_fft.u_twiddle2.g_lane[1].u_mul.product_ii[15]$_DFF_P_
+   shift SS setup  +502.4 ps  u_cfg.active_page$_DFF_P_ -> u_ctrl.g_tap_page[0].taps[2]$_DFF_P_
+   shift SS hold    +31.8 ps  u_fft.u_bfly2.o_data[32]$_DFF_P_ -> u_fft.u_twiddle2.g_lane[1].u_rom.o_twiddle[11]$_DFF_P_
+   shift TT setup  +630.1 ps  u_cfg.active_page$_DFF_P_ -> u_ctrl.g_tap_page[0].taps[2]$_DFF_P_
+   shift TT hold    +18.9 ps  cfg_addr[5] -> u_cfg.coef_lane[1]$_DFF_P_
+   shift FF setup  +698.1 ps  u_cfg.active_page$_DFF_P_ -> u_ctrl.g_tap_page[0].taps[2]$_DFF_P_
+   shift FF hold    +10.6 ps  u_fft.u_twiddle2.g_lane[1].u_mul.product_ii[13]$_DFF_P_ -> u_fft.u_twiddle2.g_lane[1].u_mul.product_ii[15]$_DFF_P_
+
+In shift mode the clk_core paths have a 10 ns period, so the worst setup
+path there is the crossing bound of 888.9 ps between the clocks.
