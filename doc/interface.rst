@@ -264,7 +264,8 @@ Reset
 A reset of both domains (20 ns or more, both clocks running) drops every
 block in flight, makes no page valid, ends any pending swap and clears every
 sticky error. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``
-are 0 from the third clock edge of the reset onwards. Each domain leaves
+are 0 and known before the minimum pulse of 20 ns ends, and stay 0 until a
+block or a request arrives. Each domain leaves
 reset two or three of its clock edges after ``rst_n`` rises: a beat or a
 request sampled at the fourth rising edge after ``rst_n`` rises, or later,
 is taken normally. A block whose ``in_sob`` came earlier is not seen, and
