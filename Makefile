@@ -45,7 +45,7 @@ export PNR_THREADS
 export RESULTS_DIR
 export REPORTS_DIR
 
-.PHONY: all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE
+.PHONY: handoff all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
@@ -181,6 +181,15 @@ $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
 	VIEW_CORNER=fast $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_fast.log
 
 views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+
+# hand-off: GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDCs and the Vt mix report in one folder
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: views $(BUILD)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS_DIR)/* $(BUILD)/6_final.gds $(HANDOFF_DIR)/
+	python3 checks/vt_mix.py $(BUILD)/6_final.def > $(HANDOFF_DIR)/$(DESIGN)_vt_mix.txt
 
 # pictures are drawn from the DEF, which openroad reads
 $(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.odb flow/picture.tcl

@@ -120,8 +120,9 @@ sign-off (about 19 minutes at 12 cores) and then the project's
 own scripts on the final layout (`make own-checks`). Other targets: `make
 synth`, `make place`, `make gds`, `make views` (GDS, LEF, Liberty at SS and
 FF, netlist, SPEF, SDC under `build/cde_slice/views` and `build/cde_slice`),
-`make picture`, `make equiv NETLIST=...`, `make scan-flush NETLIST=...`,
-`make synth-edge2`. Build outputs go to `build/`, which may be a link to a
+`make handoff` (those views, the GDS and the Vt mix report in
+`build/cde_slice/handoff`), `make picture`, `make equiv NETLIST=...`,
+`make scan-flush NETLIST=...`, `make synth-edge2`. Build outputs go to `build/`, which may be a link to a
 cache folder.
 
 The project needs the machine's sign-off command `signoff`, the tools
