@@ -1,4 +1,6 @@
 run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells
+01_trial_place edge taps 2 (placement),place,46.8,0.0,,,,,39976
+01_trial_place edge taps 4 (placement),place,47.7,0.0,,,,,44483
 03_clock_tree scan_en free,cts,-1694.2,-15513832.9,,,,7394.7,
 03_clock_tree false path from scan_en,cts,30.1,0.0,10.0,,,7545.6,
 04_macro_pin_access planned floorplan,route,,,,0,315,,
@@ -11,5 +13,6 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 06_vt_recovery after (sign-off),final,13.5,0.0,8.9,0,0,7657.8,48146
 07_power_grid before: mesh 21.6 um (sign-off; ir failed),final,31.6,0.0,10.2,0,0,7581.0,47537
 07_power_grid after: mesh 7.2 um and macro M5 straps (sign-off; ir passed),final,14.1,0.0,10.0,0,0,7669.6,48179
+08_first_signoff (sign-off; ir failed),final,31.6,0.0,10.2,0,0,7581.0,47537
 09_signoff_pass run two (sign-off; ir rows stale),final,14.1,0.0,10.0,0,0,7669.6,48179
 09_signoff_pass run three (sign-off PASS),final,13.9,0.0,10.6,0,0,7655.6,48010
