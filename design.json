@@ -64,7 +64,7 @@
   ],
   "timescale": "1ns/1ps"
  },
- "spec": "spec/cde_slice.rst",
+ "spec": "doc/cde_slice.rst",
  "model": "model/cde_model.py",
  "macros": [
   "fakeregfile_64x64",

@@ -740,5 +740,5 @@ Valid, first and tag registers are not gated and are reset.
 Review findings
 ===============
 
-.. include:: ../doc/design_review.rst
+.. include:: design_review.rst
    :start-line: 4

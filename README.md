@@ -81,7 +81,7 @@ its commit.
 ## What is closed and what is open
 
 Closed, at commit 5d423a6 for the layout and af937ec for its records:
-- specification (`spec/cde_slice.rst`), interface (`doc/interface.rst`),
+- specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
   integration notes, design review table (`doc/design_review.rst`, every
   finding covered and passing);
 - reference model and its 29 self-tests;
@@ -143,7 +143,7 @@ equivalence), Verilator, OpenROAD for pictures, KLayout and Python 3.
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits |
-| `spec/`, `doc/` | specification, interface, integration notes, design review, pictures |
+| `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
 The pictures in `doc/img/` are made by `make picture` and scaled to 900
