@@ -2,9 +2,10 @@
 # Source: Requirements (Targets, Function, Memories). Hardened flat: one level.
 kind = "block"
 kit = "asap7"
-# Planned size: about 52,000 cells (estimate); the ceiling is twice that,
+# Planned size: about 42,000 synthesized cells at four edge taps (the first
+# synthesis; the early estimate was 52,000). The ceiling is twice that,
 # since synthesis settings alone move the count by half.
-cells = 104000
+cells = 84000
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -90,3 +91,9 @@ min = 48
 [[goal]]
 figure = "bench_latency_cycles"      # first input beat to first output beat
 max = 130
+
+# Outline, fixed at RTL freeze: die 190.782 x 89.100 um (core 186.462 x 84.780 um,
+# 2.2:1, long edge south, 53% utilization at the floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 17000
