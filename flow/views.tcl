@@ -7,9 +7,11 @@ set views $::env(VIEWS_DIR)
 set tag [dict get $timing_corners $view_corner]
 
 # functional mode, from a copy of the constraints without set_driving_cell, which the model
-# would count into every arc from a port; the clocks are propagated through the built tree
+# would count into every arc from a port; the clocks are propagated through the built tree.
+# scan_en stays free: held at 0 it would have no arc in the models, and this timer then also
+# timed one twiddle path 15.7 ps slower than the sign-off's timer (clk_core minimum period 894.5 ps)
 set ::clock_tree_built 1
-read_constraints $::env(VIEW_SDC) 0
+read_constraints $::env(VIEW_SDC) 1
 set_parasitics_model
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
