@@ -45,7 +45,7 @@ export PNR_THREADS
 export RESULTS_DIR
 export REPORTS_DIR
 
-.PHONY: handoff all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE
+.PHONY: handoff all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE leakage margin
 all: place
 
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
@@ -169,9 +169,8 @@ VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
 VIEW_ENV = DB=$(BUILD)/6_final.odb VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR)
 
 # the timing models are written without the input drivers, which they would count into every arc
-$(VIEW_SDC): $(SDC) $(SDC_SHIFT)
+$(VIEW_SDC): $(SDC)
 	@mkdir -p $(@D)
-	cp $(SDC) $(SDC_SHIFT) $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
 $(VIEWS_DIR)/$(DESIGN)_SS.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
@@ -180,16 +179,85 @@ $(VIEWS_DIR)/$(DESIGN)_SS.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
 $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
 	VIEW_CORNER=fast $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_fast.log
 
-views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+# constraints that stand alone, one for each mode and corner. Their port delays count from the clock's edge
+# at the port, so each file carries the clock arrival that the layout gives at its corner, timed by openroad
+# on the final netlist with the SPEF of that corner.
+LIBERTY_SS := $(LIBERTY)
+LIBERTY_FF := $(subst _SS_nldm_,_FF_nldm_,$(LIBERTY))
+HANDOFF_SDC_FUNC := $(VIEWS_DIR)/$(DESIGN)_func_SS.sdc $(VIEWS_DIR)/$(DESIGN)_func_FF.sdc
+HANDOFF_SDC_SHIFT := $(VIEWS_DIR)/$(DESIGN)_shift_SS.sdc $(VIEWS_DIR)/$(DESIGN)_shift_FF.sdc
+HANDOFF_TIMER := openroad -no_init -no_splash -threads 2 -exit
 
-# hand-off: GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDCs and the Vt mix report in one folder
+define handoff_sdc
+	@mkdir -p $(LOGS_DIR)
+	HANDOFF_SOURCE=$(1) HANDOFF_CORNER=$* HANDOFF_TOP=$(DESIGN) HANDOFF_LEF="$(LEFS)" \
+	HANDOFF_LIBERTY="$(LIBERTY_$*) $(MACRO_LIBERTY)" HANDOFF_NETLIST=$(BUILD)/6_final.v \
+	HANDOFF_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef HANDOFF_OUT=$@ \
+	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS_DIR)/$(notdir $(basename $@)).log
+endef
+
+# the SPEF of a corner comes with its Liberty model
+$(HANDOFF_SDC_FUNC): $(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(SDC) $(VIEWS_DIR)/$(DESIGN)_%.lib flow/handoff_sdc.tcl
+	$(call handoff_sdc,$(SDC))
+
+$(HANDOFF_SDC_SHIFT): $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN)_%.lib flow/handoff_sdc.tcl
+	$(call handoff_sdc,$(SDC_SHIFT))
+
+# copies of the project's SDCs left by earlier builds source the sign-off's helper, so they leave the views
+views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT)
+	rm -f $(VIEWS_DIR)/$(notdir $(SDC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
+
+# the hand-off SDCs timed against the project's on the hand-off netlist and SPEF, within 1 ps.
+# It checks the files as they are and builds none. HANDOFF_CASES narrows it, as in "func:SS".
+.PHONY: handoff-sdc-qa
+handoff-sdc-qa:
+	@mkdir -p $(LOGS_DIR)
+	HANDOFF_VIEWS=$(VIEWS_DIR) HANDOFF_LEF="$(LEFS)" HANDOFF_LIBERTY_SS="$(LIBERTY_SS)" HANDOFF_LIBERTY_FF="$(LIBERTY_FF)" \
+	HANDOFF_MACRO_LIBERTY="$(MACRO_LIBERTY)" HANDOFF_LOGS=$(REPORTS_DIR)/handoff_sdc $(if $(HANDOFF_CASES),HANDOFF_CASES="$(HANDOFF_CASES)") \
+	  openroad -no_init -no_splash -exit checks/handoff_sdc.tcl 2>&1 | tee $(LOGS_DIR)/handoff_sdc_qa.log
+
+# the Liberty models and the LEF held to the netlist, the pin plan and the die
+.PHONY: views-qa
+views-qa:
+	python3 checks/views.py --views $(VIEWS_DIR) --def $(BUILD)/6_final.def --table $(REPORTS_DIR)/boundary_arcs.rst
+
+# leakage at TT and SS before and after the return to RVT, from the routed and the final DEF
+LEAKAGE := $(REPORTS_DIR)/leakage.txt
+
+$(LEAKAGE): $(BUILD)/5_route.odb $(BUILD)/6_final.odb flow/report_leakage.tcl
+	rm -f $@.new
+	LABEL="before the return to RVT (5_route)" DEF=$(BUILD)/5_route.def REPORT=$@.new \
+	  $(PICTURE_TOOL) -no_init -exit flow/report_leakage.tcl > $(LOGS_DIR)/leakage_before.log 2>&1
+	LABEL="after the return to RVT (6_final)" DEF=$(BUILD)/6_final.def REPORT=$@.new \
+	  $(PICTURE_TOOL) -no_init -exit flow/report_leakage.tcl > $(LOGS_DIR)/leakage_after.log 2>&1
+	mv $@.new $@
+	cat $@
+
+leakage: $(LEAKAGE)
+
+# setup at SS and hold at FF in each mode, with the units that own the hundred worst endpoints
+$(REPORTS_DIR)/margin_%.txt: $(BUILD)/6_final.odb flow/report_margin.tcl constraints/$(DESIGN)_%.sdc
+	DB=$(BUILD)/6_final.odb MODE=$* MODE_SDC=constraints/$(DESIGN)_$*.sdc SPEF=$(BUILD)/6_final.spef REPORT=$@ \
+	  $(PNR_CMD) flow/report_margin.tcl 2>&1 | tee $(LOGS_DIR)/margin_$*.log
+
+margin: $(REPORTS_DIR)/margin_func.txt $(REPORTS_DIR)/margin_shift.txt
+
+# hand-off: GDS, LEF, netlist, Liberty and SPEF at SS and FF, the stand-alone SDCs, the Vt mix report
+# and the leakage before and after the return to RVT, with a manifest of checksums and the commit
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_SS.spef $(DESIGN)_FF.spef \
+  $(notdir $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT))
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(DESIGN).gds $(DESIGN)_vt_mix.txt $(DESIGN)_leakage.txt
 
-handoff: views $(BUILD)/6_final.gds
+handoff: views $(BUILD)/6_final.gds $(LEAKAGE)
+	$(MAKE) --no-print-directory views-qa handoff-sdc-qa
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(VIEWS_DIR)/* $(BUILD)/6_final.gds $(HANDOFF_DIR)/
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	python3 checks/vt_mix.py $(BUILD)/6_final.def > $(HANDOFF_DIR)/$(DESIGN)_vt_mix.txt
+	cp $(LEAKAGE) $(HANDOFF_DIR)/$(DESIGN)_leakage.txt
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES)
 
 # pictures are drawn from the DEF, which openroad reads
 $(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.odb flow/picture.tcl

@@ -49,3 +49,4 @@ own-checks: $(SIGNED).gds
 	python3 checks/scan_chains.py $(SIGNED).def
 	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(SIGNED).def --settings flow/settings.tcl
 	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl
+	$(MAKE) views-qa
