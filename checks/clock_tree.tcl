@@ -1,10 +1,14 @@
 # run from the project's root: CHECK_DEF=DEF openroad -no_init -exit checks/clock_tree.tcl
-# (CHECK_SDC is optional; CHECK_SPEF gives extracted wires, else wires are estimated from placement)
+# (CHECK_SDC is optional; CHECK_SPEF gives extracted wires, else wires are estimated from placement;
+# CHECK_CORNER is SS, TT or FF, SS by default)
 
 # the tree's nominal spread at each clock's registers, as a share of its period:
 # with it every register lies within the band that sign-off gives port registers about the mean
 set skew_share 0.05
 set corner SS
+if {[info exists ::env(CHECK_CORNER)]} {
+  set corner $::env(CHECK_CORNER)
+}
 
 proc fail {message} {
   puts "error: $message"
@@ -134,8 +138,9 @@ proc check {} {
     set limit [expr {$skew_share * $period}]
     if {[llength $flops] > 0} {
       set flops [lsort -real $flops]
-      puts [format "%s: %d register clock pins from %.1f to %.1f ps (spread %.1f ps)" \
-        $name [llength $flops] [lindex $flops 0] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+      puts [format "%s at %s: %d register clock pins from %.1f to %.1f ps, mean %.1f ps (spread %.1f ps)" \
+        $name $corner [llength $flops] [lindex $flops 0] [lindex $flops end] \
+        [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] [expr {[lindex $flops end] - [lindex $flops 0]}]]
     }
     foreach macro_pin $macro_pins {
       puts "  register file clock pin $macro_pin ps"

@@ -109,3 +109,90 @@ sources.VSS = [
   ["M9", 115.56, 59.6], ["M9", 115.56, 66.8], ["M9", 115.56, 74.0],
   ["M9", 158.76, 59.6], ["M9", 158.76, 66.8], ["M9", 158.76, 74.0],
 ]
+
+# The project's own checks, each planted with a fault that it must find. The floorplan, placement and
+# simulation checks run on the layout through global placement, as in CI; those on the routed layout
+# or that take minutes run at a release.
+[[fault]]
+name = "utilization_rows_doubled"
+build = "python3 tests/faults/def_fault.py rows build/cde_slice/2_floorplan.def"
+command = "python3 checks/utilization.py build/cde_slice/2_floorplan.def"
+says = "FAIL utilization"
+needs = ["build/cde_slice/2_floorplan.def"]
+
+[[fault]]
+name = "floorplan_pin_on_north_edge"
+build = "python3 tests/faults/def_fault.py pin-north build/cde_slice/3_1_gpl.def --pin cfg_ack"
+command = "python3 checks/floorplan.py --floorplan build/cde_slice/2_floorplan.def --placed build/cde_slice/3_1_gpl.def --settings flow/settings.tcl"
+says = "pins on the north edge, first cfg_ack"
+needs = ["build/cde_slice/2_floorplan.def", "build/cde_slice/3_1_gpl.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/def_fault.py cut-chain build/cde_slice/3_1_gpl.def"
+command = "python3 checks/scan_chains.py build/cde_slice/3_1_gpl.def"
+says = "the chain reaches nothing"
+needs = ["build/cde_slice/3_1_gpl.def"]
+
+[[fault]]
+name = "scan_flush_chain_crossed"
+build = "python3 tests/scan/break_chain.py build/cde_slice/3_1_gpl.v build/cde_slice/3_1_gpl.v"
+command = "tests/scan/run.sh build/cde_slice/3_1_gpl.v build/fault_scan 1"
+says = "FAIL flush"
+needs = ["build/cde_slice/3_1_gpl.v"]
+
+[[fault]]
+name = "reset_check_missing_reset"
+patch = "tests/faults/oro_no_reset.patch"
+command = "make xcheck"
+says = "FAIL rtl idle out_valid: x or z"
+needs = ["build/cde_slice/1_synth.v"]
+
+[[fault]]
+name = "equivalence_one_gate"
+build = '''sed -i '0,/^ AND2x2_ASAP7_75t_\(R\|L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' build/cde_slice/3_1_gpl.v'''
+command = "make equiv"
+says = "FAIL: not equivalent"
+needs = ["build/cde_slice/3_1_gpl.v", "build/cde_slice/synth.sha", "build/cde_slice/verify/stages"]
+release = true
+
+[[fault]]
+name = "vt_mix_all_slvt"
+build = "python3 tests/faults/def_fault.py slvt build/cde_slice/6_final.def"
+command = "python3 checks/vt_mix.py build/cde_slice/6_final.def"
+says = "FAIL vt_mix"
+needs = ["build/cde_slice/6_final.def"]
+release = true
+
+[[fault]]
+name = "clock_tree_slow_leaf"
+build = "python3 tests/faults/spef_fault.py build/cde_slice/6_final.spef clknet_leaf_0_clk_core"
+command = "CHECK_DEF=build/cde_slice/6_final.def CHECK_SPEF=build/cde_slice/6_final.spef openroad -no_init -exit checks/clock_tree.tcl"
+says = "fail: clk_core skew"
+needs = ["build/cde_slice/6_final.def", "build/cde_slice/6_final.spef"]
+release = true
+
+# the hand-off views' own checks, on damaged copies of the final views
+[[fault]]
+name = "views_pin_on_north_edge"
+build = "python3 tests/faults/views_damage.py pin-north build/cde_slice/views build/views_damaged"
+command = "python3 checks/views.py --views build/views_damaged --def build/cde_slice/6_final.def"
+says = "in_data[5] is on north"
+needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.lib", "build/cde_slice/views/cde_slice_FF.lib", "build/cde_slice/views/cde_slice.lef", "build/cde_slice/6_final.def"]
+release = true
+
+[[fault]]
+name = "views_arc_deleted"
+build = "python3 tests/faults/views_damage.py arc-deleted build/cde_slice/views build/views_damaged"
+command = "python3 checks/views.py --views build/views_damaged --def build/cde_slice/6_final.def"
+says = "cfg_wdata[3] has no setup arc to clk_cfg"
+needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.lib", "build/cde_slice/views/cde_slice_FF.lib", "build/cde_slice/views/cde_slice.lef", "build/cde_slice/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_sdc_input_budget"
+build = "tclsh tests/faults/sdc_budget.tcl build/cde_slice/views/cde_slice_func_SS.sdc"
+command = "make handoff-sdc-qa HANDOFF_CASES=func:SS"
+says = "apart -50.000 ps"
+needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.spef", "build/cde_slice/views/cde_slice_func_SS.sdc"]
+release = true
