@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-unit test-signoff test-bench-edge2 early check-floorplan test-steps
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating early check-floorplan test-steps
 
-TEST_STEPS := test-model test-unit test-signoff test-bench-edge2 ci-place check-floorplan equiv scan-flush xcheck early
+TEST_STEPS := test-model test-unit test-signoff test-bench-edge2 test-gating ci-place check-floorplan equiv scan-flush xcheck early
 
 test: $(TEST_STEPS)
 
@@ -23,6 +23,10 @@ test-unit:
 test-bench-edge2:
 	bash tests/run_bench.sh 2
 
+# the bench with the clock-gating checker bound into every gate cell, at both edge-tap counts
+test-gating:
+	bash tests/gating/run.sh 4 2
+
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
@@ -37,8 +41,9 @@ SIGNED := $(BUILD)/6_final
 
 .PHONY: signoff own-checks
 
+# SIGNOFF_ARGS takes --release for the release bars and --record to renew runs/signoff.csv
 signoff: $(SIGNED).gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 own-checks: $(SIGNED).gds

@@ -451,6 +451,24 @@ Clock gates are ICGx1 cells behind the wrapper ``cde_icg``, with SE on
 ``scan_en``. Each unit's pipeline registers are gated by that unit's
 block-in-flight enable, and page and tap registers by their write enables.
 
+A unit's pipeline gate is open from the cycle in which a block's first word
+reaches the unit to the cycle before its last word leaves it, and while
+``rst`` is high. It is closed in every other cycle. The turn registers of
+``u_iro`` are open from the first cycle of a block's read frame to the end
+of the frame after it, 32 cycles, since their enable is the active bit of
+the current and the previous frame record, which change only at a frame
+end. The corner turn reads by frame, and its last word leaves in the sixth
+cycle of the next frame. The held set and the taps of ``u_td`` load once a
+block, in the cycle in which ``u_hist`` presents history word E - 1 and in
+the cycle after. The read registers of ``u_oro`` are open from the block's
+first read, ``ORO_READ_TO_OUT`` cycles before its first output beat,
+through the cycle of its last output beat, so that ``out_data`` returns to
+zero. The data register of ``u_in`` is open in the cycle after each input
+beat. ``u_hist`` opens its write register while a block's 16 words arrive
+from ``u_iro``, and its landing register while the block's 16 history words
+are read. The project's clock-gating run (``make test-gating``) holds every
+gate to these rules in each cycle of the bench's runs.
+
 Synchronizers
 =============
 
@@ -739,7 +757,8 @@ format (64 bits). Internal FD words are 80 bits, lane l in bits
 [(P * NPAIR + p) * 16 + 15 : (P * NPAIR + p) * 16].
 
 Every unit gates its pipeline registers through ``cde_icg`` with an enable
-that is high while a block is in flight in the unit, or ``rst`` is high.
+that is high while a block is in flight in the unit, or ``rst`` is high
+(Scan and clock gating gives each gate's exact rule).
 Valid, first and tag registers are not gated and are reset.
 
 Review findings

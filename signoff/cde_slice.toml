@@ -175,16 +175,16 @@ release = true
 # the hand-off views' own checks, on damaged copies of the final views
 [[fault]]
 name = "views_pin_on_north_edge"
-build = "python3 tests/faults/views_damage.py pin-north build/cde_slice/views build/views_damaged"
-command = "python3 checks/views.py --views build/views_damaged --def build/cde_slice/6_final.def"
+build = "python3 tests/faults/views_damage.py pin-north build/cde_slice/views build/views_damaged && cp build/views_damaged/* build/cde_slice/views/"
+command = "python3 checks/views.py --views build/cde_slice/views --def build/cde_slice/6_final.def"
 says = "in_data[5] is on north"
 needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.lib", "build/cde_slice/views/cde_slice_FF.lib", "build/cde_slice/views/cde_slice.lef", "build/cde_slice/6_final.def"]
 release = true
 
 [[fault]]
 name = "views_arc_deleted"
-build = "python3 tests/faults/views_damage.py arc-deleted build/cde_slice/views build/views_damaged"
-command = "python3 checks/views.py --views build/views_damaged --def build/cde_slice/6_final.def"
+build = "python3 tests/faults/views_damage.py arc-deleted build/cde_slice/views build/views_damaged && cp build/views_damaged/* build/cde_slice/views/"
+command = "python3 checks/views.py --views build/cde_slice/views --def build/cde_slice/6_final.def"
 says = "cfg_wdata[3] has no setup arc to clk_cfg"
 needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.lib", "build/cde_slice/views/cde_slice_FF.lib", "build/cde_slice/views/cde_slice.lef", "build/cde_slice/6_final.def"]
 release = true
@@ -196,3 +196,17 @@ command = "make handoff-sdc-qa HANDOFF_CASES=func:SS"
 says = "apart -50.000 ps"
 needs = ["build/cde_slice/views/cde_slice.v", "build/cde_slice/views/cde_slice_SS.spef", "build/cde_slice/views/cde_slice_func_SS.sdc"]
 release = true
+
+# the project's clock-gating run on the two mutants that hold u_td's pipeline gate open,
+# which the sign-off's bench cannot see from the ports
+[[fault]]
+name = "gating_td_valid_stuck"
+patch = "tests/faults/mutant_93_td_valid.patch"
+command = "bash tests/gating/run.sh 4"
+says = "clock gate u_td.u_pipe_icg open"
+
+[[fault]]
+name = "gating_td_product_stuck"
+patch = "tests/faults/mutant_103_td_product.patch"
+command = "bash tests/gating/run.sh 4"
+says = "clock gate u_td.u_pipe_icg open"
