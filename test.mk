@@ -41,7 +41,7 @@ SIGNED := $(BUILD)/6_final
 
 .PHONY: signoff own-checks
 
-# SIGNOFF_ARGS takes --release for the release bars and --record to renew runs/signoff.csv
+# SIGNOFF_ARGS takes --record to renew runs/signoff.csv, or --release for the release bars (not both)
 signoff: $(SIGNED).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks

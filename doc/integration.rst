@@ -41,12 +41,167 @@ Timing at the boundary
      - mean clock arrival
 
 Budgets count from the mean arrival of the clock at the slice's registers,
-so the chip's clock tree must deliver clk_core to each slice's pin with the
-slice's insertion delay accounted for (the README gives it once the tree is
-built). Every port is timed with a BUFx4 driver and a 10 fF load.
+so the chip's clock tree must deliver clk_core to each slice's pin early by
+the slice's own insertion delay (Clock insertion delay, below). Every port
+is timed with a BUFx4 driver and a 10 fF load.
 
 ``in_*`` go straight into flops and ``out_*`` come straight from flops, so
 the slice adds no logic to either budget.
+
+Boundary arcs
+=============
+
+The Liberty models time every port from the slice's clock pin, so the
+slice's own clock tree lies inside each arc. A negative setup figure means
+that the data may arrive after the clock edge at the pin. Each figure is the
+worst of its group over its ports and both edges, read from the models of
+the final layout by ``make views-qa`` (``checks/views.py --table``; layout
+of commit 5d423a6). ``rst_n`` has setup arcs only, since its hold is a
+false path. The models are written with ``scan_en`` free, so it has arcs to
+both clocks, although it is held constant in each mode.
+
+.. list-table:: setup and hold at the pins, worst of each group, ps (20 ps clock and 20 ps data transition)
+   :header-rows: 1
+
+   * - inputs
+     - clock
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``in_*``
+     - clk_core
+     - -62.6
+     - 223.6
+     - -51.5
+     - 134.7
+   * - ``cfg_*``
+     - clk_cfg
+     - 476.9
+     - 105.0
+     - 218.2
+     - 65.7
+   * - ``scan_in[6:0]``
+     - clk_core
+     - -51.9
+     - 238.8
+     - -56.6
+     - 140.1
+   * - ``scan_in[7]``
+     - clk_cfg
+     - -43.2
+     - 102.0
+     - -27.1
+     - 61.0
+   * - ``scan_en``
+     - clk_core
+     - 1008.1
+     - 345.7
+     - 486.0
+     - 196.5
+   * - ``scan_en``
+     - clk_cfg
+     - 541.6
+     - -5.3
+     - 270.1
+     - -10.0
+   * - ``rst_n``
+     - clk_core
+     - -200.3
+     - no arc
+     - -111.2
+     - no arc
+   * - ``rst_n``
+     - clk_cfg
+     - -61.2
+     - no arc
+     - -34.0
+     - no arc
+
+.. list-table:: clock to output, worst of each group, ps (20 ps clock transition, 10 fF load)
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - clock to output at SS
+     - clock to output at FF
+     - shortest at FF
+   * - ``out_*``
+     - clk_core
+     - 648.2
+     - 323.0
+     - 248.9
+   * - ``cfg_*``
+     - clk_cfg
+     - 445.4
+     - 219.2
+     - 181.2
+   * - ``scan_out[6:0]``
+     - clk_core
+     - 662.4
+     - 347.5
+     - 278.4
+   * - ``scan_out[7]``
+     - clk_cfg
+     - 445.3
+     - 218.8
+     - 210.5
+
+
+Clock insertion delay
+=====================
+
+The slice's clock trees, from the clock pin to every register and
+register-file clock pin, on the final layout with its extracted wires and
+no derate (``checks/clock_tree.tcl`` with ``CHECK_CORNER`` set, on the
+layout of commit 5d423a6). The chip's tree balances each slice's pin
+against the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register
+     - mean
+     - latest register
+     - register files
+   * - clk_core
+     - SS
+     - 319.7 ps
+     - 325.8 ps
+     - 355.3 ps
+     - 315.4 to 350.5 ps
+   * - clk_core
+     - TT
+     - 227.6 ps
+     - 234.5 ps
+     - 250.5 ps
+     - 224.5 to 248.1 ps
+   * - clk_core
+     - FF
+     - 174.8 ps
+     - 182.6 ps
+     - 191.3 ps
+     - 173.0 to 189.4 ps
+   * - clk_cfg
+     - SS
+     - 189.3 ps
+     - 195.6 ps
+     - 197.3 ps
+     - 148.1 ps (``u_coef_ram`` write clock)
+   * - clk_cfg
+     - TT
+     - 131.4 ps
+     - 138.2 ps
+     - 139.6 ps
+     - 102.2 ps
+   * - clk_cfg
+     - FF
+     - 98.2 ps
+     - 105.4 ps
+     - 107.2 ps
+     - 76.5 ps
 
 Latency and throughput
 ======================
@@ -70,28 +225,202 @@ Reset
 =====
 
 ``rst_n`` is asynchronous and must stay low for 20 ns or more with both
-clocks running. The first beat or request is taken at the fourth rising
-edge of its clock after ``rst_n`` rises.
+clocks running. Each clock domain leaves reset through its own two-flop
+synchronizer, two or three of its clock edges after ``rst_n`` rises. The
+first beat or request is taken at the fourth rising edge of its clock after
+``rst_n`` rises. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``
+are 0 before the 20 ns pulse ends. After reset no page is valid, so the
+chip must load a filter (Configuration sequence) before the output means
+anything. A reset of one domain alone is specified in the interface
+document (cde_slice interface, Reset).
 
 Scan
 ====
 
-Eight muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
-clk_core and chain 7 on clk_cfg. Both clocks run at 10 ns in shift. The
-scan flops have only an inverting output, so data inverts at every flop.
-Clock gates open while ``scan_en`` is high.
+Eight muxed-D chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 6 are on clk_core and chain 7 on clk_cfg. Both clocks run at 10 ns in
+shift, and ``scan_en`` = 1 selects shift in both domains. Clock gates open
+while ``scan_en`` is high.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inversions, scan input to scan output
+     - data at ``scan_out``
+   * - 0 to 6
+     - clk_core
+     - 1,360 each
+     - even (1,370 to 1,418)
+     - as shifted in
+   * - 7
+     - clk_cfg
+     - 191
+     - odd (197)
+     - inverted
+
+The scan flops have only an inverting output, so data inverts at every flop,
+and the inverters between them come in pairs. The figures come from the
+chain trace of the scan flush on the final netlist (``make scan-flush
+NETLIST=build/cde_slice/6_final.v``).
+
+``scan_en`` is a static mode pin. It reaches every scan flop and clock
+gate through a buffer tree, so it may change only while the clocks run at
+the 10 ns shift period or are stopped, and must settle within the setup
+time that the Liberty models give it (Boundary arcs). ``scan_en`` must be 0
+in functional mode. There is no at-speed capture with ``scan_en`` switching
+at 1.125 GHz.
+
+Power and supply grid
+=====================
 
 Supply pins are the M9 straps of VDD and VSS. The static IR-drop limit of
-3% per rail belongs to the slice alone; the chip's own grid adds its drop on
-top.
+3% per rail belongs to the slice alone, and the chip's own grid adds its
+drop on top.
+
+The drop analysis assumes that the chip feeds the slice through bumps on
+its M9 straps, and this is a requirement on the chip's bump plan:
+
+- each rail has bumps 43.2 um apart along two rows, 44.5 um apart
+  (y = 22.3 um and 66.8 um from the die's south edge);
+- the rows of one rail are staggered by 21.6 um, and the VSS bumps sit
+  10.8 um from the VDD bumps, so the two rails alternate along each row;
+- each bump is a 16 um pad over one M9 strap, which it feeds at three
+  points 7.2 um apart;
+- VDD has 8 bumps (24 feed points) and VSS 9 (27 feed points) on this die.
+
+The exact feed points are listed in ``signoff/cde_slice.toml`` under
+``[power]``. A chip plan with fewer or farther bumps must repeat the drop
+analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power on the workload at TT
+     - 76.4 mW, of which 40.5 mW are the register files
+     - sign-off power, workload run
+   * - leakage at TT, after the return to RVT
+     - 0.668 mW (standard cells 0.024 mW, register files 0.645 mW)
+     - ``make leakage``
+   * - leakage at SS, after the return to RVT
+     - 0.838 mW (standard cells 0.194 mW)
+     - ``make leakage``
+   * - leakage at TT and SS before the return to RVT
+     - 0.688 mW and 0.965 mW
+     - ``make leakage``
+   * - threshold mix of the standard cells
+     - RVT 89.31%, LVT 7.24%, SLVT 3.46%
+     - ``checks/vt_mix.py`` on the final layout
+   * - static drop at 3 and 2 mW per register file over their Liberty power
+     - 2.08% VDD, 2.03% VSS (estimate: typical-only register-file views)
+     - sign-off ir
+
+Timing margin
+=============
+
+The signed-off layout leaves little setup margin at SS in functional mode,
+so a later ECO starts close to zero on the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+   * - func
+     - +13.9 ps
+     - +10.6 ps
+   * - shift
+     - +502.4 ps
+     - +10.6 ps
+
+The figures are the sign-off's (run record 09). On the flow's own
+extraction the hundred worst functional setup endpoints at SS lie between
++10.0 and +11.4 ps: 31 in ``u_fft``, 30 in ``u_td``, 24 in ``u_ifft``, 13 in
+``u_cmul`` and 2 in ``u_sum``. The hundred worst hold endpoints at FF lie
+between +10.6 and +14.1 ps, spread over ``u_fft`` (27), ``u_cfg`` (26),
+``u_ifft`` (13), ``u_td`` (11) and the smaller units (``make margin``).
+
+The return to RVT sets this margin. It swaps a cell only where its setup
+slack is at least ``setup_margin`` plus ``recover_slack_guard`` (10 + 10 ps,
+``flow/settings.tcl``), and keeps a swap only while setup stays at or above
+``setup_margin`` and hold at ``hold_margin`` (10 ps each). Every path that
+had more than that spare was spent. An ECO that needs more room can rerun
+the recovery stage from the routed database (``5_route.odb``) with a larger
+``setup_margin``, at the price of more LVT and SLVT cells and more leakage.
+
+Not analysed
+============
+
+The sign-off and the project's own checks leave these out:
+
+- crosstalk (signal-integrity) delay and noise, since no timer here models
+  coupling and the kit's libraries carry no noise data;
+- current density (electromigration), since the kit gives no current
+  limits. The largest strap current was recorded in run record 07;
+- dynamic voltage drop, since only the static drop is analysed;
+- the drop with any feed points other than those listed above;
+- timing, power and the drop with register-file views at SS and FF, since
+  the kit has typical views only; those figures are estimates;
+- DRC over the whole die: the sign-off judges 36 of its 180 windows;
+- metal fill and density, and timing with fill;
+- stuck-at test coverage, since no ATPG was run. Only the chains' shift
+  is simulated;
+- timed gate-level simulation: the netlist simulations run without delays;
+- a full proof in the sign-off's own comparison of RTL and netlist, where
+  1,663 of 30,251 compare points rest on 20,000 random cycles. The
+  project's equivalence proof covers the whole netlist.
 
 Hand-off views
 ==============
 
-``make views`` builds the GDS, the LEF abstract, Liberty models at SS and
-FF, the final netlist, SPEF and the SDCs under ``build/cde_slice/views``.
+``make handoff`` gathers the views of the final layout in
+``build/cde_slice/handoff`` with a ``MANIFEST`` of each file's SHA-256 and
+the commit that built them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``cde_slice.gds``
+     - layout, with the register files as empty cells of their names
+   * - ``cde_slice.lef``
+     - abstract: die, pins, obstructions, supply straps on M9
+   * - ``cde_slice.v``
+     - final netlist
+   * - ``cde_slice_SS.lib``, ``cde_slice_FF.lib``
+     - timing models at SS and FF, each written in a session of its own
+   * - ``cde_slice_SS.spef``, ``cde_slice_FF.spef``
+     - extracted parasitics (the kit has one set of extraction rules)
+   * - ``cde_slice_func_SS.sdc``, ``cde_slice_func_FF.sdc``,
+       ``cde_slice_shift_SS.sdc``, ``cde_slice_shift_FF.sdc``
+     - constraints by mode and corner, standing alone
+   * - ``cde_slice_vt_mix.txt``
+     - threshold mix of the standard cells
+   * - ``cde_slice_leakage.txt``
+     - leakage at TT and SS before and after the return to RVT
+
+The hand-off SDCs need no other file. Their port delays count from the
+clock's edge at the slice's clock port. An input's delay is its budget plus
+the clock arrival at the register nearest the mean arrival at that corner
+(the late arrival for ``-max``, the early one for ``-min``), and an output's
+delay is its budget less that arrival. Each file names that register and
+states its arrivals in its first lines. The delays hold only with the
+clocks propagated through the slice's own tree. ``make handoff-sdc-qa``
+times each file against the project's own constraints on the hand-off
+netlist and SPEF, per mode, corner and port group, within 1 ps.
+
+In shift mode OpenSTA, reading the kit's sequential Liberty as it stands,
+passes no clock through a clock gate whose test enable is held at 1, so
+9,245 of the 9,716 register clock pins have no clock there, and the shift files' arrivals come from the
+471 ungated registers, about 4 ps from the functional mean at SS. The
+sign-off times every register in shift mode.
+
 Figures that rest on the register files' typical-only timing views are
 estimates.

@@ -58,8 +58,9 @@ After the fix
      - pass, 7 of 7
      - 135 s
 
-Three mutants survive. None can be caught by a test, so the bench was left
-as it was:
+Three mutants survive the sign-off's mutants check. Survivor 8 cannot be
+caught by any test. Survivors 93 and 103 change no output, and are caught
+by the project's clock-gating run (below):
 
 - Survivor 8, ``rtl/cde_twmul.sv`` line 50: bit 6 of ``product_ri +
   product_ir`` stuck at 0 before ``+ HALF`` and ``>>> 8``. HALF is 128, so
@@ -76,3 +77,41 @@ as it was:
   at both edge-tap counts, showed differences in ``u_td``'s output in 72 to
   6,809 cycles a run and none in any cycle that ``u_sum`` takes. This rests
   on that argument and simulation, not on a proof.
+
+The clock-gating rule
+=====================
+
+The specification asks for clock gating, and a gate that never closes
+spends the power that the gating saves, so survivors 93 and 103 are a real
+fault that no output shows. A checker bound into the gate cell inside the
+sign-off's bench was refused: the sign-off's design check counts a bind as
+the bench reaching inside the design (item ``bench/inside``), and its gate
+simulations turn every cell into inline logic, so a bind has nothing to
+attach to there.
+
+The check therefore runs as the project's own: ``tests/gating/run.sh``
+(``make test-gating``, in CI) builds the top-level bench with a checker
+bound into every ICGx1 cell. It rebuilds the frame counter from the ports
+and judges each of the 21 gates in every cycle against its rule in the
+specification (Scan and clock gating). On the clean tree all 14 runs pass
+at both edge-tap counts, in about 2 minutes at 4 threads. With either
+mutant applied as a patch (``tests/faults/mutant_93_td_valid.patch``,
+``mutant_103_td_product.patch``) all 7 runs at E = 4 still give BENCH PASS
+and fail the check: "clock gate u_td.u_pipe_icg open in 1491 of 1491 cycles
+in which it must be closed" (run workload). Both patches are sign-off
+faults, so the catch is repeated in every whole run. The sign-off's mutants
+figure stays at 29 of 30 and 18 of 20, since it runs only its own bench.
+
+The same checker found the turn gate of ``u_iro`` open for the whole frame
+after a block's read frame. That is the unit's design: its enable is the
+active bit of the current and the previous frame record, which change only
+at a frame end, and the specification now states the rule. It is coarser
+than the corner turn needs. When no block follows, the gate clocks its 320
+registers for 12 of its 32 open cycles with no data. A copy of the RTL with
+the enable narrowed to the phases that load data passed all 7 runs; the
+RTL is frozen, so this stays a listed weakness.
+
+The checker's limits: the swap-driven gates of ``u_ctrl`` and ``u_cfg`` are
+judged only outside the bench's whole swap window, and host-write gates
+only outside the whole request, so a wrong opening inside those spans is
+not caught. It runs on the RTL only, with one seed.
