@@ -132,3 +132,131 @@ error path, C costs margin or leaves a target unproven.
        synchronized request's rising edge, a simultaneous error wins.
      - bench run ``errors``; unit bench of ``u_cfg`` and ``u_ctrl``
      - pass
+
+Hand-off review
+===============
+
+The landed layout, constraints and records were reviewed again before the
+hand-off, against the frozen outline. Each finding below was given a
+failing case and a covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - H-1
+     - The specification's limits changed at RTL freeze (frozen die area of
+       at most 17,000 um2, cell ceiling 84,000), so the project's copy
+       differed and the lock check failed.
+     - C
+     - Limits copied again. The specification and the README say that
+       52,000 cells was an early estimate and that the full design at
+       E = 4 is about 42,000 cells, with nothing padded or cut.
+     - sign-off lock and goals (die 16,998.7 um2)
+     - pass
+   * - H-2
+     - Mutants 93 and 103 hold the clock-gate enable of ``u_td``'s pipeline
+       at 1. Every output stays bit-exact, so no test failed, yet the gate
+       never closes.
+     - C
+     - The specification states each gate's rule. A bind into the gate
+       cell cannot go into the sign-off's bench, which refuses it as
+       reaching inside the design, so the project's clock-gating run holds
+       every gate to its rule in each cycle. The design and the draw are
+       unchanged. Survivor 8 stays, proved equivalent.
+     - ``make test-gating`` (14 runs); faults ``gating_td_valid_stuck``
+       and ``gating_td_product_stuck``
+     - pass: both mutants fail the gating run; the sign-off still lists
+       them as survivors (29 of 30, 18 of 20)
+   * - H-3
+     - The bad-input tests of the project's own checks were run by hand, so
+       a check that stops being able to fail would go unseen.
+     - C
+     - Each becomes a sign-off fault (``tests/faults/``): utilization,
+       floorplan and pin sides, scan chain lengths, scan flush and the
+       four-state reset check in every run; equivalence, Vt shares, clock
+       skew, the views check and the hand-off SDC check at a release.
+     - sign-off faults
+     - pass: 7 of 7 in a whole run, 13 of 13 at the release (run record 11)
+   * - H-4
+     - Run record 07 addressed a section to a role outside the design and
+       left a reading of the limits open.
+     - C
+     - Rewritten as a plain note: the drop is judged on the register
+       files' Liberty power plus the specification's 2 and 3 mW (40.5 mW
+       where those figures alone give 12 mW), and meets 3% on it. Every
+       document and record was read once for the same fault.
+     - reading of ``doc/`` and ``runs/``
+     - pass
+   * - H-5
+     - Setup at SS ends at +13.9 ps after the return to RVT, so a later
+       ECO starts with no slack on the worst paths.
+     - C
+     - No design change. The README and the integration notes give the
+       margin per mode, the units of the hundred worst endpoints and how
+       the recovery's margin is set.
+     - ``make margin``; sign-off slack
+     - pass (documented)
+   * - H-6
+     - Crosstalk, current density, dynamic drop and the assumed feed
+       points were not listed as unanalysed.
+     - C
+     - One list, "Not analysed", in the README and the integration notes;
+       the feed points are stated as a requirement on the chip.
+     - reading of the README and integration notes
+     - pass
+   * - H-7
+     - The hand-off SDCs sourced the sign-off's own Tcl file, so another
+       timer failed at the first line.
+     - B
+     - One stand-alone SDC per mode and corner, with port delays as
+       numbers: budget plus (inputs) or less (outputs) the clock arrival
+       of the reference register at that corner (``flow/handoff_sdc.tcl``).
+     - ``make handoff-sdc-qa``: worst setup and hold per mode, corner and
+       port group equal the project's within 1 ps; fault
+       ``handoff_sdc_input_budget``
+     - pass
+   * - H-8
+     - The Liberty models and the LEF were written unchecked. The check
+       then found that ``scan_en`` had no arc (the models were written
+       with it held at 0) and that the SS model gave clk_core a minimum
+       period of 894.5 ps, from one twiddle path that the layout's timer
+       put 15.7 ps behind the sign-off's timer under that case analysis.
+     - B
+     - Models written with ``scan_en`` free: they carry its arcs, every
+       other arc moves by 0.008 ps or less, and the SS minimum period is
+       878.9 ps. ``checks/views.py`` holds ports, directions, arcs, the
+       die and the pin plan.
+     - ``make views-qa``; faults ``views_pin_on_north_edge`` and
+       ``views_arc_deleted``
+     - pass
+   * - H-9
+     - The integration notes left the clock insertion delay to the README
+       and said nothing of the feed points.
+     - C
+     - The notes give insertion delays at SS, TT and FF, the feed points
+       as a requirement, power, leakage, the Vt mix, the scan protocol,
+       the reset sequence and what was not analysed.
+     - ``checks/clock_tree.tcl`` at each corner; ``make leakage``
+     - pass
+   * - H-10
+     - The specification stood in ``spec/``, away from the other hand-off
+       documents.
+     - C
+     - Moved to ``doc/cde_slice.rst``; README, design.json and references
+       follow.
+     - sign-off design (reads the specification's path)
+     - pass
+   * - H-11
+     - No release had been declared.
+     - C
+     - ``make handoff`` gathers every view with a manifest of checksums
+       and the commit; release 1.0 in the README and ``doc/release.rst``.
+     - ``signoff run --release``; ``make handoff`` from a clean checkout
+     - pass: release 1.0 at commit ed26069 (run record 11)

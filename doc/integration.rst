@@ -56,7 +56,7 @@ slice's own clock tree lies inside each arc. A negative setup figure means
 that the data may arrive after the clock edge at the pin. Each figure is the
 worst of its group over its ports and both edges, read from the models of
 the final layout by ``make views-qa`` (``checks/views.py --table``; layout
-of commit 5d423a6). ``rst_n`` has setup arcs only, since its hold is a
+of release 1.0, commit ed26069). ``rst_n`` has setup arcs only, since its hold is a
 false path. The models are written with ``scan_en`` free, so it has arcs to
 both clocks, although it is held constant in each mode.
 
@@ -154,7 +154,7 @@ Clock insertion delay
 The slice's clock trees, from the clock pin to every register and
 register-file clock pin, on the final layout with its extracted wires and
 no derate (``checks/clock_tree.tcl`` with ``CHECK_CORNER`` set, on the
-layout of commit 5d423a6). The chip's tree balances each slice's pin
+layout of release 1.0, commit ed26069). The chip's tree balances each slice's pin
 against the mean.
 
 .. list-table::
@@ -339,7 +339,7 @@ so a later ECO starts close to zero on the worst paths.
      - +502.4 ps
      - +10.6 ps
 
-The figures are the sign-off's (run record 09). On the flow's own
+The figures are the sign-off's (release run, run record 11). On the flow's own
 extraction the hundred worst functional setup endpoints at SS lie between
 +10.0 and +11.4 ps: 31 in ``u_fft``, 30 in ``u_td``, 24 in ``u_ifft``, 13 in
 ``u_cmul`` and 2 in ``u_sum``. The hundred worst hold endpoints at FF lie

@@ -11,19 +11,36 @@ files.
 
 ![cde_slice, routed](doc/img/cde_slice_final.png)
 
-The routed layout (commit 5d423a6). The register files stand in a row above
-the south port strip, and the coefficient file sits on the north edge
-between the FFT (west half) and the IFFT (east half). The placement and the
-congestion map are in `doc/img/`.
+The routed layout of release 1.0 (commit ed26069). The register files stand
+in a row above the south port strip, and the coefficient file sits on the
+north edge between the FFT (west half) and the IFFT (east half). The
+placement and the congestion map are in `doc/img/`. The release build draws
+these pictures byte for byte as committed, and its recorded figures equal
+those of the layout first signed off at commit 5d423a6.
 
-**Signed off.** `signoff run signoff/cde_slice.toml` on the layout of
-commit 5d423a6 gives SIGNOFF PASS (28 checks; run record 09), and the
-project's own scripts pass on the same layout. The pending list is empty.
+## Release 1.0
+
+Release 1.0 is commit ed26069, and it is signed off. On a clean checkout of
+it, with an empty build folder:
+- `make signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS (28 checks,
+  faults 7 of 7) and the project's own scripts pass;
+- `signoff run signoff/cde_slice.toml --release` gives SIGNOFF PASS with
+  nothing open (29 checks, faults 13 of 13, record 21 of 21);
+- `make handoff` gathers the hand-off views with their manifest, and both
+  view checks pass.
+
+Its main figures are +13.9 ps of setup at SS and +10.6 ps of hold at FF in
+functional mode, 76.4 mW on the workload at TT, a static drop of 2.08% on
+VDD and 2.03% on VSS, 3.46% SLVT and 89.31% RVT cells, and leakage at TT of
+0.688 mW before and 0.668 mW after the return to RVT. The table below gives
+every target. The pending list is empty. What is closed, what is open and
+what was not analysed follow the table. Run record 11 has the reports, and
+`doc/release.rst` says what 1.0 contains.
 
 ## Targets and results
 
-Figures come from that run (`runs/signoff.csv`, run record 09) unless a row
-names another source.
+Figures come from the release run (`runs/signoff.csv`, run record 11) unless
+a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -38,7 +55,7 @@ names another source.
 | static IR drop per rail, 3 mW per 128x64 and 2 mW per 64x64 file | <= 3% | 2.08% VDD, 2.03% VSS (estimate: typical-only file views) | sign-off ir |
 | SLVT share of cells | <= 35% | 3.46% | `checks/vt_mix.py` on the final layout |
 | RVT share of cells | >= 30% | 89.31% | `checks/vt_mix.py` |
-| leakage at TT, before and after the return to RVT | on record | 0.692 mW before, 0.668 mW after (cells alone 0.047 and 0.024 mW) | sign-off power, run record 06 |
+| leakage at TT, before and after the return to RVT | on record | 0.688 mW before, 0.668 mW after (standard cells 0.043 and 0.024 mW); at SS 0.965 and 0.838 mW | `make leakage`; sign-off power gives 0.668 mW after |
 | signals on M1 to M7, power on M8 and M9 | | met | sign-off routing |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
 | cells | about 42,000 at four edge taps, ceiling 84,000 (52,000 was an early estimate) | 41,981 synthesized, 48,010 placed | sign-off size, placement |
@@ -81,56 +98,111 @@ cells, core 186.462 x 84.780 um at (2.16, 2.16) in a die of 190.782 x
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
+## Timing margin left for later changes
+
+The signed-off layout leaves +13.9 ps of setup at SS and +10.6 ps of hold
+at FF in functional mode, and +502.4 ps of setup and +10.6 ps of hold in
+shift mode (sign-off slack). The return to RVT spent every path's slack
+above the flow's margin: on the flow's own extraction the hundred worst
+setup endpoints at SS lie between +10.0 and +11.4 ps, 31 of them in
+`u_fft`, 30 in `u_td`, 24 in `u_ifft`, 13 in `u_cmul` and 2 in `u_sum`
+(`make margin`). The recovery stage swaps a cell to RVT only with
+`setup_margin` + `recover_slack_guard` (10 + 10 ps) of setup slack and keeps
+a swap only while setup stays at or above `setup_margin` and hold at
+`hold_margin` (10 ps each, `flow/settings.tcl`). An ECO that needs more
+room can rerun that stage from `5_route.odb` with a larger `setup_margin`,
+for more leakage. The integration notes give the same figures.
+
 ## What is closed and what is open
 
-Closed, at commit 5d423a6 for the layout and af937ec for its records:
+Closed, at commit ed26069 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
-  integration notes, design review table (`doc/design_review.rst`, every
-  finding covered and passing);
+  integration notes, release note, design review table
+  (`doc/design_review.rst`: DR-1 to DR-12, R2-1, R2-2 and the hand-off
+  review H-1 to H-11, every finding covered and passing);
 - reference model and its 29 self-tests;
 - RTL of every unit, unit benches, the top-level bench (7 runs, both
-  edge-tap counts), coverage over 90%, mutants 29 of 30 and 18 of 20;
+  edge-tap counts), the clock-gating run, coverage over 90%, mutants 29 of
+  30 and 18 of 20;
 - constraints for `func` and `shift`; synthesis, floorplan, scan, clock
-  trees, routing, the return to RVT, GDS and hand-off views;
-- the whole sign-off and the project's own scripts.
+  trees, routing, the return to RVT, GDS and the hand-off views with their
+  two checks (`make views-qa`, `make handoff-sdc-qa`);
+- the whole sign-off with the release bars, its faults check over every
+  own check, and the project's own scripts.
+
+Open: nothing in the pending list.
 
 Known weaknesses, none of them a failing check:
-- three mutants survive; one is proved unable to change any output, and
-  two (a clock-gate enable of `u_td` stuck open) are argued and simulated
-  so, not proved (run record 02);
+- three mutants survive the sign-off's mutants check. Survivor 8 is proved
+  unable to change any output. Survivors 93 and 103 (`u_td`'s pipeline
+  clock gate held open) change no output and fail the project's
+  clock-gating run, which the sign-off cannot count, since its bench may
+  not look inside the design (run record 02);
+- the turn gate of `u_iro` follows its frame rule and clocks 320 registers
+  for 12 of its 32 open cycles with no data when no block follows (power
+  only; the RTL is frozen);
 - the register files have typical-only timing views, so their paths,
-  power and the drop are estimates. The sign-off adds the 2 and 3 mW that
-  the requirements give for each file to the file's own Liberty clock-pin
-  power, so the files count 40.5 mW where the requirements give 12 mW; the
-  drop meets 3% on that larger figure;
-- setup at SS ends at +13.9 ps, since the return to RVT spends slack down
-  to the flow's 10 ps margin;
-- the mutation and coverage checks run the RTL, and the gate simulations
-  the bench's seven runs; DRC judges 36 of the die's 180 windows.
+  power and the drop are estimates. The drop analysis adds the
+  specification's 2 and 3 mW for each file to the file's own Liberty power,
+  so the files count 40.5 mW where those figures alone give 12 mW; the drop
+  meets 3% on the larger figure;
+- the layout's timer, with `scan_en` held by case analysis, timed one
+  twiddle path 15.7 ps slower than the sign-off's timer; the flow's stages
+  and the timing models are timed with `scan_en` free, where the two agree;
+- in shift mode OpenSTA with the kit's sequential Liberty passes no clock
+  through a clock gate whose test enable is held at 1, so a chip team's
+  shift timing on the hand-off SDCs sees only the 471 ungated registers;
+- the mutation and coverage checks run the RTL, the gate simulations the
+  bench's seven runs without delays, and the clock-gating run the RTL with
+  one seed.
+
+## Not analysed
+
+- crosstalk (signal-integrity) delay and noise: no timer here models
+  coupling, and the kit's libraries carry no noise data;
+- current density (electromigration): the kit gives no current limits; the
+  largest strap currents are in run record 07;
+- dynamic voltage drop: only the static drop is analysed;
+- the drop with other feed points than those in `signoff/cde_slice.toml`:
+  bumps 43.2 um apart on each rail, in two staggered rows, three feed
+  points a bump (integration notes, Power and supply grid);
+- the register files at SS and FF: they have typical views only;
+- DRC over the whole die: the sign-off judges 36 of its 180 windows;
+- metal fill and density;
+- stuck-at test coverage: no ATPG was run, only the chains' shift;
+- timed gate-level simulation;
+- a full proof in the sign-off's own RTL comparison, where 1,663 of 30,251
+  compare points rest on 20,000 random cycles (the project's equivalence
+  proof covers the whole netlist).
 
 ## Building and testing
 
 The test command is `make test`; CI (`.ci/run`) runs its steps one by one
-and counts them. It runs the
-model's self-tests, the unit benches, the sign-off's lock, design, bench,
-coverage and mutants checks, the project's own bench at two edge taps, the
-flow through global placement with its checks, the equivalence proof of
+and counts them. It runs the model's self-tests, the unit benches, the
+sign-off's lock, design, bench, coverage and mutants checks, the project's
+own bench at two edge taps, the clock-gating run at both edge-tap counts,
+the flow through global placement with its checks, the equivalence proof of
 that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
 
-`make signoff` rebuilds the layout to GDS and the views, runs the whole
-sign-off (about 19 minutes at 12 cores) and then the project's
-own scripts on the final layout (`make own-checks`). Other targets: `make
-synth`, `make place`, `make gds`, `make views` (GDS, LEF, Liberty at SS and
-FF, netlist, SPEF, SDC under `build/cde_slice/views` and `build/cde_slice`),
-`make handoff` (those views, the GDS and the Vt mix report in
-`build/cde_slice/handoff`), `make picture`, `make equiv NETLIST=...`,
-`make scan-flush NETLIST=...`, `make synth-edge2`. Build outputs go to `build/`, which may be a link to a
-cache folder.
+`make signoff` rebuilds the layout from synthesis to GDS (about 6
+minutes) and the views, runs the whole sign-off (about 10 minutes at 10
+cores with its faults check, 12 with the release bars) and then the
+project's own scripts on the final layout (`make own-checks`).
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_ARGS=--release` applies the release bars instead. `make handoff`
+writes the views, runs their two checks and gathers the hand-off in
+`build/cde_slice/handoff` with a `MANIFEST` of checksums and the commit.
+Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
+views-qa`, `make handoff-sdc-qa`, `make leakage`, `make margin`, `make
+picture`, `make test-gating`, `make equiv NETLIST=...`, `make scan-flush
+NETLIST=...`, `make synth-edge2`. Build outputs go to `build/`, which may be
+a link to a cache folder.
 
 The project needs the machine's sign-off command `signoff`, the tools
 listed in `tools/README.rst` (synthesis, place and route, simulation,
-equivalence), Verilator, OpenROAD for pictures, KLayout and Python 3.
+equivalence), Verilator, OpenROAD for pictures and timing reports, KLayout
+and Python 3.
 
 ## Layout of the repository
 
@@ -139,14 +211,14 @@ equivalence), Verilator, OpenROAD for pictures, KLayout and Python 3.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register files' pins |
 | `tb/` | the top-level bench |
-| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan and reset checks |
+| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan, reset and clock-gating checks, the faults planted in the sign-off (`tests/faults/`) |
 | `model/` | the bit-exact reference model and its self-tests |
 | `constraints/` | one SDC per mode |
 | `flow/` | the layout's Tcl library |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, integration notes, design review, pictures |
+| `doc/` | specification, interface, integration notes, design review, release note, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
 The pictures in `doc/img/` are made by `make picture` and scaled to 900
