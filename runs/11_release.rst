@@ -199,5 +199,15 @@ layout:
      - +18.9
      - +10.6
 
-Not run here: a drawing of other DRC windows (``--seed``), and any
-analysis listed under Not analysed in the README.
+Other DRC windows
+=================
+
+The drc check judges 36 of the die's 180 windows of 10 um, drawn by a
+seed. On the release build it was run again nineteen times, each in its own
+folder (``signoff run signoff/cde_slice.toml --only drc --seed N``, N = 1
+to 19). Every draw passed, with 25,994 to 29,018 markers in the 12 to 14
+rules that stock blocks break too, none judged. Counted from the clipped
+wiring of each window, the 20 draws covered 166 distinct windows, so about
+14 windows were never checked.
+
+Not run here: any analysis listed under Not analysed in the README.

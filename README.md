@@ -167,7 +167,10 @@ Known weaknesses, none of them a failing check:
   bumps 43.2 um apart on each rail, in two staggered rows, three feed
   points a bump (integration notes, Power and supply grid);
 - the register files at SS and FF: they have typical views only;
-- DRC over the whole die: the sign-off judges 36 of its 180 windows;
+- DRC over the whole die: the sign-off judges 36 of its 180 windows. On
+  the release layout, 19 more draws of the drc check (`--seed` 1 to 19)
+  passed too, and the 20 draws together covered 166 windows, so about 14
+  were never checked (run record 11);
 - metal fill and density;
 - stuck-at test coverage: no ATPG was run, only the chains' shift;
 - timed gate-level simulation;
