@@ -172,6 +172,23 @@ says = "fail: clk_core skew"
 needs = ["build/cde_slice/6_final.def", "build/cde_slice/6_final.spef"]
 release = true
 
+# the placed layout from before the tree stands in for the final one: the clock ports drive registers directly
+[[fault]]
+name = "clock_tree_not_built"
+build = "cp build/cde_slice/3_place.def build/cde_slice/6_final.def"
+command = "CHECK_DEF=build/cde_slice/6_final.def CHECK_SPEF=build/cde_slice/6_final.spef openroad -no_init -exit checks/clock_tree.tcl"
+says = "straight from its port: no tree was built"
+needs = ["build/cde_slice/3_place.def", "build/cde_slice/6_final.def", "build/cde_slice/6_final.spef"]
+release = true
+
+[[fault]]
+name = "floorplan_signal_on_m8"
+build = "python3 tests/faults/def_fault.py wire-m8 build/cde_slice/6_final.def"
+command = "python3 checks/floorplan.py --floorplan build/cde_slice/2_floorplan.def --placed build/cde_slice/6_final.def --settings flow/settings.tcl"
+says = "signal nets are routed above M7"
+needs = ["build/cde_slice/2_floorplan.def", "build/cde_slice/6_final.def"]
+release = true
+
 # the hand-off views' own checks, on damaged copies of the final views
 [[fault]]
 name = "views_pin_on_north_edge"

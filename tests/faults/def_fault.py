@@ -71,9 +71,25 @@ def cut_chain(lines, skip):
     return 0
 
 
+def wire_on_m8(lines):
+    # the first routed signal wire on M7 moves up to M8, a power layer
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            match = re.search(r"\b(ROUTED|NEW) M7 ", line)
+            if match:
+                lines[index] = line[:match.start()] + f"{match.group(1)} M8 " + line[match.end():]
+                return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="deliberate test fault in a DEF, written in place")
-    parser.add_argument("fault", choices=["rows", "pin-north", "slvt", "cut-chain"])
+    parser.add_argument("fault", choices=["rows", "pin-north", "slvt", "cut-chain", "wire-m8"])
     parser.add_argument("def_file")
     parser.add_argument("--pin", default="cfg_ack")
     parser.add_argument("--skip", type=int, default=1000, help="scan inputs left alone before the cut one")
@@ -87,6 +103,8 @@ def main():
         changed = pin_north(lines, args.pin)
     elif args.fault == "slvt":
         changed = slvt_everywhere(lines)
+    elif args.fault == "wire-m8":
+        changed = wire_on_m8(lines)
     else:
         changed = cut_chain(lines, args.skip)
     if not changed:
