@@ -181,9 +181,10 @@ failing case and a covering test or run.
      - Each becomes a sign-off fault (``tests/faults/``): utilization,
        floorplan and pin sides, scan chain lengths, scan flush and the
        four-state reset check in every run; equivalence, Vt shares, clock
-       skew, the views check and the hand-off SDC check at a release.
+       skew, a layout with no clock tree, a signal wire on M8, the views
+       check and the hand-off SDC check at a release.
      - sign-off faults
-     - pass: 7 of 7 in a whole run, 13 of 13 at the release (run record 11)
+     - pass: 7 of 7 in a whole run, 15 of 15 at the release (run record 11)
    * - H-4
      - Run record 07 addressed a section to a role outside the design and
        left a reading of the limits open.
@@ -259,4 +260,4 @@ failing case and a covering test or run.
      - ``make handoff`` gathers every view with a manifest of checksums
        and the commit; release 1.0 in the README and ``doc/release.rst``.
      - ``signoff run --release``; ``make handoff`` from a clean checkout
-     - pass: release 1.0 at commit ed26069 (run record 11)
+     - pass: release 1.0 at commit 6ed6760 (run record 11)

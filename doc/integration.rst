@@ -56,7 +56,7 @@ slice's own clock tree lies inside each arc. A negative setup figure means
 that the data may arrive after the clock edge at the pin. Each figure is the
 worst of its group over its ports and both edges, read from the models of
 the final layout by ``make views-qa`` (``checks/views.py --table``; layout
-of release 1.0, commit ed26069). ``rst_n`` has setup arcs only, since its hold is a
+of release 1.0, commit 6ed6760). ``rst_n`` has setup arcs only, since its hold is a
 false path. The models are written with ``scan_en`` free, so it has arcs to
 both clocks, although it is held constant in each mode.
 
@@ -154,7 +154,7 @@ Clock insertion delay
 The slice's clock trees, from the clock pin to every register and
 register-file clock pin, on the final layout with its extracted wires and
 no derate (``checks/clock_tree.tcl`` with ``CHECK_CORNER`` set, on the
-layout of release 1.0, commit ed26069). The chip's tree balances each slice's pin
+layout of release 1.0, commit 6ed6760). The chip's tree balances each slice's pin
 against the mean.
 
 .. list-table::

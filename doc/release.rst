@@ -4,7 +4,7 @@ cde_slice release 1.0
 
 Release 1.0 is the first hand-off of ``cde_slice``, the hybrid
 chromatic-dispersion equalizer slice, hardened flat on ASAP7 at 1.125 GHz
-with ``EDGE_TAPS`` = 4. It is built from commit ed26069 and was signed
+with ``EDGE_TAPS`` = 4. It is built from commit 6ed6760 and was signed
 off by the release run of the sign-off (``signoff run
 signoff/cde_slice.toml --release``, run record 11) on a clean checkout of
 that commit, with nothing open.
@@ -47,7 +47,7 @@ Figures
 =======
 
 The figures come from the release run on a clean checkout of commit
-ed26069 (run record 11). Figures that touch the register files rest on
+6ed6760 (run record 11). Figures that touch the register files rest on
 their typical-only views and are estimates.
 
 .. list-table::

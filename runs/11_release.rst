@@ -127,35 +127,45 @@ views and does not change with the return to RVT.
 Release
 =======
 
-On a clean checkout of commit ed26069, with an empty build folder, the
+On a clean checkout of commit 6ed6760, with an empty build folder, the
 three runs of the release followed one another:
 
 - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10``: synthesis to
-  GDS, the views, the whole sign-off (9 min 43 s) and ``make
-  own-checks``, 17 min 43 s in all, exit 0;
-- ``signoff run signoff/cde_slice.toml --release -j 10``, 12 min 7 s,
+  GDS, the views, the whole sign-off (11 min 20 s) and ``make
+  own-checks``, 21 min 45 s in all, exit 0;
+- ``signoff run signoff/cde_slice.toml --release -j 10``, 15 min 41 s,
   exit 0;
-- ``make handoff``, 7 min 22 s, exit 0, manifest of 13 files naming commit
-  ed26069.
+- ``make handoff``, 8 min 30 s, exit 0, manifest of 13 files naming commit
+  6ed6760.
 
 .. code-block:: text
 
-   PASS  faults       7 of 7 items passed, 74 s
-           note: 6 faults are planted only at a release
+   PASS  faults       7 of 7 items passed, 91 s
+           note: 8 faults are planted only at a release
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cde_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       13 of 13 items passed, 162 s
+   PASS  faults       15 of 15 items passed, 194 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS cde_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
+The same three runs had passed before on commit ed26069, with 13 faults at
+the release (13 of 13, 162 s). Two faults were then added for the two
+bad-input tests of run record 10 that still had none: the clock check on
+the placed layout from before the tree ("no tree was built") and the
+floorplan check on the final DEF with one M7 wire moved to M8 ("signal
+nets are routed above M7"). The layout code did not change between the two
+commits. The release build's DEF, netlists, SPEF, Liberty models and SDCs
+equal those of the ed26069 build byte for byte, and its GDS differs only in
+the dates of 204 library and structure records.
+
 The recorded ``runs/signoff.csv`` equals the committed one line for line,
-and ``make picture`` on that build draws the three pictures of ``doc/img/``
-byte for byte. The layout is therefore the one signed off in run record 09.
-``lock`` has nothing to compare in a clean checkout, which holds only the
-project's copy of the locked limits; the same copy passes the lock check
-where the locked limits are at hand.
+and ``make picture`` on the release build draws the three pictures of
+``doc/img/`` byte for byte. The figures are those of the layout signed off
+in run record 09. ``lock`` has nothing to compare in a clean checkout,
+which holds only the project's copy of the locked limits. The same copy
+passes the lock check where the locked limits are at hand.
 
 The own checks after the whole run (``make own-checks``), on the final
 layout:
@@ -203,7 +213,8 @@ Other DRC windows
 =================
 
 The drc check judges 36 of the die's 180 windows of 10 um, drawn by a
-seed. On the release build it was run again nineteen times, each in its own
+seed. On the ed26069 build, whose layout is the release's, it was run
+again nineteen times, each in its own
 folder (``signoff run signoff/cde_slice.toml --only drc --seed N``, N = 1
 to 19). Every draw passed, with 25,994 to 29,018 markers in the 12 to 14
 rules that stock blocks break too, none judged. Counted from the clipped

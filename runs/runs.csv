@@ -16,4 +16,4 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 08_first_signoff (sign-off; ir failed),final,31.6,0.0,10.2,0,0,7581.0,47537
 09_signoff_pass run two (sign-off; ir rows stale),final,14.1,0.0,10.0,0,0,7669.6,48179
 09_signoff_pass run three (sign-off PASS),final,13.9,0.0,10.6,0,0,7655.6,48010
-11_release commit ed26069 (sign-off PASS with --release),final,13.9,0.0,10.6,0,0,7655.6,48010
+11_release commit 6ed6760 (sign-off PASS with --release),final,13.9,0.0,10.6,0,0,7655.6,48010

@@ -11,7 +11,7 @@ files.
 
 ![cde_slice, routed](doc/img/cde_slice_final.png)
 
-The routed layout of release 1.0 (commit ed26069). The register files stand
+The routed layout of release 1.0 (commit 6ed6760). The register files stand
 in a row above the south port strip, and the coefficient file sits on the
 north edge between the FFT (west half) and the IFFT (east half). The
 placement and the congestion map are in `doc/img/`. The release build draws
@@ -20,12 +20,12 @@ those of the layout first signed off at commit 5d423a6.
 
 ## Release 1.0
 
-Release 1.0 is commit ed26069, and it is signed off. On a clean checkout of
+Release 1.0 is commit 6ed6760, and it is signed off. On a clean checkout of
 it, with an empty build folder:
 - `make signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS (28 checks,
   faults 7 of 7) and the project's own scripts pass;
 - `signoff run signoff/cde_slice.toml --release` gives SIGNOFF PASS with
-  nothing open (29 checks, faults 13 of 13, record 21 of 21);
+  nothing open (29 checks, faults 15 of 15, record 21 of 21);
 - `make handoff` gathers the hand-off views with their manifest, and both
   view checks pass.
 
@@ -115,7 +115,7 @@ for more leakage. The integration notes give the same figures.
 
 ## What is closed and what is open
 
-Closed, at commit ed26069 (release 1.0):
+Closed, at commit 6ed6760 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
   integration notes, release note, design review table
   (`doc/design_review.rst`: DR-1 to DR-12, R2-1, R2-2 and the hand-off
@@ -189,8 +189,8 @@ that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
 
 `make signoff` rebuilds the layout from synthesis to GDS (about 6
-minutes) and the views, runs the whole sign-off (about 10 minutes at 10
-cores with its faults check, 12 with the release bars) and then the
+minutes) and the views, runs the whole sign-off (about 11 minutes at 10
+cores with its faults check, 16 with the release bars) and then the
 project's own scripts on the final layout (`make own-checks`).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars instead. `make handoff`
