@@ -368,8 +368,8 @@ The sign-off and the project's own checks leave these out:
 - timing, power and the drop with register-file views at SS and FF, since
   the kit has typical views only; those figures are estimates;
 - DRC over the whole die. The sign-off judges 36 of its 180 windows a
-  run. Twenty draws on the release layout passed and covered 166 windows
-  together, so about 14 were never checked;
+  run. Twenty-seven draws on the release layout passed and covered 168
+  windows together, so 12 were never checked;
 - metal fill and density, and timing with fill;
 - stuck-at test coverage, since no ATPG was run. Only the chains' shift
   is simulated;

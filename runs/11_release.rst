@@ -213,12 +213,16 @@ Other DRC windows
 =================
 
 The drc check judges 36 of the die's 180 windows of 10 um, drawn by a
-seed. On the ed26069 build, whose layout is the release's, it was run
-again nineteen times, each in its own
-folder (``signoff run signoff/cde_slice.toml --only drc --seed N``, N = 1
-to 19). Every draw passed, with 25,994 to 29,018 markers in the 12 to 14
-rules that stock blocks break too, none judged. Counted from the clipped
-wiring of each window, the 20 draws covered 166 distinct windows, so about
-14 windows were never checked.
+seed. It was run again on the release layout with seeds 1 to 26, each in
+its own folder (``signoff run signoff/cde_slice.toml --only drc --seed N``):
+seeds 1 to 19 on the ed26069 build and 20 to 26 on the 6ed6760 build,
+whose DEF and GDS shapes are the same. Every draw passed, with 25,994 to
+29,018 markers in the 12 to 14 rules that stock blocks break too, none
+judged.
+
+Each window's place was read from the cell outlines of its clipped copy.
+The 27 draws (the release run's and 26 more) covered 168 distinct windows.
+The first 20 draws had covered 166 and the last 7 added only 2, so the draw
+does not seem to reach the last 12 windows, and those 12 were never checked.
 
 Not run here: any analysis listed under Not analysed in the README.

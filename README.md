@@ -57,7 +57,7 @@ a row names another source.
 | RVT share of cells | >= 30% | 89.31% | `checks/vt_mix.py` |
 | leakage at TT, before and after the return to RVT | on record | 0.688 mW before, 0.668 mW after (standard cells 0.043 and 0.024 mW); at SS 0.965 and 0.838 mW | `make leakage`; sign-off power gives 0.668 mW after |
 | signals on M1 to M7, power on M8 and M9 | | met | sign-off routing |
-| DRC, LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
+| DRC, LVS | no marker beyond a stock block's | pass; DRC in 168 of the 180 windows over 27 draws | sign-off drc, lvs |
 | cells | about 42,000 at four edge taps, ceiling 84,000 (52,000 was an early estimate) | 41,981 synthesized, 48,010 placed | sign-off size, placement |
 | die area, outline frozen at RTL freeze | <= 17,000 um2 | 16,998.7 um2 (190.782 x 89.100 um) | sign-off goals |
 | utilization at the floorplan | 53% | 52.9% (56.9% routed) | `checks/utilization.py`, sign-off placement |
@@ -168,9 +168,9 @@ Known weaknesses, none of them a failing check:
   points a bump (integration notes, Power and supply grid);
 - the register files at SS and FF: they have typical views only;
 - DRC over the whole die: the sign-off judges 36 of its 180 windows. On
-  the release layout, 19 more draws of the drc check (`--seed` 1 to 19)
-  passed too, and the 20 draws together covered 166 windows, so about 14
-  were never checked (run record 11);
+  the release layout, 26 more draws of the drc check (`--seed` 1 to 26)
+  passed too. Together they covered 168 windows, and 12 were never checked
+  (run record 11);
 - metal fill and density;
 - stuck-at test coverage: no ATPG was run, only the chains' shift;
 - timed gate-level simulation;
