@@ -59,8 +59,8 @@ After the fix
      - 135 s
 
 Three mutants survive the sign-off's mutants check. Survivor 8 cannot be
-caught by any test. Survivors 93 and 103 change no output, and are caught
-by the project's clock-gating run (below):
+caught by any test. Survivors 93 and 103 changed no output in any run, and
+are caught by the project's clock-gating run (below):
 
 - Survivor 8, ``rtl/cde_twmul.sv`` line 50: bit 6 of ``product_ri +
   product_ir`` stuck at 0 before ``+ HALF`` and ``>>> 8``. HALF is 128, so
@@ -76,7 +76,11 @@ by the project's clock-gating run (below):
   with an always-open copy of ``u_td`` beside the real one, over all 7 runs
   at both edge-tap counts, showed differences in ``u_td``'s output in 72 to
   6,809 cycles a run and none in any cycle that ``u_sum`` takes. This rests
-  on that argument and simulation, not on a proof.
+  on that argument and simulation, not on a proof. An equivalence run of
+  the RTL with mutant 93 against the final netlist of commit 6ed6760
+  (``tools/equiv.sh``, registers free, 1,200 s budget) ended with no
+  answer: "no relation between the registers was found" after 865 s, and
+  no run was found in which the designs part.
 
 The clock-gating rule
 =====================

@@ -135,9 +135,10 @@ Open: nothing in the pending list.
 Known weaknesses, none of them a failing check:
 - three mutants survive the sign-off's mutants check. Survivor 8 is proved
   unable to change any output. Survivors 93 and 103 (`u_td`'s pipeline
-  clock gate held open) change no output and fail the project's
-  clock-gating run, which the sign-off cannot count, since its bench may
-  not look inside the design (run record 02);
+  clock gate held open) changed no output in any bench run, which is argued
+  but not proved (an equivalence run ended with no answer), and they fail
+  the project's clock-gating run. The sign-off cannot count that run, since
+  its bench may not look inside the design (run record 02);
 - the turn gate of `u_iro` follows its frame rule and clocks 320 registers
   for 12 of its 32 open cycles with no data when no block follows (power
   only; the RTL is frozen);
