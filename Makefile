@@ -6,6 +6,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD ?= build/$(DESIGN)
+# the layout that the views, the hand-off and the own checks take: the flow's final one, or an ECO's
+SIGNED ?= $(BUILD)/6_final
+FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 RESULTS_DIR := $(BUILD)
 REPORTS_DIR := $(BUILD)/reports
 LOGS_DIR := $(BUILD)/logs
@@ -166,17 +169,17 @@ gds: $(BUILD)/6_final.gds
 # hand-off views: abstract, netlist, Liberty and SPEF at each corner, and the constraints
 VIEWS_DIR := $(BUILD)/views
 VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
-VIEW_ENV = DB=$(BUILD)/6_final.odb VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV = DB=$(SIGNED).odb VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR)
 
 # the timing models are written without the input drivers, which they would count into every arc
 $(VIEW_SDC): $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
-$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(SIGNED).odb $(VIEW_SDC) flow/views.tcl
 	VIEW_CORNER=slow $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_slow.log
 
-$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(SIGNED).odb $(VIEW_SDC) flow/views.tcl
 	VIEW_CORNER=fast $(VIEW_ENV) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS_DIR)/views_fast.log
 
 # constraints that stand alone, one for each mode and corner. Their port delays count from the clock's edge
@@ -191,17 +194,20 @@ HANDOFF_TIMER := openroad -no_init -no_splash -threads 2 -exit
 define handoff_sdc
 	@mkdir -p $(LOGS_DIR)
 	HANDOFF_SOURCE=$(1) HANDOFF_CORNER=$* HANDOFF_TOP=$(DESIGN) HANDOFF_LEF="$(LEFS)" \
-	HANDOFF_LIBERTY="$(LIBERTY_$*) $(MACRO_LIBERTY)" HANDOFF_NETLIST=$(BUILD)/6_final.v \
+	HANDOFF_LIBERTY="$(2) $(MACRO_LIBERTY)" HANDOFF_NETLIST=$(SIGNED).v \
 	HANDOFF_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef HANDOFF_OUT=$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS_DIR)/$(notdir $(basename $@)).log
 endef
 
 # the SPEF of a corner comes with its Liberty model
 $(HANDOFF_SDC_FUNC): $(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(SDC) $(VIEWS_DIR)/$(DESIGN)_%.lib flow/handoff_sdc.tcl
-	$(call handoff_sdc,$(SDC))
+	$(call handoff_sdc,$(SDC),$(LIBERTY_$*))
 
-$(HANDOFF_SDC_SHIFT): $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN)_%.lib flow/handoff_sdc.tcl
-	$(call handoff_sdc,$(SDC_SHIFT))
+# shift mode is timed with clock gates that pass the clock while scan_en is held (flow/icg_liberty.py)
+$(HANDOFF_SDC_SHIFT): $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN)_%.lib flow/handoff_sdc.tcl flow/icg_liberty.py
+	python3 flow/icg_liberty.py --out $(ICG_LIBERTY_DIR) --netlist $(SIGNED).v \
+	  $(filter-out $(call icg_liberty,$(LIBERTY_$*)),$(LIBERTY_$*))
+	$(call handoff_sdc,$(SDC_SHIFT),$(call icg_liberty,$(LIBERTY_$*)))
 
 # copies of the project's SDCs left by earlier builds source the sign-off's helper, so they leave the views
 views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT)
@@ -209,17 +215,27 @@ views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib $(HANDOFF_SDC
 
 # the hand-off SDCs timed against the project's on the hand-off netlist and SPEF, within 1 ps.
 # It checks the files as they are and builds none. HANDOFF_CASES narrows it, as in "func:SS".
+# Shift mode reads a run-time copy of the sequential Liberty whose clock gates pass the clock with scan_en
+# held (flow/icg_liberty.py), and its worst slack is held to HANDOFF_SIGNOFF_REPORT, the sign-off of this layout.
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+ICG_LIBERTY_DIR := $(BUILD)/icg_liberty
+icg_liberty = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ICG_LIBERTY_DIR)/$(notdir $(lib:.gz=)),$(lib)))
+
 .PHONY: handoff-sdc-qa
 handoff-sdc-qa:
 	@mkdir -p $(LOGS_DIR)
+	python3 flow/icg_liberty.py --out $(ICG_LIBERTY_DIR) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	  $(filter-out $(call icg_liberty,$(LIBERTY_SS) $(LIBERTY_FF)),$(LIBERTY_SS) $(LIBERTY_FF))
 	HANDOFF_VIEWS=$(VIEWS_DIR) HANDOFF_LEF="$(LEFS)" HANDOFF_LIBERTY_SS="$(LIBERTY_SS)" HANDOFF_LIBERTY_FF="$(LIBERTY_FF)" \
+	HANDOFF_LIBERTY_SHIFT_SS="$(call icg_liberty,$(LIBERTY_SS))" HANDOFF_LIBERTY_SHIFT_FF="$(call icg_liberty,$(LIBERTY_FF))" \
+	HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) \
 	HANDOFF_MACRO_LIBERTY="$(MACRO_LIBERTY)" HANDOFF_LOGS=$(REPORTS_DIR)/handoff_sdc $(if $(HANDOFF_CASES),HANDOFF_CASES="$(HANDOFF_CASES)") \
 	  openroad -no_init -no_splash -exit checks/handoff_sdc.tcl 2>&1 | tee $(LOGS_DIR)/handoff_sdc_qa.log
 
 # the Liberty models and the LEF held to the netlist, the pin plan and the die
 .PHONY: views-qa
 views-qa:
-	python3 checks/views.py --views $(VIEWS_DIR) --def $(BUILD)/6_final.def --table $(REPORTS_DIR)/boundary_arcs.rst
+	python3 checks/views.py --views $(VIEWS_DIR) --def $(SIGNED).def --table $(REPORTS_DIR)/boundary_arcs.rst
 
 # leakage at TT and SS before and after the return to RVT, from the routed and the final DEF
 LEAKAGE := $(REPORTS_DIR)/leakage.txt
@@ -235,6 +251,9 @@ $(LEAKAGE): $(BUILD)/5_route.odb $(BUILD)/6_final.odb flow/report_leakage.tcl
 
 leakage: $(LEAKAGE)
 
+# an ECO hands off its own leakage report
+HANDOFF_LEAKAGE ?= $(LEAKAGE)
+
 # setup at SS and hold at FF in each mode, with the units that own the hundred worst endpoints
 $(REPORTS_DIR)/margin_%.txt: $(BUILD)/6_final.odb flow/report_margin.tcl constraints/$(DESIGN)_%.sdc
 	DB=$(BUILD)/6_final.odb MODE=$* MODE_SDC=constraints/$(DESIGN)_$*.sdc SPEF=$(BUILD)/6_final.spef REPORT=$@ \
@@ -249,14 +268,21 @@ HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(D
   $(notdir $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT))
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(DESIGN).gds $(DESIGN)_vt_mix.txt $(DESIGN)_leakage.txt
 
-handoff: views $(BUILD)/6_final.gds $(LEAKAGE)
+# make handoff gathers release 1.1 (eco.mk); make handoff-release gathers release 1.0 from its own layout
+.PHONY: handoff-build handoff-release
+handoff: eco-handoff
+
+handoff-release:
+	$(MAKE) --no-print-directory handoff-build
+
+handoff-build: views $(SIGNED).gds $(HANDOFF_LEAKAGE)
 	$(MAKE) --no-print-directory views-qa handoff-sdc-qa
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
-	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	python3 checks/vt_mix.py $(BUILD)/6_final.def > $(HANDOFF_DIR)/$(DESIGN)_vt_mix.txt
-	cp $(LEAKAGE) $(HANDOFF_DIR)/$(DESIGN)_leakage.txt
+	cp $(SIGNED).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	python3 checks/vt_mix.py $(SIGNED).def > $(HANDOFF_DIR)/$(DESIGN)_vt_mix.txt
+	cp $(HANDOFF_LEAKAGE) $(HANDOFF_DIR)/$(DESIGN)_leakage.txt
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES)
 
 # pictures are drawn from the DEF, which openroad reads
@@ -287,3 +313,7 @@ FORCE:
 include test.mk
 
 include verify.mk
+
+include eco.mk
+
+include eco_layout.mk

@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating early check-floorplan test-steps
 
-TEST_STEPS := test-model test-unit test-signoff test-bench-edge2 test-gating ci-place check-floorplan equiv scan-flush xcheck early
+TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating ci-place check-floorplan equiv scan-flush xcheck early
 
 test: $(TEST_STEPS)
 
@@ -37,21 +37,29 @@ check-floorplan: $(BUILD)/3_1_gpl.odb
 	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_1_gpl.def --settings flow/settings.tcl
 
 # the whole sign-off: the layout to GDS, the command, then the project's own scripts on the final layout
-SIGNED := $(BUILD)/6_final
+.PHONY: signoff signoff-release own-checks own-checks-layout
 
-.PHONY: signoff own-checks
+# SIGNOFF_ARGS takes --record to renew runs/signoff.csv, or --release for the release bars (not both).
+# Release 1.0 comes first, since the ECO of release 1.1 starts from its final database.
+signoff:
+	$(MAKE) --no-print-directory signoff-release
+	$(MAKE) --no-print-directory eco-signoff
 
-# SIGNOFF_ARGS takes --record to renew runs/signoff.csv, or --release for the release bars (not both)
-signoff: $(SIGNED).gds views
+signoff-release: $(SIGNED).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 own-checks: $(SIGNED).gds
-	$(MAKE) equiv scan-flush NETLIST=$(SIGNED).v
+	$(MAKE) equiv NETLIST=$(SIGNED).v
+	$(MAKE) own-checks-layout
+
+# the checks of a final layout other than its equivalence, which an ECO proves in two steps (eco.mk)
+own-checks-layout: $(SIGNED).gds
+	$(MAKE) scan-flush NETLIST=$(SIGNED).v
 	$(MAKE) xcheck XCHECK_NETLIST=$(SIGNED).v
-	python3 checks/utilization.py $(BUILD)/2_floorplan.def
+	python3 checks/utilization.py $(FLOORPLAN_DEF)
 	python3 checks/vt_mix.py $(SIGNED).def
 	python3 checks/scan_chains.py $(SIGNED).def
-	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(SIGNED).def --settings flow/settings.tcl
+	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl
 	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl
 	$(MAKE) views-qa

@@ -1,14 +1,26 @@
 # The hand-off SDCs against the project's, by worst setup and hold slack overall and by port group
 # for each mode and corner on the hand-off netlist and SPEF, within 1 ps. From the project's root:
 #   HANDOFF_VIEWS=build/cde_slice/views HANDOFF_LEF="..." HANDOFF_LIBERTY_SS="..." HANDOFF_LIBERTY_FF="..."
-#   HANDOFF_MACRO_LIBERTY="..." HANDOFF_LOGS=FOLDER openroad -no_init -exit checks/handoff_sdc.tcl
+#   HANDOFF_LIBERTY_SHIFT_SS="..." HANDOFF_LIBERTY_SHIFT_FF="..." HANDOFF_MACRO_LIBERTY="..."
+#   HANDOFF_SIGNOFF_REPORT=build/signoff/cde_slice/report.json HANDOFF_LOGS=FOLDER \
+#   openroad -no_init -exit checks/handoff_sdc.tcl
 # HANDOFF_CASES narrows the cases (default "func:SS func:FF shift:SS shift:FF").
+# Shift cases read HANDOFF_LIBERTY_SHIFT_*, whose clock gates pass the clock with the test enable held
+# (flow/icg_liberty.py says why): the kit's own Liberty leaves the gated registers without a clock there.
+# Every register clock pin must have a clock in every case, and the project's worst shift setup and hold
+# must match the sign-off's figures in HANDOFF_SIGNOFF_REPORT within the tolerances below.
 # Each side of each case is timed in a session of its own, two at a time, so that no constraint of one
 # side stays behind for the other. This session only starts them and compares what they print.
 # It runs in openroad, not sta, since the LEF views tell the sign-off's helper which cells are macros.
 
 set design cde_slice
 set tolerance 1.0
+# against the sign-off's figures (ps). The sign-off extracts its own parasitics, while this check reads the
+# flow's SPEF, which in 1.0 holds 12% more wire capacitance (35.4 pF against 31.6 pF at SS), so a long setup
+# path comes out a few ps slower here (functional setup at SS 3.9 ps, run record 11; shift setup at SS 5.1 ps):
+# 10 ps is about twice that. A hold path's launch and capture share most of the clock tree and move together
+# (0.4 ps apart at most in 1.0), so hold is held within 2 ps.
+set signoff_tolerance {setup 10.0 hold 2.0}
 set threads 2
 set sessions 2
 set timeout_s 1800
@@ -66,7 +78,8 @@ proc measure {} {
   foreach file [need_env HANDOFF_LEF] {
     read_lef [need_file $file]
   }
-  foreach file [concat [need_env HANDOFF_LIBERTY_$corner] [need_env HANDOFF_MACRO_LIBERTY]] {
+  set cells [need_env [expr {$mode eq "shift" ? "HANDOFF_LIBERTY_SHIFT_$corner" : "HANDOFF_LIBERTY_$corner"}]]
+  foreach file [concat $cells [need_env HANDOFF_MACRO_LIBERTY]] {
     read_liberty [need_file $file]
   }
   read_verilog [need_file $views/$design.v]
@@ -286,15 +299,72 @@ proc compare {mode corner} {
     set held [dict filter [dict get $result(project) constant] value {[01]}]
     puts "ok    $mode $corner constant inputs alike: [expr {[dict size $held] ? $held : "none"}]"
   }
+  # a register without a clock is timed by neither side, so every one must have a clock
   lassign [dict get $result(project) unclocked] pins project
   lassign [dict get $result(handoff) unclocked] handoff_pins handoff
-  if {$project != $handoff} {
-    puts "fail  $mode $corner register clock pins without a clock: project $project, hand-off $handoff"
+  if {$project || $handoff || $pins != $handoff_pins || !$pins} {
+    puts "fail  $mode $corner register clock pins with a clock: project [expr {$pins - $project}] of $pins,\
+      hand-off [expr {$handoff_pins - $handoff}] of $handoff_pins"
     incr failures
   } else {
-    puts "ok    $mode $corner register clock pins without a clock: $project of $pins in both"
+    puts "ok    $mode $corner register clock pins with a clock: $pins of $pins on both sides"
+  }
+  # the project's constraints are the sign-off's, so its worst slack is held to the sign-off's figure
+  if {$mode eq "shift"} {
+    foreach check {setup hold} {
+      set ours [dict get $result(project) group all $check]
+      set theirs [expr {1000.0 * [dict get $::signoff $check $corner]}]
+      set limit [dict get $::signoff_tolerance $check]
+      set label [format "%-5s %-2s %-5s" $mode $corner $check]
+      if {$ours eq "none"} {
+        puts "fail  $label no path here, sign-off [format %.3f $theirs] ps"
+        incr failures
+        continue
+      }
+      set apart [expr {$ours - $theirs}]
+      set verdict [expr {abs($apart) <= $limit ? "ok  " : "fail"}]
+      if {$verdict ne "ok  "} {
+        incr failures
+      }
+      puts [format "%s  %s against the sign-off: here %9.3f ps, sign-off %9.3f ps, apart %7.3f ps (within %.1f)" \
+        $verdict $label $ours $theirs $apart $limit]
+    }
   }
   return $failures
+}
+
+# the sign-off's worst shift setup and hold slack (ns) at each corner of the cases, from its report.json
+proc signoff_figures {cases} {
+  if {![llength [lsearch -all -glob $cases shift:*]]} {
+    return {}
+  }
+  package require json
+  set file [need_file [need_env HANDOFF_SIGNOFF_REPORT]]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[catch {json::json2dict $text} report]} {
+    error "unread sign-off report $file: $report"
+  }
+  if {![dict exists $report top] || [dict get $report top] ne $::design} {
+    error "the sign-off report $file is not of $::design"
+  }
+  set found {}
+  foreach case $cases {
+    lassign [split $case :] mode corner
+    if {$mode ne "shift"} {
+      continue
+    }
+    foreach check {setup hold} {
+      set name ${check}_slack_shift_${corner}_ns
+      if {![dict exists $report figures $name] || ![string is double -strict [dict get $report figures $name]]} {
+        error "the sign-off report $file has no figure $name"
+      }
+      dict set found $check $corner [dict get $report figures $name]
+    }
+  }
+  puts "sign-off report $file, verdict [expr {[dict exists $report verdict] ? [dict get $report verdict] : "none"}]"
+  return $found
 }
 
 if {[info exists ::env(HANDOFF_QA_SIDE)]} {
@@ -324,7 +394,7 @@ if {[catch {
     if {$mode ni {func shift} || $corner ni {SS FF}} {
       fail_now "unknown case $case"
     }
-    need_env HANDOFF_LIBERTY_$corner
+    need_env [expr {$mode eq "shift" ? "HANDOFF_LIBERTY_SHIFT_$corner" : "HANDOFF_LIBERTY_$corner"}]
     foreach side {project handoff} {
       lappend queue [list $mode $corner $side]
     }
@@ -332,6 +402,7 @@ if {[catch {
   if {![llength $queue]} {
     fail_now "no case to check"
   }
+  set signoff [signoff_figures $cases]
   set running {}
   set finished 0
   after [expr {$timeout_s * 1000}] {set ::finished timeout}

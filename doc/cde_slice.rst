@@ -383,11 +383,94 @@ until the first swap, so the output is zero while ``out_valid`` still follows
 the blocks.
 
 Each block carries its tag (page, page-valid) from ``u_in`` to ``u_cmul``
-and ``u_td``. Tap values cross as held data: ``u_cfg`` presents the incoming
-page's taps on ``swap_taps`` and holds them while the swap is pending, and
-``u_ctrl`` copies them into its own register for that page on the rising
-edge of the synchronized ``swap_req``. ``u_td`` reads only those clk_core
-copies, selected by the block's page.
+and ``u_td``. Tap values cross as held data: ``u_cfg`` presents the
+requested page's taps on ``swap_taps`` and holds them while the request is
+up, and ``u_ctrl`` copies them into its own register for that page on the
+rising edge of the synchronized ``swap_req``. ``u_td`` reads only those
+clk_core copies, selected by the block's page.
+
+Restoring the page after a core reset
+-------------------------------------
+
+The core's tag for new blocks (``cur_tag``: page and page-valid) crosses
+back to clk_cfg through two-flop synchronizers. ``u_cfg`` says that the
+core has lost the page when its own page is valid and the synchronized tag
+is not valid or names the other page. If no swap is pending and no restore
+is pending, it then sets ``restore pending`` and sends the active page's
+number and taps again through the swap handshake: the same ``swap_req``,
+``swap_page``, ``swap_taps`` and ``swap_ack``, with the same drain before
+the acknowledge. ``u_ctrl`` is unchanged and cannot tell a restore from a
+swap.
+
+Each request carries one page, chosen when the request starts: the inactive
+page if a swap is pending then, else the active page. The choice is
+registered one clk_cfg cycle before ``swap_req`` rises and held until the
+next request starts, so ``swap_page`` and ``swap_taps`` are held whenever
+the core can see the request rise, also by a core that leaves reset just as
+the request falls. The acknowledge of a request makes its page active if it
+is not already, so a swap completes and a restore changes nothing. With
+them goes ``swap_valid``, which is 0 after a reset of clk_cfg until the
+first request starts and 1 from then on. The core tags new blocks with it as
+their page-valid bit, so a request that the core still sees rise after a
+reset of clk_cfg alone (clk_core stopped between its synchronizer's two
+flops) makes no page valid and reads no coefficient word. When the
+acknowledge of a restore is seen, ``restore pending`` clears and nothing else
+changes: the active page, its valid bit and the written bits of the
+inactive page stay as they were. The acknowledge of a swap completes the
+swap as above, and also clears ``restore pending``, since the core then
+holds the new active page.
+
+``u_ctrl`` loads the tag and the taps, and restarts its drain count, on
+every rise of the synchronized request, and raises ``swap_ack`` only while
+the request is still high and a whole ``T_DRAIN`` has passed since the last
+rise. A request that falls and rises again during a drain, as after a
+second reset of clk_core, is therefore loaded again and drained in full.
+
+``BIN`` and ``TAP`` writes go on during a restore, because they write the
+inactive page and the restore sends the active one. A ``CTRL`` swap taken
+while a restore is pending sets ``swap pending`` as usual, so later writes
+are refused. If the restore's request has not started yet, the swap's
+request goes in its place and its acknowledge ends the restore. Otherwise
+the swap's request follows the restore's acknowledge. ``STATUS`` bit 3 shows
+``restore pending``.
+
+The loss is seen through the synchronizers, so the condition is a level:
+a second loss while a restore is on its way, or during its drain, starts
+another restore once the first one's acknowledge is seen. A mixture of old
+and new tag bits for one clk_cfg cycle can only start a restore of the page
+that is already active, which the core loads again with the same taps.
+
+Timing of a restore. The interface document (Reset) defines a reset seen by
+clk_core alone at the ports. For a short pulse the core's reset may begin
+only after ``rst_n`` rises, at most four clk_core edges later (two
+synchronizer flops, one edge of metastability and the input's budget of one
+period). ``u_cfg`` sees the
+lost tag at most three clk_cfg edges after that plus the crossing's budget
+of one clk_core period, sets ``restore pending`` at the next edge, chooses
+the page at the next and raises ``swap_req`` at the one after. The core sees
+the request rise at most three clk_core edges after that plus the
+crossing's budget, and loads the tag at the next. In all, the load comes at
+most 6 x 5 ns + 10 x 0.889 ns = 38.9 ns after ``rst_n`` rises, which is
+within 44 clk_core periods. Every block whose ``in_sob`` is sampled at or
+after the 48th rising clk_core edge after ``rst_n`` rises is therefore
+tagged with the active page and bit-exact, with four edges to spare. A
+block before it comes out as zeros, as after any reset without a page, or
+bit-exact if the restore reached it. With clk_cfg stopped, the restore
+starts when clk_cfg runs again, and the same count of six clk_cfg and ten
+clk_core periods runs from its first rising edge.
+
+``restore pending`` is set at most four clk_cfg edges after the core's reset
+begins, plus the crossing's budget. The core's reset begins at most four
+clk_core edges after ``rst_n`` falls, so a ``STATUS`` read taken at or after
+the sixth rising clk_cfg edge after ``rst_n`` falls shows it. It clears four clk_cfg edges after the
+core's acknowledge, which comes ``T_DRAIN`` + 1 clk_core cycles after the
+load. A read taken five clk_cfg edges after the acknowledge or later shows
+it clear, unless the core has lost the page again.
+
+Release 1.0 had no restore. After a reset seen by clk_core alone, with no
+swap pending, its blocks used no valid page until the host wrote all 64
+bins and the taps into the inactive page and swapped, while ``STATUS`` bit 3
+read 0 and bit 1 still showed the page as valid.
 
 Sticky errors and their clear
 -----------------------------
@@ -423,15 +506,27 @@ A reset seen by clk_core alone (a pulse shorter than a clk_cfg cycle, or
 clk_cfg stopped) drops every block in flight and clears the core's page copy
 and its sticky errors. A swap that is pending in ``u_cfg`` completes once the
 core leaves reset, since its synchronizer then sees the request rise. If no
-swap is pending, the core uses no valid page (zero coefficients) until the
-next swap, although ``STATUS`` still reports the cfg page as valid.
+swap is pending and ``u_cfg`` holds a valid page, ``u_cfg`` restores that
+page to the core without any host access (Restoring the page after a core
+reset). A request that was up when the core's reset began is seen to rise
+again when the core leaves reset, and is served again with the same page.
 
 A reset seen by clk_cfg alone (clk_core stopped) clears the pages, the taps,
-the written bits, the sticky clk_cfg errors and any pending swap. The core
+the written bits, the sticky clk_cfg errors, any pending swap and any pending
+restore, and ``swap_valid``. The core
 keeps its page copy and its copies of the taps, so blocks stay bit-exact
 with that page until the host writes it again, which ``u_cfg`` now allows
 because it takes that page as inactive. Output is defined again after the
 next swap.
+
+``out_data`` is zero from the first clk_core edge of a reset, like
+``out_valid``. In release 1.0, ``u_oro`` loaded one last beat into
+``out_data`` at that edge when a reset came while beats flowed, so for one
+cycle ``out_data`` was not zero while ``out_valid`` was low (design review
+E-8).
+
+``ID`` bits [7:4] hold the revision of the design: 1 for release 1.1, which
+adds the restore and the ``out_data`` fix, and 0 for release 1.0.
 
 While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
 ``cfg_req``. The interface document gives the edge from which each port
@@ -511,6 +606,16 @@ synchronized handshake:
      - clk_cfg
      - synchronizer (levels)
    * - ``swap_taps``
+     - clk_cfg
+     - clk_core
+     - held data, loaded by the synchronized ``swap_req``
+   * - ``cur_tag`` (page, page-valid)
+     - clk_core
+     - clk_cfg
+     - synchronizer (levels), one for each bit; read only as the lost-page
+       condition, which a mixture of old and new bits can only delay or
+       repeat
+   * - ``swap_valid``
      - clk_cfg
      - clk_core
      - held data, loaded by the synchronized ``swap_req``

@@ -261,3 +261,152 @@ failing case and a covering test or run.
        and the commit; release 1.0 in the README and ``doc/release.rst``.
      - ``signoff run --release``; ``make handoff`` from a clean checkout
      - pass: release 1.0 at commit 6ed6760 (run record 11)
+
+Release 1.1 review
+==================
+
+The change of release 1.1, the restore of the core's page after a reset of
+clk_core alone, was reviewed from the requirements and the changed
+specification alone, before its patch was written. Each finding was given a
+failing case, a fix in the specification or the patch, and a covering bench
+case in the patched bench (runs ``restore``, ``restore_meet`` and
+``restore_flow``). E-8 and E-9 were found by the bench itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - E-1
+     - A restore is up and a swap waits behind it. A second clk_core reset
+       while the restore's acknowledge is up makes the core load the page
+       again, and the swap's request then rises during the core's drain. If
+       the core kept its drain count, the acknowledge would come early and
+       release a page that blocks still read.
+     - B
+     - The specification states that ``u_ctrl`` loads the tag and taps and
+       restarts its drain on every rise, and acknowledges only after a whole
+       ``T_DRAIN`` since the last rise (as the 1.0 RTL does), and that the
+       request's page is held until the next request starts (E-9).
+     - run ``restore_meet``: second reset swept around the acknowledge
+       with a swap queued, then the old page rewritten
+     - pass
+   * - E-2
+     - A reset of clk_core alone breaks the 20 ns rule of ``rst_n``, so the
+       ports did not define it, and a pulse with a clk_cfg edge inside it
+       resets both domains by phase.
+     - B
+     - The interface defines three kinds of pulse: both domains, clk_core
+       alone (at least two clk_core periods, no clk_cfg edge within 50 ps,
+       or clk_cfg stopped) and any other, for which no bound holds.
+     - runs ``restore``, ``restore_meet`` and ``reset``: every core-only
+       pulse lies between two clk_cfg edges
+     - pass
+   * - E-3
+     - A core reset after the core's acknowledge of a host swap, while
+       ``u_cfg`` completes it, leaves the core without the new page. The
+       interface said that no restore is made while a swap is pending.
+     - B
+     - The row of the interface says that a restore of the new page
+       follows a reset after the acknowledge, and that a reset before it
+       makes the core take the request again.
+     - run ``restore``: reset in the swap's drain (no restore) and after
+       its acknowledge (restore of the new page)
+     - pass
+   * - E-4
+     - A ``CTRL`` swap taken as the restore starts: the specification gave
+       the swap precedence while the interface sent it after the restore.
+     - C
+     - One rule in both: a swap taken before the restore's request starts
+       goes in its place; one taken later follows the restore's
+       acknowledge. Writes are refused from the ``CTRL`` write on.
+     - run ``restore_meet``: ``CTRL`` at clk_cfg edges 1 to 6 after the
+       reset
+     - pass
+   * - E-5
+     - The times of ``STATUS`` bit 3 counted from inside the design and were
+       one edge short.
+     - C
+     - Both edges stated at the ports: set in a read at or after the sixth
+       clk_cfg edge after ``rst_n`` falls; clear by the 48th clk_core edge
+       after it rises plus 161 clk_core and six clk_cfg periods.
+     - runs ``restore`` and ``restore_meet``: bit 3 read at those edges
+     - pass
+   * - E-6
+     - The 48-edge bound left out the crossings' budgets of one clk_core
+       period each.
+     - C
+     - Restated with the budgets: 6 x 5 ns + 10 x 0.889 ns = 38.9 ns,
+       within 44 periods, four to spare.
+     - run ``restore``: assertion on every block from the 48th edge;
+       the bench fails at a bound of 20
+     - pass
+   * - E-7
+     - clk_core stops with a request between its synchronizer's two flops,
+       clk_cfg alone is reset, and clk_core runs again: the core sees a
+       rise and loads a page marked valid whose words were never written.
+     - B
+     - ``swap_valid`` goes with the request, 0 after a reset of clk_cfg until
+       the first request, and becomes the core's page-valid bit.
+     - run ``restore_meet``: clk_cfg reset swept over 21 stop points of
+       clk_core; a copy with ``swap_valid`` held at 1 fails it
+     - pass
+   * - E-8
+     - A reset while output beats flow: ``out_data`` holds a beat for one
+       cycle while ``out_valid`` is already low, against the interface
+       (zero whenever ``out_valid`` is low). Release 1.0 has the fault.
+     - C
+     - ``u_oro`` clears ``out_data`` from the first edge of a reset.
+     - run ``restore_flow``: resets while beats flow, ``out_data`` checked
+       in every cycle; it fails on the 1.0 RTL
+     - pass
+   * - E-9
+     - A swap's acknowledge is seen, ``u_cfg`` makes the inactive page
+       active and drops ``swap_req`` at the same edge, and a core that
+       leaves a short reset just then still sees the request high. The page
+       it carried, the inactive one, had just flipped, so the core loaded
+       the old page as valid, and the host's next writes went into the
+       page that its blocks read.
+     - B
+     - The request's page is a register, chosen when the request starts
+       and held until the next one starts (``request_page``); the
+       acknowledge makes it active if it is not.
+     - run ``restore``: core-only reset swept over the swap's acknowledge
+       with a 1.9 ns pulse; it failed at 32 edges before the fix
+     - pass
+
+Hand-off finding on release 1.0
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - F-1
+     - In shift mode OpenSTA with the kit's Liberty leaves 9,245 of the
+       9,716 register clock pins without a clock, so a chip team timing
+       the hand-off in shift mode sees 471 registers. The clock gates'
+       first fall arc from CLK to GCLK has the condition
+       ``(ENA) + (!ENA * SE)``, true with ``SE`` held at 1, and OpenSTA then
+       drops the unconditional arc, the only one that rises.
+     - C
+     - The integration notes give the cause and the change to a chip
+       team's copy of the library (that ``when`` deleted). The hand-off SDCs
+       in shift mode are written, and checked, with such a copy, made at
+       run time by ``flow/icg_liberty.py``; every register is timed and the
+       worst shift slack is held to the sign-off's.
+     - ``make handoff-sdc-qa``: no register clock pin without a clock in
+       shift mode at SS and FF; with the installed Liberty the check fails
+       (471 of 9,716)
+     - pass

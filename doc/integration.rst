@@ -217,7 +217,8 @@ Configuration sequence
 
 After reset no page is valid, and every block's output is zero. To load a
 filter, write all 64 ``BIN`` registers and both ``TAP`` registers, then
-``CTRL`` bit 0, and poll ``STATUS`` until bit 2 (swap pending) clears. The
+``CTRL`` bit 0, and poll ``STATUS`` until bit 2 (swap pending) clears.
+``ID`` bits [7:4] give the revision: 1 for release 1.1, 0 for release 1.0. The
 slice needs clk_core running for a swap and for an ``ERR_CLEAR`` of the
 input errors; with clk_core stopped those requests are not acknowledged.
 
@@ -233,6 +234,15 @@ are 0 before the 20 ns pulse ends. After reset no page is valid, so the
 chip must load a filter (Configuration sequence) before the output means
 anything. A reset of one domain alone is specified in the interface
 document (cde_slice interface, Reset).
+
+From release 1.1 a reset seen by clk_core alone (a pulse of two clk_core
+periods or more between two clk_cfg edges, or one with clk_cfg stopped)
+needs no host action: the slice restores the valid page to the core, and
+blocks whose ``in_sob`` comes at or after the 48th rising clk_core edge
+after ``rst_n`` rises are bit-exact. ``STATUS`` bit 3 shows the restore
+while it runs. Release 1.0 left the output at zero after such a reset until
+the host wrote a whole page and swapped, although ``STATUS`` showed the page
+as valid.
 
 Scan
 ====
@@ -419,10 +429,34 @@ times each file against the project's own constraints on the hand-off
 netlist and SPEF, per mode, corner and port group, within 1 ps.
 
 In shift mode OpenSTA, reading the kit's sequential Liberty as it stands,
-passes no clock through a clock gate whose test enable is held at 1, so
-9,245 of the 9,716 register clock pins have no clock there, and the shift files' arrivals come from the
-471 ungated registers, about 4 ps from the functional mean at SS. The
-sign-off times every register in shift mode.
+passes no rising edge through a clock gate whose test enable is held at 1.
+In each clock gate of ``asap7sc7p5t_SEQ_*VT_{SS,FF}_nldm_220123.lib``
+(``ICGx1_ASAP7_75t_R`` and the others) the arc from ``CLK`` to ``GCLK`` has
+an unconditional timing group, which rises and falls, and two fall groups
+with a ``when``. OpenSTA turns the unconditional group off wherever the
+``when`` of another group is true, and that of the first fall group,
+``(ENA) + (!ENA * SE)``, is true once ``scan_en`` holds ``SE`` at 1. A chip
+team deletes that one ``when`` line from each clock gate in its own copy of
+the sequential Liberty and times shift mode with the copy; the ``sdf_cond``
+beside it, which OpenSTA does not read for this, may stay.
+``flow/icg_liberty.py`` writes such a copy at run time, and
+``make handoff-sdc-qa`` times shift mode with it. With the installed files
+9,245 of the 9,716 register clock pins have no clock in shift mode at SS and
+at FF, and deleting the ``sdf_cond`` instead leaves the same 9,245 without
+one; with the copy all 9,716 have a clock. The project's shift constraints
+then give setup +497.2 ps and hold +32.2 ps at SS, and +695.9 ps and
++10.6 ps at FF, against the sign-off's +502.4, +31.8, +698.1 and +10.6 ps on
+its own extraction. The shift files handed off with release 1.0 were
+written with the installed Liberty, so their arrivals come from the 471
+ungated registers. Against the project's constraints with every register
+clocked, their port groups lie up to 6.3 ps apart at SS and 3.6 ps at FF,
+and their smallest slack is hold at the configuration inputs at FF, +9.9 ps
+where the project's constraints give +11.4 ps. make now writes the shift
+files with the copy, for release 1.1 and for a rebuild of release 1.0, and
+such files agree with the project's constraints within 0.001 ps in every
+group. The figures come from ``make handoff-sdc-qa`` on the release 1.0
+views, read against the sign-off report of the release run (run record
+11); release 1.1's are in run record 12.
 
 Figures that rest on the register files' typical-only timing views are
 estimates.

@@ -180,9 +180,9 @@ Registers
    * - 0x51
      - ``STATUS``
      - R
-     - [0] active page, [1] page valid, [2] swap pending, [4]
-       ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7]
-       ``ERR_SWAP``
+     - [0] active page, [1] page valid, [2] swap pending, [3] restore
+       pending, [4] ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``,
+       [7] ``ERR_SWAP``
    * - 0x52
      - ``ERR_CLEAR``
      - W
@@ -190,7 +190,7 @@ Registers
    * - 0x53
      - ``ID``
      - R
-     - [15:8] 0xCE, [3:0] ``EDGE_TAPS``
+     - [15:8] 0xCE, [7:4] revision (1), [3:0] ``EDGE_TAPS``
    * - others
      - none
      - RW
@@ -218,6 +218,26 @@ inactive. A swap makes the inactive page active:
    swap pending clears, and the new inactive page has nothing written.
 
 After reset no page is valid and every block's output samples are zero.
+
+Restore. If the core loses the active page while ``STATUS`` shows it valid
+(a reset seen by clk_core alone, Reset below) and no swap is pending, the
+slice sends the page to the core again without any host access:
+
+- every block whose ``in_sob`` is sampled at or after the 48th rising
+  clk_core edge after ``rst_n`` rises uses the active page and is
+  bit-exact. A block before that edge is either bit-exact or all zeros. With
+  clk_cfg stopped, the count starts at its first rising edge instead and is
+  six clk_cfg periods plus ten clk_core periods (38.9 ns at the nominal
+  clocks).
+- ``STATUS`` bit 3 (restore pending) is set in a read taken at or after the
+  sixth rising clk_cfg edge after ``rst_n`` falls, and stays set until the
+  page has been loaded and the drain time has passed: a read taken at or
+  after the 48th clk_core edge after ``rst_n`` rises, plus 161 clk_core
+  periods, plus six clk_cfg periods (216 ns in all at the nominal clocks),
+  shows it clear unless the page was lost again. Bit 1 stays set throughout.
+
+Release 1.0 (``ID`` revision 0) had no restore: its blocks stayed zero until
+the host wrote a full page and swapped, while ``STATUS`` bit 3 read 0.
 
 Sticky errors
 -------------
@@ -257,12 +277,59 @@ Requests that meet
      - returns the written value
    * - ``cfg_req`` or a beat while its domain's reset is active
      - ignored; a request held through the end of reset is served after it
+   * - a reset seen by clk_core alone while a swap is pending
+     - the swap completes with the new page. A reset before the core's
+       acknowledge makes the core take the request again, and no restore is
+       made. A reset after the acknowledge, while ``u_cfg`` completes the
+       swap, leaves the core without the new page, so a restore of it
+       follows, with bit 3 set, as for any loss of the active page
+   * - a reset seen by clk_core alone with no swap pending and a valid page
+     - the page is restored (Pages); ``STATUS`` bit 3 is set meanwhile
+   * - ``BIN`` or ``TAP`` write during a restore
+     - performed on the inactive page, as at any time without a swap pending
+   * - ``TAP`` read during a restore
+     - returns the inactive page's tap
+   * - ``CTRL`` swap during a restore
+     - taken (or refused for an unwritten word) as usual. Swap pending is
+       set, and writes are refused from then on. If the restore's request
+       has not started (up to two clk_cfg cycles after bit 3 is set), the
+       swap is sent in its place and its completion clears bit 3; otherwise
+       it is sent after the restore's acknowledge
+   * - ``STATUS`` read during a restore
+     - bits 1 and 3 set; bit 0 the active page, which the restore does not
+       change
+   * - a second reset seen by clk_core alone during a restore
+     - the core loads the page again once it leaves reset; bit 3 stays set,
+       or falls for at most three clk_cfg cycles between two restores; the
+       48-edge bound counts from the last reset
+   * - a reset seen by clk_cfg alone during a restore
+     - the restore is dropped with the page: no page is valid and bit 3 is
+       clear. If the core had loaded the page, blocks stay bit-exact with it
+       until the host writes that page again; a request that the core sees
+       only after the reset carries no valid page, and its blocks are zero.
+       The output is bit-exact again after the next swap
+   * - clk_core stopped during a restore
+     - the restore waits for clk_core with bit 3 set; a swap taken meanwhile
+       waits behind it
+   * - a reset of both domains during a restore, or a reset of both at once
+     - no page is valid and no restore is made until the first swap
+   * - an access in the first clk_cfg cycle after a reset seen by clk_core
+       alone
+     - served at once, as clk_cfg was not reset
 
 Reset
 =====
 
-A reset of both domains (20 ns or more, both clocks running) drops every
-block in flight, makes no page valid, ends any pending swap and clears every
+``rst_n`` pulses fall into three kinds:
+
+- 20 ns or more with both clocks running: a reset of both domains.
+- at least two clk_core periods long, with no rising clk_cfg edge within
+  50 ps of the pulse or inside it, or with clk_cfg stopped throughout: a
+  reset seen by clk_core alone.
+- any other pulse: each domain may or may not see it, so the outcome is one
+  of the cases below, in either order. No bound of this page holds for it.
+
+A reset of both domains drops every block in flight, makes no page valid, ends any pending swap and clears every
 sticky error. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``
 are 0 and known before the minimum pulse of 20 ns ends, and stay 0 until a
 block or a request arrives. Each domain leaves
@@ -273,8 +340,14 @@ its remaining beats set ``ERR_STRAY``.
 
 A reset seen by clk_core alone drops every block in flight and clears
 ``ERR_ABORT`` and ``ERR_STRAY``. A pending swap then completes normally.
-Without one, blocks use no valid page (zero output) until the next swap,
-although ``STATUS`` still shows the page as valid.
+Without one, the slice restores the valid page (Pages): blocks from the
+48th rising clk_core edge after ``rst_n`` rises are bit-exact with no host
+access. Release 1.0 left such blocks at zero output until the next swap,
+although ``STATUS`` still showed the page as valid.
+
+A reset seen by clk_cfg alone (clk_core stopped) leaves the core with the
+page it holds, if any, and a request that the core sees rise only after the
+reset makes no page valid (zero output).
 
 A reset seen by clk_cfg alone makes no page valid, clears the taps, the
 written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. The output

@@ -48,30 +48,7 @@ gatesyn ref --top "$top" "${libs[@]}" "${defines[@]}" --remove-port scan_out \
 awk '$1 !~ /^(wire|memory|module|file|box)$/' "$work/in/findings.txt"
 
 # the netlist's copy loses the port scan_out; its drivers stay on an inner wire
-python3 - "$netlist" "$work/in/net.v" "$top" <<'EOF'
-import re
-import sys
-
-source, target, top = sys.argv[1:]
-text = open(source).read()
-header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
-if not header:
-    sys.exit(f"equiv: no module {top} in {source}")
-ports = [port.strip() for port in header.group(1).split(",")]
-if "scan_out" not in ports:
-    sys.exit(f"equiv: {source} has no port scan_out")
-ports.remove("scan_out")
-declaration = re.compile(r"^\s*output\s+\[7:0\]\s+scan_out\s*;\s*$", re.M)
-body = text[header.end():]
-if len(declaration.findall(body)) != 1:
-    sys.exit(f"equiv: {source} does not declare output [7:0] scan_out once")
-body = declaration.sub(" wire [7:0] scan_out_removed;", body)
-body, count = re.subn(r"(?<![\w\\$.])scan_out\[", "scan_out_removed[", body)
-if count < 8:
-    sys.exit(f"equiv: {source} drives {count} bits of scan_out, not 8")
-new_header = text[:header.start()] + f"module {top} (" + ",\n    ".join(ports) + ");"
-open(target, "w").write(new_header + body)
-EOF
+python3 "$here/drop_scan_out.py" "$netlist" "$work/in/net.v" "$top" || fail "the netlist's copy was not written"
 
 cp -r "$stages" "$work/in/stages"
 
@@ -103,9 +80,13 @@ esac
 
 # the instances that the check drops must be the tap, fill and decap cells, which have no pins
 dropped=$(sed -nE 's/.*instances dropped: ([0-9]+) in the golden, ([0-9]+) in the candidate.*/\1 \2/p' run.log | tail -n 1)
+physical=$(grep -cE '^\s*(TAPCELL|FILLER|DECAP)\w*\s' in/net.v || true)
+# a synthesized netlist has no such cells, and the verdict then gives no count
+if [[ -z $dropped && $physical -eq 0 ]]; then
+  dropped="0 0"
+fi
 [[ -n $dropped ]] || fail "no count of dropped instances in the verdict"
 read -r golden_dropped netlist_dropped <<< "$dropped"
-physical=$(grep -cE '^\s*(TAPCELL|FILLER|DECAP)\w*\s' in/net.v || true)
 if [[ $golden_dropped -ne 0 || $netlist_dropped -ne $physical ]]; then
   fail "dropped $golden_dropped instances of the RTL and $netlist_dropped of the netlist, which has $physical tap, fill and decap cells"
 fi
