@@ -391,9 +391,12 @@ The sign-off and the project's own checks leave these out:
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of the final layout in
-``build/cde_slice/handoff`` with a ``MANIFEST`` of each file's SHA-256 and
-the commit that built them.
+``make handoff`` gathers the views of release 1.1's final layout, the
+ECO's, in ``build/cde_slice_eco1/handoff`` with a ``MANIFEST`` of each
+file's SHA-256 and the commit that built them. ``make handoff-release``
+gathers release 1.0's in ``build/cde_slice/handoff``. The files are the
+same for both, except that release 1.1's leakage file gives release 1.0's
+and release 1.1's final layouts, at TT and SS.
 
 .. list-table::
    :header-rows: 1

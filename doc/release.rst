@@ -1,7 +1,91 @@
-===========================
-cde_slice release 1.0
-===========================
+==================
+cde_slice releases
+==================
 
+Release 1.1
+===========
+
+Release 1.1 is the first change to the released block, commit 092d765,
+whose layout was built and signed off on a clean checkout of commit
+993baa1 (the next commit changed only the sign-off record and a tolerance
+of the hand-off check). It adds the restore of the core's page after a reset seen by
+clk_core alone: with a valid page and no swap pending, the slice sends the
+active page to the core again through the swap handshake, with no host
+access, and every block whose ``in_sob`` comes at or after the 48th rising
+clk_core edge after ``rst_n`` rises is bit-exact. ``STATUS`` bit 3 shows the
+restore while it runs, and ``ID`` bits [7:4] read 1. ``out_data`` is zero
+from the first edge of a reset, which release 1.0 did not ensure (design
+review E-8). The specification, the interface and the integration notes
+describe release 1.1 and say what release 1.0 did differently.
+
+The change is an ECO on release 1.0's layout. make rebuilds release 1.0's
+final database from the committed scripts and holds it to the released
+checksums, applies the RTL and bench patches in ``eco/eco1`` to a copy,
+synthesizes it, and edits the database in a scripted stage: 415 gates and 8
+registers added, 268 gates swept, no start cell moved (run record 12).
+
+Sign-off
+--------
+
+``signoff/cde_slice_eco1.toml`` signs the ECO off with the same locked
+limits, a ``[frozen]`` table (ports, pins, pin order, outline, placement and
+clock tree kept from release 1.0), the new crossing and its own goals on
+cells added and nets rerouted. On a clean checkout every check passes but
+equiv, which stands open in ``signoff/pending`` as a fault of the tool: the
+check cannot decide 148 product registers of four twiddle multipliers
+between release 1.0's multipliers, which the ECO keeps, and the
+resynthesis of the patched RTL. Two eqcheck proofs stand in (``make
+eco-equiv``). So release 1.1 does not meet the release bars, which allow
+nothing open; the README says so.
+
+Contents
+--------
+
+``make handoff`` gathers the same files as for release 1.0 from the ECO's
+database in ``build/cde_slice_eco1/handoff``, with its ``MANIFEST``. The
+leakage file gives release 1.0's and release 1.1's final layouts at TT and
+SS. The shift SDCs are written with a run-time copy of the kit's sequential
+Liberty whose clock gates pass the clock while ``scan_en`` is held, so their
+arrivals count from every register (design review F-1). ``make
+handoff-release`` still gathers release 1.0's hand-off.
+
+Figures
+-------
+
+The figures come from the clean run of run record 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, functional (888.9 ps)
+     - +13.9 ps
+   * - hold at FF, functional
+     - +10.6 ps
+   * - setup at SS, scan shift (10 ns)
+     - +362.5 ps
+   * - hold at FF, scan shift
+     - +10.6 ps
+   * - power on the workload at TT
+     - 76.4 mW, of which the register files 40.5 mW (estimate)
+   * - static drop, VDD and VSS
+     - 2.08% and 2.03% (estimate)
+   * - leakage at TT and SS
+     - 0.668 and 0.838 mW
+   * - Vt mix of the standard cells
+     - RVT 89.34%, LVT 7.21%, SLVT 3.45%
+   * - cells
+     - 41,896 synthesized (patched RTL), 48,169 placed
+   * - ECO
+     - 427 cells added, 268 removed, 0 moved, 1,000 nets rerouted
+   * - die
+     - 190.782 x 89.100 um, 16,998.7 um2, as release 1.0
+   * - scan chains
+     - 7 x 1,360 flops on clk_core, 199 on clk_cfg
+
+Release 1.0
+===========
 Release 1.0 is the first hand-off of ``cde_slice``, the hybrid
 chromatic-dispersion equalizer slice, hardened flat on ASAP7 at 1.125 GHz
 with ``EDGE_TAPS`` = 4. It is built from commit 6ed6760 and was signed
@@ -10,7 +94,7 @@ signoff/cde_slice.toml --release``, run record 11) on a clean checkout of
 that commit, with nothing open.
 
 Contents
-========
+--------
 
 ``make handoff`` on that commit gathers these files in
 ``build/cde_slice/handoff``, with a ``MANIFEST`` of their SHA-256 sums and
@@ -44,7 +128,7 @@ the interface (``doc/interface.rst``), the integration notes
 (``doc/integration.rst``) and the design review (``doc/design_review.rst``).
 
 Figures
-=======
+-------
 
 The figures come from the release run on a clean checkout of commit
 6ed6760 (run record 11). Figures that touch the register files rest on
@@ -85,7 +169,7 @@ their typical-only views and are estimates.
      - 7 x 1,360 flops on clk_core, 191 on clk_cfg
 
 Limits of the release
-=====================
+---------------------
 
 The figures that rest on the register files' typical-only views (their
 paths, the power and the drop) are estimates. What the sign-off does not

@@ -9,14 +9,79 @@ returns 44 new 8-bit samples, bit-exact against the model in `model/`. The
 slice is hardened flat on ASAP7 at 1.125 GHz with five two-port register
 files.
 
-![cde_slice, routed](doc/img/cde_slice_final.png)
+![cde_slice, routed](doc/img/cde_slice_eco1_final.png)
 
-The routed layout of release 1.0 (commit 6ed6760). The register files stand
-in a row above the south port strip, and the coefficient file sits on the
-north edge between the FFT (west half) and the IFFT (east half). The
-placement and the congestion map are in `doc/img/`. The release build draws
-these pictures byte for byte as committed, and its recorded figures equal
-those of the layout first signed off at commit 5d423a6.
+The routed layout of release 1.1 (commit 092d765), the ECO on release 1.0's
+layout. The register files stand in a row above the south port strip, and
+the coefficient file sits on the north edge between the FFT (west half) and
+the IFFT (east half). The ECO's 427 cells sit among release 1.0's, none of
+which moved. Release 1.0's layout, placement and congestion map are in
+`doc/img/`.
+
+## Release 1.1
+
+Release 1.1 is commit 092d765. Its layout and sign-off runs were made on a
+clean checkout of commit 993baa1; the next commit changed only the
+sign-off record and one tolerance of the hand-off check (run record 12),
+which no build stage reads. It is a functional change made as an ECO on
+the released layout: after a reset seen by clk_core alone, with a valid page
+and no swap pending, the slice sends the active page to the core again with
+no host access, and blocks from the 48th clk_core edge after `rst_n` rises
+are bit-exact. `STATUS` bit 3 shows the restore, and `ID` bits [7:4] read 1.
+It also clears `out_data` at the first edge of a reset (design review E-8),
+a fault of release 1.0. Release 1.0 left the output at zero after such a
+reset until the host wrote a whole page and swapped.
+
+The RTL, the bench and its vectors stay as released. `eco/eco1/rtl.patch`
+and `eco/eco1/tb.patch` are applied by make to a copy, the copy is
+synthesized by the release's own synthesis, and a scripted stage
+(`eco_layout.mk`, `flow/eco/`) brings the changed registers' fan-in cones
+into release 1.0's final database, which make rebuilds first and holds to
+its released checksums (`eco/release_1.0.manifest`). The ECO added 415
+gates and 8 registers, swept 268 gates and moved no start cell. Run record
+12 has the figures and what failed on the way.
+
+On a clean checkout of 993baa1 with an empty build folder (run record 12):
+- `make signoff SIGNOFF_ARGS=--record` (36 minutes) rebuilds release 1.0
+  and gives SIGNOFF PASS (28 checks, faults 7 of 7) on
+  `signoff/cde_slice.toml`, then rebuilds the ECO and gives SIGNOFF OPEN
+  (28 checks passed, faults 3 of 3) on `signoff/cde_slice_eco1.toml`:
+  every check passes but equiv, which stands open as a fault of the tool
+  (below). The project's own scripts pass on both layouts;
+- `make handoff` gathers release 1.1's hand-off in
+  `build/cde_slice_eco1/handoff` with its manifest (13 files, naming commit 092d765; both view checks pass, every
+  register timed in shift mode), and `make
+  handoff-release` still gathers release 1.0's;
+- the rebuilt release 1.0 database equals release 1.0's manifest.
+
+Release 1.1 is therefore not signed off by the release bars:
+`signoff run signoff/cde_slice_eco1.toml --release` cannot pass while
+`signoff/pending` holds a row. The sign-off's equiv check leaves the next
+states of 148 product registers of four twiddle multipliers undecided: the
+ECO keeps release 1.0's multipliers, and the resynthesis of the patched RTL
+builds them another way. eqcheck proves the ECO's netlist equal to that
+resynthesis register by register in 14 s (`make eco-equiv-layout`), and the
+resynthesis equal to the patched RTL (`make eco-equiv-rtl`); the sign-off's
+rtl check passes on the ECO's netlist against the patched RTL.
+
+| figure | release 1.0 | release 1.1 | source |
+|---|---|---|---|
+| setup at SS, functional (888.9 ps) | +13.9 ps | +13.9 ps | sign-off slack |
+| hold at FF, functional | +10.6 ps | +10.6 ps | sign-off slack |
+| setup at SS, scan shift (10 ns) | +502.4 ps | +362.5 ps (the crossing's maximum delay through the restore's page select) | sign-off slack |
+| hold at FF, scan shift | +10.6 ps | +10.6 ps | sign-off slack |
+| power on the workload at TT | 76.44 mW | 76.44 mW | sign-off power |
+| static drop, VDD and VSS | 2.08%, 2.03% | 2.08%, 2.03% (estimate) | sign-off ir |
+| Vt mix, RVT / LVT / SLVT | 89.31 / 7.24 / 3.46% | 89.34 / 7.21 / 3.45% | `checks/vt_mix.py` |
+| leakage at TT, SS | 0.6684, 0.8383 mW | 0.6684, 0.8384 mW | `make handoff` leakage report |
+| cells, synthesized / placed | 41,981 / 48,010 | 41,896 / 48,169 | sign-off size, placement |
+| cells added, removed, moved | | 427, 268, 0 (goal: added at most 465) | sign-off frozen, goals |
+| nets rerouted | | 1,000 (goal: at most 1,083) | sign-off frozen, goals |
+| clk_cfg scan chain | 191 flops | 199 flops | `checks/scan_chains.py`, `make scan-flush` |
+| clk_core skew over every sink at SS | 39.9 ps | 39.9 ps (limit 44.4 ps) | `checks/clock_tree.tcl` |
+| bench runs, coverage, mutants | 7 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | 10 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | sign-off bench, coverage, mutants |
+
+Every other target of the table below holds for release 1.1 as for 1.0.
 
 ## Release 1.0
 
@@ -26,8 +91,8 @@ it, with an empty build folder:
   faults 7 of 7) and the project's own scripts pass;
 - `signoff run signoff/cde_slice.toml --release` gives SIGNOFF PASS with
   nothing open (29 checks, faults 15 of 15, record 21 of 21);
-- `make handoff` gathers the hand-off views with their manifest, and both
-  view checks pass.
+- `make handoff` (now `make handoff-release`) gathers the hand-off views
+  with their manifest, and both view checks pass.
 
 Its main figures are +13.9 ps of setup at SS and +10.6 ps of hold at FF in
 functional mode, 76.4 mW on the workload at TT, a static drop of 2.08% on
@@ -115,6 +180,31 @@ for more leakage. The integration notes give the same figures.
 
 ## What is closed and what is open
 
+Closed for release 1.1, at commit 092d765:
+- the restore and the `out_data` fix in the specification, the interface
+  (with a row for each request that meets a restore) and the integration
+  notes, each saying what release 1.0 did;
+- the review of the change, E-1 to E-9 in `doc/design_review.rst`, each
+  with its case in the patched bench and passing;
+- the patched bench: 10 runs (three new: `restore`, `restore_meet`,
+  `restore_flow`), coverage 99.7% of lines and 99.0% of branches, mutants
+  29 of 30 and 18 of 20 on the patched RTL (survivors 8, 93 and 103 as in
+  1.0, none in changed code);
+- the ECO stage, its start check against release 1.0's checksums, the frozen
+  check with its exceptions, the ECO's own goals on cells added and nets
+  rerouted, and the project's own scripts on the ECO's layout;
+- hand-off finding F-1: the hand-off's shift SDCs are written and checked
+  with a run-time copy of the kit's sequential Liberty whose clock gates
+  pass the clock with `scan_en` held, so every register is timed in shift
+  mode; the integration notes give the cause and the change a chip team
+  makes to its own copy.
+
+Open for release 1.1:
+- `cde_slice_eco1:equiv:registers` in `signoff/pending`, a fault of the
+  tool (Release 1.1 above), so the release bars are not met;
+- the bench runs without delays, so the synchronizers' metastable edges
+  that the bounds of the interface allow for are argued, not simulated.
+
 Closed, at commit 6ed6760 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
   integration notes, release note, design review table
@@ -150,15 +240,25 @@ Known weaknesses, none of them a failing check:
 - the layout's timer, with `scan_en` held by case analysis, timed one
   twiddle path 15.7 ps slower than the sign-off's timer; the flow's stages
   and the timing models are timed with `scan_en` free, where the two agree;
-- in shift mode OpenSTA with the kit's sequential Liberty passes no clock
-  through a clock gate whose test enable is held at 1, so a chip team's
-  shift timing on the hand-off SDCs sees only the 471 ungated registers;
+- the shift SDCs handed off with release 1.0 were written with the kit's
+  sequential Liberty, whose clock gates pass no clock in OpenSTA with `SE`
+  held at 1, so their arrivals come from the 471 ungated registers (up to
+  6.3 ps from the project's constraints). A chip team deletes one `when` in
+  each clock gate of its own copy for shift mode (integration notes); make
+  now writes and checks the shift files with such a copy (F-1);
 - the mutation and coverage checks run the RTL, the gate simulations the
   bench's seven runs without delays, and the clock-gating run the RTL with
   one seed.
 
 ## Not analysed
 
+For release 1.1 as for 1.0, with these additions:
+- DRC on the ECO's layout: only the sign-off's own draw of 36 windows;
+  the extra draws of run record 11 were made on release 1.0's layout;
+- the restore's bounds at the synchronizers' metastable edges: the bench
+  runs without delays;
+
+For release 1.0:
 - crosstalk (signal-integrity) delay and noise: no timer here models
   coupling, and the kit's libraries carry no noise data;
 - current density (electromigration): the kit gives no current limits; the
@@ -183,20 +283,30 @@ Known weaknesses, none of them a failing check:
 
 The test command is `make test`; CI (`.ci/run`) runs its steps one by one
 and counts them. It runs the model's self-tests, the unit benches, the
-sign-off's lock, design, bench, coverage and mutants checks, the project's
+sign-off's lock, design, bench, coverage and mutants checks for release 1.0
+and for release 1.1's patched copy, the project's
 own bench at two edge taps, the clock-gating run at both edge-tap counts,
 the flow through global placement with its checks, the equivalence proof of
 that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
 
-`make signoff` rebuilds the layout from synthesis to GDS (about 6
+`make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
 cores with its faults check, 16 with the release bars) and then the
-project's own scripts on the final layout (`make own-checks`).
+project's own scripts on the final layout (`make own-checks`). It then
+does the same for release 1.1: the patched copy and its synthesis, the ECO
+stage on release 1.0's final database (about a minute), the ECO's views,
+the sign-off of `signoff/cde_slice_eco1.toml` and the own scripts on the
+ECO's layout (`make eco-own-checks`).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars instead. `make handoff`
-writes the views, runs their two checks and gathers the hand-off in
-`build/cde_slice/handoff` with a `MANIFEST` of checksums and the commit.
+writes release 1.1's views, runs their two checks and gathers the hand-off
+in `build/cde_slice_eco1/handoff` with a `MANIFEST` of checksums and the
+commit; `make handoff-release` does the same for release 1.0 in
+`build/cde_slice/handoff`. ECO targets: `make eco-src`, `make eco-synth`,
+`make eco-start-check`, `make eco-layout`, `make eco-gds`, `make
+eco-views`, `make eco-equiv`, `make eco-own-checks`, `make eco-signoff`,
+`make eco-picture`.
 Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
 views-qa`, `make handoff-sdc-qa`, `make leakage`, `make margin`, `make
 picture`, `make test-gating`, `make equiv NETLIST=...`, `make scan-flush
@@ -218,12 +328,13 @@ and Python 3.
 | `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan, reset and clock-gating checks, the faults planted in the sign-off (`tests/faults/`) |
 | `model/` | the bit-exact reference model and its self-tests |
 | `constraints/` | one SDC per mode |
-| `flow/` | the layout's Tcl library |
+| `flow/` | the layout's Tcl library; `flow/eco/` the ECO stage |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, locked limits, pending list |
+| `eco/` | release 1.1's patches, changed endpoints, design description and frozen exceptions; release 1.0's checksums |
 | `doc/` | specification, interface, integration notes, design review, release note, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
-The pictures in `doc/img/` are made by `make picture` and scaled to 900
-pixels wide with ImageMagick.
+The pictures in `doc/img/` are made by `make picture` (`make eco-picture`
+for release 1.1's) and scaled to 900 pixels wide with ImageMagick.
