@@ -52,7 +52,8 @@ eco-views: eco-synth
 eco-equiv-rtl: eco-synth
 	$(MAKE) --no-print-directory $(ECO_VARS) equiv NETLIST=$(ECO_NETLIST)
 
-eco-equiv-layout: eco-synth $(ECO_SIGNED).odb
+# it proves the netlists as they are and builds no layout, so a planted fault can run it on a copy
+eco-equiv-layout: eco-synth
 	EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(LIBERTY) $(MACRO_LIBERTY)" EQUIV_THREADS=$(EQUIV_THREADS) \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv_netlists.sh $(ECO_NETLIST) $(ECO_SIGNED).v $(ECO_BUILD)/verify/equiv_layout
 
