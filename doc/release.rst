@@ -35,8 +35,9 @@ equiv, which stands open in ``signoff/pending`` as a fault of the tool: the
 check cannot decide 148 product registers of four twiddle multipliers
 between release 1.0's multipliers, which the ECO keeps, and the
 resynthesis of the patched RTL. Two eqcheck proofs stand in (``make
-eco-equiv``). So release 1.1 does not meet the release bars, which allow
-nothing open; the README says so.
+eco-equiv``). The release run passes every other check (29, with faults 8
+of 8 and record 21 of 21), so release 1.1 misses the release bars on equiv
+alone, which they do not let stand open.
 
 Contents
 --------

@@ -289,4 +289,18 @@ naming that commit::
 Release run
 ===========
 
-@RELEASE@
+``signoff run signoff/cde_slice_eco1.toml --release -j 10`` on the same build.
+The first run, at commit 092d765, failed the faults check as well:
+``eco_equivalence_one_gate`` failed on the clean copy, since ``make
+eco-equiv-layout`` then asked for the ECO's layout stages, whose start
+database the copy does not hold. The target now proves the netlists as they
+are (commit 823e95d). The second run, at 823e95d, 14 min 25 s::
+
+    PASS  faults       8 of 8 items passed, 93 s
+    PASS  record       21 of 21 items passed, 0 s
+    ERROR equiv        5 of 6 items passed, 764 s
+    SIGNOFF FAIL cde_slice_eco1 (not signed off): 29 passed; failed: equiv;
+      not applicable: lock, antenna, rebuilt, levels
+
+Every release bar is met but equiv, which the release bars do not let stand
+open.

@@ -55,8 +55,10 @@ On a clean checkout of 993baa1 with an empty build folder (run record 12):
 - the rebuilt release 1.0 database equals release 1.0's manifest.
 
 Release 1.1 is therefore not signed off by the release bars:
-`signoff run signoff/cde_slice_eco1.toml --release` cannot pass while
-`signoff/pending` holds a row. The sign-off's equiv check leaves the next
+`signoff run signoff/cde_slice_eco1.toml --release` on the same build (at
+commit 823e95d, which changed only a make target of the ECO's own check)
+passes 29 checks, faults 8 of 8 and record 21 of 21, and fails equiv alone,
+since the release bars allow nothing open. The sign-off's equiv check leaves the next
 states of 148 product registers of four twiddle multipliers undecided: the
 ECO keeps release 1.0's multipliers, and the resynthesis of the patched RTL
 builds them another way. eqcheck proves the ECO's netlist equal to that
