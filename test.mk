@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating early check-floorplan test-steps
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-release-reset early check-floorplan test-steps
 
-TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating ci-place check-floorplan equiv scan-flush xcheck early
+TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early
 
 test: $(TEST_STEPS)
 
@@ -26,6 +26,18 @@ test-bench-edge2:
 # the bench with the clock-gating checker bound into every gate cell, at both edge-tap counts
 test-gating:
 	bash tests/gating/run.sh 4 2
+
+# the bench with metastable synchronizers, which take two or three edges: release 1.0, and release 1.1's
+# patched copy with its reset synchronizers at two edges and then late as well
+test-meta: eco-src
+	bash tests/meta/run.sh release
+	bash tests/meta/run.sh eco
+	bash tests/meta/run.sh eco-reset
+
+# release 1.0's bench with late reset synchronizers: its accesses in the first cycle after a reset can miss,
+# which the specification allows and the released bench does not (a listed miss)
+test-meta-release-reset:
+	bash tests/meta/run.sh release-reset
 
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci

@@ -15,12 +15,12 @@ gds = "build/cde_slice_eco1/eco_final.gds"
 start = "build/cde_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The ECO's own targets, derived in run record 12 from the patch's synthesized size: 415 gates in the
-# changed endpoints' cones and 8 new registers (423 cells), which touch 722 nets.
+# The ECO's own targets, derived in run record 13 from the patch's synthesized size: 419 gates in the
+# changed endpoints' cones and 8 new registers (427 cells), which touch 722 nets.
 # Cells added: the patch, plus a tenth for repair buffers.
 [[goal]]
 figure = "cells_added"
-max = 465
+max = 469
 
 # Nets rerouted: those the patch touches, plus half again for the neighbours that the router moves aside.
 [[goal]]

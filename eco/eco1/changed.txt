@@ -12,7 +12,7 @@ u_cfg.u_page_icg: enabled by the acknowledge of a swap only, so a restore keeps 
 u_cfg.u_written_icg: enabled by the acknowledge of a swap only, not of a restore
 u_cfg.written_bins: cleared by a page swap only, not by a restore
 u_cfg.written_taps: cleared by a page swap only, not by a restore
-u_cfg.cfg_rdata[3]: STATUS bit 3 reads restore pending
+u_cfg.cfg_rdata[3]: STATUS bit 3 reads restore pending, or a loss of the page that is seen and not yet taken up
 u_cfg.cfg_rdata[4]: ID bit 4 reads revision 1
 u_ctrl.cur_tag: the page from swap_page, the active one for a restore, and the valid bit from swap_valid
 u_ctrl.g_tap_page[*].u_copy_icg: enabled by swap_page, which is the active page for a restore

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
---- a/rtl/cde_cfg.sv	2026-12-21 17:53:46.970098225 +0000
-+++ b/rtl/cde_cfg.sv	2026-12-21 21:00:47.815194399 +0000
+--- a/rtl/cde_cfg.sv	2026-12-21 23:11:01.957439916 +0000
++++ b/rtl/cde_cfg.sv	2026-12-21 23:15:59.831339806 +0000
 @@ -23,8 +23,13 @@
    output logic [cde_pkg::NPAIR*16-1:0] swap_taps,
    output logic                        swap_req,
@@ -74,16 +74,22 @@ diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
    assign clear_done = err_clr_req & clear_ack_seen;
  
    // read data
-@@ -135,7 +171,7 @@
+@@ -135,7 +171,13 @@
    logic [15:0] tap_read;
    logic [15:0] read_value;
  
 -  assign status_word = {8'h00, err_swap, err_write, core_err_seen, 1'b0, swap_pending, page_valid, active_page};
-+  assign status_word = {8'h00, err_swap, err_write, core_err_seen, restore_pending, swap_pending, page_valid, active_page};
++  // Bit 3 also shows a loss that is seen but not yet taken up. A second reset of clk_core alone can
++  // meet the acknowledge of the restore before it, which then ends that restore while the core has
++  // no page, and the bit must not fall in the cycle before the next restore starts.
++  logic restore_shown;
++
++  assign restore_shown = restore_pending | (core_lost & ~swap_pending);
++  assign status_word = {8'h00, err_swap, err_write, core_err_seen, restore_shown, swap_pending, page_valid, active_page};
  
    always_comb begin
      tap_read = '0;
-@@ -185,21 +221,39 @@
+@@ -185,21 +227,39 @@
      end
    end
  
@@ -129,7 +135,7 @@ diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
  
    // core error clear handshake
    always_ff @(posedge clk) begin
-@@ -220,7 +274,7 @@
+@@ -220,7 +280,7 @@
    logic page_enable;
    logic page_clock;
  
@@ -138,7 +144,7 @@ diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
  
    cde_icg u_page_icg (
      .clk    (clk),
-@@ -245,7 +299,7 @@
+@@ -245,7 +305,7 @@
    logic [63:0]      bin_select;
    logic [NPAIR-1:0] tap_select;
  
@@ -147,7 +153,7 @@ diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
    assign bin_select = 64'(bin_write) << cfg_addr[5:0];
    assign tap_select = NPAIR'(tap_write) << tap_index;
  
-@@ -257,7 +311,7 @@
+@@ -257,7 +317,7 @@
    );
  
    always_ff @(posedge written_clock) begin
@@ -157,8 +163,8 @@ diff -ruN a/rtl/cde_cfg.sv b/rtl/cde_cfg.sv
        written_taps <= '0;
      end else begin
 diff -ruN a/rtl/cde_ctrl.sv b/rtl/cde_ctrl.sv
---- a/rtl/cde_ctrl.sv	2026-12-21 17:53:46.970298229 +0000
-+++ b/rtl/cde_ctrl.sv	2026-12-21 18:05:23.681672543 +0000
+--- a/rtl/cde_ctrl.sv	2026-12-21 23:11:01.957657945 +0000
++++ b/rtl/cde_ctrl.sv	2026-12-21 23:11:01.966539289 +0000
 @@ -8,6 +8,7 @@
    // page swap from clk_cfg
    input  logic                            swap_req,
@@ -188,8 +194,8 @@ diff -ruN a/rtl/cde_ctrl.sv b/rtl/cde_ctrl.sv
    end
  
 diff -ruN a/rtl/cde_oro.sv b/rtl/cde_oro.sv
---- a/rtl/cde_oro.sv	2026-12-21 20:09:42.536560437 +0000
-+++ b/rtl/cde_oro.sv	2026-12-21 20:09:42.515135114 +0000
+--- a/rtl/cde_oro.sv	2026-12-21 23:11:01.957957595 +0000
++++ b/rtl/cde_oro.sv	2026-12-21 23:11:01.966685923 +0000
 @@ -240,10 +240,12 @@
      end
    end
@@ -205,8 +211,8 @@ diff -ruN a/rtl/cde_oro.sv b/rtl/cde_oro.sv
  
  endmodule
 diff -ruN a/rtl/cde_pkg.sv b/rtl/cde_pkg.sv
---- a/rtl/cde_pkg.sv	2026-12-21 17:53:46.970727733 +0000
-+++ b/rtl/cde_pkg.sv	2026-12-21 17:53:55.081470529 +0000
+--- a/rtl/cde_pkg.sv	2026-12-21 23:11:01.957999734 +0000
++++ b/rtl/cde_pkg.sv	2026-12-21 23:11:01.966826907 +0000
 @@ -124,7 +124,8 @@
    localparam logic [7:0] ADDR_STATUS = 8'h51;
    localparam logic [7:0] ADDR_ERR_CLEAR = 8'h52;
@@ -218,8 +224,8 @@ diff -ruN a/rtl/cde_pkg.sv b/rtl/cde_pkg.sv
    // page tag carried by every block from u_in to u_cmul and u_td
    typedef struct packed {
 diff -ruN a/rtl/cde_slice.sv b/rtl/cde_slice.sv
---- a/rtl/cde_slice.sv	2026-12-21 17:53:46.970909283 +0000
-+++ b/rtl/cde_slice.sv	2026-12-21 18:05:23.682862320 +0000
+--- a/rtl/cde_slice.sv	2026-12-21 23:11:01.958182226 +0000
++++ b/rtl/cde_slice.sv	2026-12-21 23:11:01.967068008 +0000
 @@ -59,11 +59,13 @@
    logic [NPAIR*16-1:0]    swap_taps;
    logic                   swap_req;
