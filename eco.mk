@@ -70,8 +70,10 @@ eco-signoff: eco-start-check eco-synth eco-gds eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-own-checks
 
-# leakage of the ECO's layout at TT and SS, beside release 1.0's final layout
-ECO_LEAKAGE := $(ECO_BUILD)/reports/leakage.txt
+# leakage of the ECO's layout at TT and SS, beside release 1.0's final layout. The report and the picture
+# have names of their own, since the flow's rules for leakage.txt and the final picture would otherwise add
+# the flow's own stages in the ECO's folder to their prerequisites.
+ECO_LEAKAGE := $(ECO_BUILD)/reports/eco_leakage.txt
 
 $(ECO_LEAKAGE): $(ECO_SIGNED).odb $(ECO_START).odb flow/report_leakage.tcl
 	@mkdir -p $(@D) $(ECO_BUILD)/logs
@@ -92,8 +94,8 @@ test-signoff-eco: eco-src
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
 
 # the routed layout of release 1.1, drawn as the release's picture
-$(ECO_BUILD)/$(DESIGN)_final.png: $(ECO_SIGNED).odb flow/picture.tcl
+$(ECO_BUILD)/$(DESIGN)_eco_final.png: $(ECO_SIGNED).odb flow/picture.tcl
 	DEF=$(abspath $(ECO_SIGNED).def) IMAGE=$(abspath $@) HIDDEN_LAYERS="M8 M9" \
-	  $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture_final.log
+	  $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture_eco_final.log
 
-eco-picture: $(ECO_BUILD)/$(DESIGN)_final.png
+eco-picture: $(ECO_BUILD)/$(DESIGN)_eco_final.png

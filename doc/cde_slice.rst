@@ -432,7 +432,9 @@ while a restore is pending sets ``swap pending`` as usual, so later writes
 are refused. If the restore's request has not started yet, the swap's
 request goes in its place and its acknowledge ends the restore. Otherwise
 the swap's request follows the restore's acknowledge. ``STATUS`` bit 3 shows
-``restore pending``.
+``restore pending``, or a loss that ``u_cfg`` sees while no swap and no
+restore is pending, so the bit rises one clk_cfg cycle before ``restore
+pending`` does and never falls in that cycle.
 
 The loss is seen through the synchronizers, so the condition is a level:
 a second loss while a restore is on its way, or during its drain, starts
@@ -459,6 +461,24 @@ bit-exact if the restore reached it. With clk_cfg stopped, the restore
 starts when clk_cfg runs again, and the same count of six clk_cfg and ten
 clk_core periods runs from its first rising edge.
 
+A second reset at the acknowledge. A second reset of clk_core alone can
+fall after the core has raised ``swap_ack`` for a restore and before
+``u_cfg`` has taken it. The acknowledge can still be taken, since it may
+cross before the core's reset clears it, and the restore then ends. If
+``swap_req`` is still high when the core leaves reset, the core sees it rise
+again and loads the page, so it holds the page when bit 3 falls. If
+``swap_req`` falls first, the core has no page. The core's reset clears the
+tag and the acknowledge at the same edge, and ``u_cfg`` takes the
+acknowledge only if its first synchronizer flop caught it before then, so
+it does so at most two clk_cfg edges after the core's reset begins. It sees
+the loss at most three clk_cfg edges plus the crossing's budget after that
+begin, as for a first reset, sets ``restore pending`` again at the next edge
+and sends the page as above. The timing of a restore therefore holds from
+the last rise of ``rst_n``. Bit 3 shows the seen loss in the cycle between
+the two restores, so in this case only a read taken before the loss is
+seen, which is before the sixth rising clk_cfg edge after ``rst_n`` falls,
+can show it clear.
+
 ``restore pending`` is set at most four clk_cfg edges after the core's reset
 begins, plus the crossing's budget. The core's reset begins at most four
 clk_core edges after ``rst_n`` falls, so a ``STATUS`` read taken at or after
@@ -477,7 +497,11 @@ Sticky errors and their clear
 
 ``ERR_WRITE`` and ``ERR_SWAP`` live in clk_cfg. ``ERR_ABORT`` and
 ``ERR_STRAY`` are set and held in clk_core, and cross to clk_cfg as levels
-through two-flop synchronizers.
+through two-flop synchronizers. A clk_core reset clears them, but a block
+that the reset cuts can set one in the cycles before
+the reset takes effect, and that pulse can cross. A ``STATUS`` read taken
+before the sixth rising clk_cfg edge after ``rst_n`` falls may therefore show
+it, and later reads do not.
 
 A write of ``ERR_CLEAR`` clears the clk_cfg bits at once. For the clk_core
 bits it starts a four-phase clear handshake: ``u_cfg`` raises ``err_clr_req``

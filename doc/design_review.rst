@@ -380,6 +380,96 @@ case in the patched bench (runs ``restore``, ``restore_meet`` and
        with a 1.9 ns pulse; it failed at 32 edges before the fix
      - pass
 
+Release 1.1 with metastable synchronizers
+=========================================
+
+The benches run at zero delay, so every crossing takes exactly two edges.
+``make test-meta`` runs them again with each synchronizer's first stage
+settling to the old value at random where its input has just changed
+(``tests/meta``), so that a crossing takes two or three edges and the clock
+phases at which requests meet move. The reset synchronizers keep two edges
+in one pass and take three in another. E-10 to E-14 were found so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - E-10
+     - A second clk_core reset falls after the core's acknowledge of a
+       restore, before ``u_cfg`` takes it. ``u_cfg`` still takes it and
+       ends the restore. Where ``swap_req`` fell before the core left reset,
+       the core had no page, and bit 3 fell for a clk_cfg cycle until the
+       new restore set it (``restore pending`` fell and rose again within
+       three cycles 33 times in 72 runs of ``restore``, ``restore_meet``
+       and ``restore_flow``, by a monitor in a scratch copy). Where the core
+       took the page again from the request still up, bit 3 fell before the
+       sixth clk_cfg edge or a drain, against the interface. Blocks stayed
+       bit-exact in every run.
+     - C
+     - Bit 3 also shows a loss that is seen and not yet taken up
+       (``restore_shown`` in ``u_cfg``), so it stays set between the two
+       restores. The specification states the race, both outcomes and the
+       bound; the bench takes a fall of bit 3 from the sixth clk_cfg edge
+       after such a second reset as the core holding the page, and then
+       judges blocks with it.
+     - ``make test-meta``: ``restore_meet`` and ``restore_flow`` failed on 9
+       of 24 seeds before the fix
+     - pass
+   * - E-11
+     - The bench's lower bound on the completion of a swap that a reset
+       met counts 161 clk_core periods of 888.889 ps, but its clock runs at
+       888 ps (the half period rounded to the picosecond), 0.14 ns less. A
+       run read the swap complete 0.1 ns before the bound.
+     - C
+     - The bench reckons every bound in the period that it runs.
+     - ``make test-meta``: ``restore`` failed on 6 of 24 seeds before
+     - pass
+   * - E-12
+     - The bench's sweep of a reset over a swap's acknowledge counted a hit
+       only where a restore followed. Where the core took the page again
+       from the request still up, the reset met the window uncounted, and
+       one run had no hit at all.
+     - C
+     - A hit is a reset that falls while the swap reads pending, after the
+       acknowledge: a restore follows, or the swap reads complete sooner
+       than a drain after ``rst_n`` fell. A third pass of the sweep falls
+       2.5 ns later, with the 1.9 ns pulse.
+     - ``make test-meta``: ``restore``, seed 6
+     - pass
+   * - E-13
+     - With a reset synchronizer at three edges, the block and the write
+       that the benches send in the first cycle after a reset come one edge
+       before the domain leaves reset. The interface takes them only from
+       the fourth edge, so the block is not seen and its beats set
+       ``ERR_STRAY``, which the benches do not expect.
+     - C
+     - Release 1.1's bench takes ``+reset_edges=3`` and waits for the third
+       edge. Release 1.0's bench is locked, so its runs keep the reset
+       synchronizers at two edges.
+     - ``make test-meta`` (``eco-reset``); ``make
+       test-meta-release-reset`` fails in run ``reset`` on 9 of 16 seeds
+     - pass (1.1); open for the 1.0 bench, listed
+   * - E-14
+     - A reset of clk_core alone that cuts a block: the cut raises
+       ``ERR_ABORT`` in the cycles before the core's reset takes effect, the
+       reset clears it, but the pulse crosses to clk_cfg and a ``STATUS``
+       read just after shows it, while the interface said that the reset
+       clears it. The 1.0 RTL behaves the same.
+     - C
+     - The interface and the specification state that reads taken before
+       the sixth rising clk_cfg edge after ``rst_n`` falls may show
+       ``ERR_ABORT`` or ``ERR_STRAY`` of a cut block; release 1.1's bench
+       allows them there.
+     - ``make test-meta`` (``eco-reset``): ``restore`` failed on seed 1 of 16
+       before
+     - pass (1.1); not seen in the 1.0 bench's runs
+
 Hand-off finding on release 1.0
 ===============================
 

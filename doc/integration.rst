@@ -240,9 +240,12 @@ periods or more between two clk_cfg edges, or one with clk_cfg stopped)
 needs no host action: the slice restores the valid page to the core, and
 blocks whose ``in_sob`` comes at or after the 48th rising clk_core edge
 after ``rst_n`` rises are bit-exact. ``STATUS`` bit 3 shows the restore
-while it runs. Release 1.0 left the output at zero after such a reset until
-the host wrote a whole page and swapped, although ``STATUS`` showed the page
-as valid.
+while it runs. ``ERR_ABORT`` or ``ERR_STRAY`` in a read taken within six
+clk_cfg cycles after such a reset may come from the block that the reset
+cut and be clear again in the next read, so software that polls ``STATUS``
+after a core reset judges the errors from a later read. Release 1.0 left the
+output at zero after such a reset until the host wrote a whole page and
+swapped, although ``STATUS`` showed the page as valid.
 
 Scan
 ====
@@ -459,7 +462,7 @@ files with the copy, for release 1.1 and for a rebuild of release 1.0, and
 such files agree with the project's constraints within 0.001 ps in every
 group. The figures come from ``make handoff-sdc-qa`` on the release 1.0
 views, read against the sign-off report of the release run (run record
-11); release 1.1's are in run record 12.
+11); release 1.1's are in run records 12 and 13.
 
 Figures that rest on the register files' typical-only timing views are
 estimates.

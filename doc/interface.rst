@@ -181,8 +181,9 @@ Registers
      - ``STATUS``
      - R
      - [0] active page, [1] page valid, [2] swap pending, [3] restore
-       pending, [4] ``ERR_ABORT``, [5] ``ERR_STRAY``, [6] ``ERR_WRITE``,
-       [7] ``ERR_SWAP``
+       pending (a restore of the active page is under way, or the core is
+       seen without that page while no swap is pending), [4] ``ERR_ABORT``,
+       [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``
    * - 0x52
      - ``ERR_CLEAR``
      - W
@@ -231,10 +232,12 @@ slice sends the page to the core again without any host access:
   clocks).
 - ``STATUS`` bit 3 (restore pending) is set in a read taken at or after the
   sixth rising clk_cfg edge after ``rst_n`` falls, and stays set until the
-  page has been loaded and the drain time has passed: a read taken at or
-  after the 48th clk_core edge after ``rst_n`` rises, plus 161 clk_core
-  periods, plus six clk_cfg periods (216 ns in all at the nominal clocks),
-  shows it clear unless the page was lost again. Bit 1 stays set throughout.
+  core holds the page again. That is normally once the page has been loaded
+  and the drain time has passed: a read taken at or after the 48th clk_core
+  edge after ``rst_n`` rises, plus 161 clk_core periods, plus six clk_cfg
+  periods (216 ns in all at the nominal clocks), shows it clear unless the
+  page was lost again. A second reset that meets the restore's acknowledge
+  can end it sooner (Requests that meet). Bit 1 stays set throughout.
 
 Release 1.0 (``ID`` revision 0) had no restore: its blocks stayed zero until
 the host wrote a full page and swapped, while ``STATUS`` bit 3 read 0.
@@ -302,6 +305,15 @@ Requests that meet
      - the core loads the page again once it leaves reset; bit 3 stays set,
        or falls for at most three clk_cfg cycles between two restores; the
        48-edge bound counts from the last reset
+   * - a second reset seen by clk_core alone after the core's acknowledge of
+       a restore (``T_DRAIN`` clk_core cycles or more after the first reset
+       ends), before ``u_cfg`` has taken it
+     - the restore ends on that acknowledge. If the request is still up when
+       the core leaves reset, the core loads the page from it and bit 3
+       reads clear from then on, also before the sixth clk_cfg edge after
+       ``rst_n`` fell. Otherwise a new restore follows, and bit 3 reads set
+       from that edge until it completes. The 48-edge bound holds in both
+       cases
    * - a reset seen by clk_cfg alone during a restore
      - the restore is dropped with the page: no page is valid and bit 3 is
        clear. If the core had loaded the page, blocks stay bit-exact with it
@@ -339,7 +351,11 @@ is taken normally. A block whose ``in_sob`` came earlier is not seen, and
 its remaining beats set ``ERR_STRAY``.
 
 A reset seen by clk_core alone drops every block in flight and clears
-``ERR_ABORT`` and ``ERR_STRAY``. A pending swap then completes normally.
+``ERR_ABORT`` and ``ERR_STRAY``. A block that the reset cuts can raise either
+bit in the cycles before the reset takes effect, and that bit can cross to
+clk_cfg before it is cleared, so a ``STATUS`` read taken before the sixth
+rising clk_cfg edge after ``rst_n`` falls may still show it. A pending swap
+then completes normally.
 Without one, the slice restores the valid page (Pages): blocks from the
 48th rising clk_core edge after ``rst_n`` rises are bit-exact with no host
 access. Release 1.0 left such blocks at zero output until the next swap,
