@@ -5,24 +5,36 @@ cde_slice releases
 Release 1.1
 ===========
 
-Release 1.1 is the first change to the released block, commit 092d765,
+Release 1.1 is the first change to the released block, commit 1ef6327,
 whose layout was built and signed off on a clean checkout of commit
-993baa1 (the next commit changed only the sign-off record and a tolerance
-of the hand-off check). It adds the restore of the core's page after a reset seen by
-clk_core alone: with a valid page and no swap pending, the slice sends the
-active page to the core again through the swap handshake, with no host
-access, and every block whose ``in_sob`` comes at or after the 48th rising
-clk_core edge after ``rst_n`` rises is bit-exact. ``STATUS`` bit 3 shows the
-restore while it runs, and ``ID`` bits [7:4] read 1. ``out_data`` is zero
-from the first edge of a reset, which release 1.0 did not ensure (design
-review E-8). The specification, the interface and the integration notes
-describe release 1.1 and say what release 1.0 did differently.
+39cff3c (the next commit changed documents, the sign-off record and the
+names of two ECO targets). It adds the restore of the core's page after a
+reset seen by clk_core alone: with a valid page and no swap pending, the
+slice sends the active page to the core again through the swap handshake,
+with no host access, and every block whose ``in_sob`` comes at or after the
+48th rising clk_core edge after ``rst_n`` rises is bit-exact. ``STATUS`` bit
+3 shows the restore while it runs, and ``ID`` bits [7:4] read 1.
+``out_data`` is zero from the first edge of a reset, which release 1.0 did
+not ensure (design review E-8). The specification, the interface and the
+integration notes describe release 1.1 and say what release 1.0 did
+differently.
+
+Release 1.1 was first declared at commit 092d765. Bench runs with
+metastable synchronizers then found that a second clk_core reset at a
+restore's acknowledge could leave bit 3 clear for a clk_cfg cycle while the
+core had no page (design review E-10). Bit 3 now also shows a loss that is
+seen and not yet taken up, and the ECO was made again. The same runs found
+three faults of the bench (E-11 to E-13), and the interface now says that a
+``STATUS`` read just after a core reset may still show ``ERR_ABORT`` or
+``ERR_STRAY`` of the block that the reset cut (E-14). Commit 092d765's
+layout is replaced, and its hand-off with it.
 
 The change is an ECO on release 1.0's layout. make rebuilds release 1.0's
 final database from the committed scripts and holds it to the released
 checksums, applies the RTL and bench patches in ``eco/eco1`` to a copy,
-synthesizes it, and edits the database in a scripted stage: 415 gates and 8
-registers added, 268 gates swept, no start cell moved (run record 12).
+synthesizes it, and edits the database in a scripted stage: 419 gates and 8
+registers added, 268 gates swept, no start cell moved (run records 12 and
+13).
 
 Sign-off
 --------
@@ -32,9 +44,9 @@ limits, a ``[frozen]`` table (ports, pins, pin order, outline, placement and
 clock tree kept from release 1.0), the new crossing and its own goals on
 cells added and nets rerouted. On a clean checkout every check passes but
 equiv, which stands open in ``signoff/pending`` as a fault of the tool: the
-check cannot decide 148 product registers of four twiddle multipliers
+check cannot decide 149 product registers of four twiddle multipliers
 between release 1.0's multipliers, which the ECO keeps, and the
-resynthesis of the patched RTL. Two eqcheck proofs stand in (``make
+resynthesis of the patched RTL. Two proofs by the equivalence checker stand in (``make
 eco-equiv``). The release run passes every other check (29, with faults 8
 of 8 and record 21 of 21), so release 1.1 misses the release bars on equiv
 alone, which they do not let stand open.
@@ -53,7 +65,7 @@ handoff-release`` still gathers release 1.0's hand-off.
 Figures
 -------
 
-The figures come from the clean run of run record 12.
+The figures come from the clean run of run record 13.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +77,7 @@ The figures come from the clean run of run record 12.
    * - hold at FF, functional
      - +10.6 ps
    * - setup at SS, scan shift (10 ns)
-     - +362.5 ps
+     - +395.4 ps
    * - hold at FF, scan shift
      - +10.6 ps
    * - power on the workload at TT
@@ -77,9 +89,9 @@ The figures come from the clean run of run record 12.
    * - Vt mix of the standard cells
      - RVT 89.34%, LVT 7.21%, SLVT 3.45%
    * - cells
-     - 41,896 synthesized (patched RTL), 48,169 placed
+     - 42,232 synthesized (patched RTL), 48,173 placed
    * - ECO
-     - 427 cells added, 268 removed, 0 moved, 1,000 nets rerouted
+     - 431 cells added, 268 removed, 0 moved, 999 nets rerouted
    * - die
      - 190.782 x 89.100 um, 16,998.7 um2, as release 1.0
    * - scan chains

@@ -29,7 +29,7 @@ endpoints whose function the patch changes, in 18 groups: the D pins of 204
 registers, the enables of four clock gates and eight new registers
 (``u_cfg.restore_pending``, ``request_open``, ``request_page``,
 ``request_made`` and the two synchronizers of the core's tag). A
-comparison by eqcheck of the 1.0 and the patched netlists found all groups
+comparison by the equivalence checker of the 1.0 and the patched netlists found all groups
 but ``cfg_rdata[3]`` and ``[4]``; leaving either out stopped the stage or
 failed the equivalence proof at that bit, so both stay.
 
@@ -147,7 +147,7 @@ twiddle multipliers undecided (754 s), and the same 149 at patience 4
 change of ``ID_WORD`` alone moved ``u_fft`` from 12,007 to 12,032 cells.
 Listing the registers under ``[[retimed]]`` did not change the verdict and
 was taken out, since they are not retimed. The item stands open in
-``signoff/pending`` as a fault of the tool, and two proofs by eqcheck stand
+``signoff/pending`` as a fault of the tool, and two proofs by the equivalence checker stand
 in (``make eco-equiv``, 43 s together):
 
 - ``make eco-equiv-rtl``: the patched synthesis equals the patched RTL

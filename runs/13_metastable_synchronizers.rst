@@ -109,18 +109,19 @@ passed all 30.
 Synthesis of the patch
 ======================
 
-Before the fix, the patched synthesis was run again with ``synthesize
--like`` and the operator record of release 1.0's synthesis, written by the
-same script with ``report_choices`` (its netlist byte for byte release
-1.0's). The aim was a netlist whose multipliers the sign-off's equiv could
-match with release 1.0's. 278 of 288 operators were built as the record
-tells, and the netlist was byte for byte the one without ``-like``: the
-multipliers differ by their mapping to cells, not by the choice of
-operator. Synthesizing release 1.0's RTL with one change alone (the ``ID``
-constant in ``cde_pkg``, or ``u_oro``'s clear) changed the cones of 3,900 to
-4,000 registers across every unit, by a structural hash of each register's
-cone with cell sizes and buffers left out. No setting of the synthesis keeps the
-unchanged units as they were, so ``-like`` was not kept.
+Before the fix, the patched synthesis was run again with the synthesis
+tool's record of how release 1.0's synthesis built its operators, written by
+the same script (its netlist byte for byte release 1.0's) and read back as a
+guide (``tools/README.rst`` names the commands). The aim was a netlist whose
+multipliers the sign-off's equiv could match with release 1.0's. 278 of 288
+operators were built as the record tells, and the netlist was byte for byte
+the one without the record: the multipliers differ by their mapping to
+cells, not by the choice of operator. Synthesizing release 1.0's RTL with
+one change alone (the ``ID`` constant in ``cde_pkg``, or ``u_oro``'s clear)
+changed the cones of 3,900 to 4,000 registers across every unit, by a
+structural hash of each register's cone with cell sizes and buffers left
+out. No setting of the synthesis keeps the unchanged units as they were, so
+the record was not kept.
 
 The equiv check was run again on the release 1.1 layout of commit 092d765
 with signoff 1.6d, the same version: the same 148 registers undecided, in
@@ -212,3 +213,131 @@ What failed on the way
   12) had done the same. The run was stopped, the stray files were
   removed from the build folder, and the two targets have names of their
   own (``reports/eco_leakage.txt``, ``cde_slice_eco_final.png``).
+
+Clean run
+=========
+
+A clean clone of commit 39cff3c with an empty build folder, 10 cores for
+the sign-off, ``make signoff SIGNOFF_ARGS=--record`` (32 min 38 s for both
+releases):
+
+- release 1.0 rebuilt from synthesis to GDS; ``signoff/cde_slice.toml``:
+  SIGNOFF PASS, 28 checks passed, faults 7 of 7; the own scripts pass;
+- ``make eco-start-check``: the rebuilt 6_final.v, 6_final.def and
+  6_final.spef equal ``eco/release_1.0.manifest``;
+- the ECO's synthesis, stage, GDS and views; ``signoff/cde_slice_eco1.toml``:
+  SIGNOFF OPEN, 28 checks passed, equiv open (the pending row, 149
+  registers undecided in 770 s), faults 3 of 3; the own scripts pass on the
+  ECO's layout (``make eco-equiv`` both proofs, scan flush 18 of 18 with
+  chain 7 at 199 flops, four-state reset check 38 of 38 with ``ID`` ce14,
+  utilization, Vt mix, scan chains, floorplan, clock tree and views).
+
+Lines from the ECO's report::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    OPEN  equiv        5 of 6 items passed, 770 s
+    PASS  goals        8 of 8 items passed
+    SIGNOFF OPEN cde_slice_eco1 (not signed off): 28 passed; open: equiv;
+      not applicable: lock, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (092d765)
+     - release 1.1 (39cff3c)
+   * - setup, func, SS / TT / FF (ps)
+     - 13.9 / 249.3 / 318.7
+     - 13.9 / 249.2 / 318.5
+     - 13.9 / 249.0 / 318.5
+   * - hold, func and shift, SS / TT / FF (ps)
+     - 31.8 / 18.9 / 10.6
+     - 31.8 / 20.3 / 10.6
+     - 31.8 / 20.3 / 10.6
+   * - setup, shift, SS / TT / FF (ps)
+     - 502.4 / 630.1 / 698.1
+     - 362.5 / 540.5 / 636.3
+     - 395.4 / 564.5 / 655.5
+   * - power at TT (mW)
+     - 76.44
+     - 76.44
+     - 76.44
+   * - drop, VDD / VSS
+     - 2.08% / 2.03%
+     - 2.08% / 2.03%
+     - 2.08% / 2.03%
+   * - cell area (um2)
+     - 7,655.6
+     - 7,669.9
+     - 7,670.1
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 427, 268, 0; 1,000
+     - 431, 268, 0; 999
+   * - clk_core skew over every sink at SS
+     - 39.9 ps
+     - 39.9 ps
+     - 40.0 ps
+   * - clk_cfg registers' spread at SS
+     - 8.0 ps
+     - 16.7 ps
+     - 16.5 ps
+   * - coverage, lines / branches
+     - 99.69% / 99.01%
+     - 99.69% / 99.03%
+     - 99.69% / 99.03%
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Hand-off
+========
+
+``make handoff`` at commit 1ef6327 on that build passed in 6 min 40 s and
+wrote the manifest of 13 files naming that commit. Every port group agreed
+with the project's constraints within 0.001 ps, all 9,724 register clock
+pins were clocked in shift mode, and the worst shift slack agreed with the
+sign-off's::
+
+    ok    shift SS setup against the sign-off: here   385.495 ps, sign-off   395.432 ps, apart  -9.937 ps (within 15.0)
+    ok    shift SS hold  against the sign-off: here    32.242 ps, sign-off    31.822 ps, apart   0.420 ps (within 2.0)
+    ok    shift FF setup against the sign-off: here   651.511 ps, sign-off   655.523 ps, apart  -4.012 ps (within 15.0)
+    ok    shift FF hold  against the sign-off: here    10.614 ps, sign-off    10.622 ps, apart  -0.008 ps (within 2.0)
+    PASS handoff_sdc
+    manifest: 13 files, commit 1ef63278f1580f180f739767557c3a3de7650e53
+
+The leakage report gives 0.6684 mW at TT and 0.8384 mW at SS for release
+1.1, and 0.6684 and 0.8383 mW for release 1.0.
+
+Release run
+===========
+
+``signoff run signoff/cde_slice_eco1.toml --release -j 10`` at commit
+1ef6327 on the same build, 15 min 49 s::
+
+    PASS  faults       8 of 8 items passed, 151 s
+    PASS  record       21 of 21 items passed, 0 s
+    ERROR equiv        5 of 6 items passed, 788 s
+    SIGNOFF FAIL cde_slice_eco1 (not signed off): 29 passed; failed: equiv;
+      not applicable: lock, antenna, rebuilt, levels
+
+Every release bar is met but equiv, which the release bars do not let stand
+open. ``make eco-picture`` drew the layout of the README from the same
+build.
+
+Not run here
+============
+
+- DRC draws beyond the sign-off's own 36 windows on the new layout;
+- a sweep that aims a second reset at each phase of a restore's
+  acknowledge, beyond the 72 runs with metastable synchronizers;
+- the metastable models in the gate-level runs: they replace the RTL's
+  synchronizers in the RTL runs only.

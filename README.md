@@ -11,20 +11,20 @@ files.
 
 ![cde_slice, routed](doc/img/cde_slice_eco1_final.png)
 
-The routed layout of release 1.1 (commit 092d765), the ECO on release 1.0's
+The routed layout of release 1.1 (commit 1ef6327), the ECO on release 1.0's
 layout. The register files stand in a row above the south port strip, and
 the coefficient file sits on the north edge between the FFT (west half) and
-the IFFT (east half). The ECO's 427 cells sit among release 1.0's, none of
+the IFFT (east half). The ECO's 431 cells sit among release 1.0's, none of
 which moved. Release 1.0's layout, placement and congestion map are in
 `doc/img/`.
 
 ## Release 1.1
 
-Release 1.1 is commit 092d765. Its layout and sign-off runs were made on a
-clean checkout of commit 993baa1; the next commit changed only the
-sign-off record and one tolerance of the hand-off check (run record 12),
-which no build stage reads. It is a functional change made as an ECO on
-the released layout: after a reset seen by clk_core alone, with a valid page
+Release 1.1 is commit 1ef6327. Its layout and sign-off runs were made on a
+clean checkout of commit 39cff3c; the next commit changed documents, the
+sign-off record and the names of two ECO targets (run record 13), which no
+build stage reads. It is a functional change made as an ECO on the
+released layout: after a reset seen by clk_core alone, with a valid page
 and no swap pending, the slice sends the active page to the core again with
 no host access, and blocks from the 48th clk_core edge after `rst_n` rises
 are bit-exact. `STATUS` bit 3 shows the restore, and `ID` bits [7:4] read 1.
@@ -32,36 +32,47 @@ It also clears `out_data` at the first edge of a reset (design review E-8),
 a fault of release 1.0. Release 1.0 left the output at zero after such a
 reset until the host wrote a whole page and swapped.
 
+Release 1.1 was first declared at commit 092d765 (run record 12). Runs of
+the benches with metastable synchronizers (`make test-meta`, run record 13)
+then found that a second clk_core reset at a restore's acknowledge could
+leave `STATUS` bit 3 clear for a cycle while the core had no page (E-10),
+together with three faults of the bench and one statement of the interface
+(E-11 to E-14). Bit 3 now also shows a loss that is seen and not yet taken
+up, and the ECO was made again from its first step.
+
 The RTL, the bench and its vectors stay as released. `eco/eco1/rtl.patch`
 and `eco/eco1/tb.patch` are applied by make to a copy, the copy is
 synthesized by the release's own synthesis, and a scripted stage
 (`eco_layout.mk`, `flow/eco/`) brings the changed registers' fan-in cones
 into release 1.0's final database, which make rebuilds first and holds to
-its released checksums (`eco/release_1.0.manifest`). The ECO added 415
-gates and 8 registers, swept 268 gates and moved no start cell. Run record
-12 has the figures and what failed on the way.
+its released checksums (`eco/release_1.0.manifest`). The ECO added 419
+gates and 8 registers, swept 268 gates and moved no start cell. Run records
+12 and 13 have the figures and what failed on the way.
 
-On a clean checkout of 993baa1 with an empty build folder (run record 12):
-- `make signoff SIGNOFF_ARGS=--record` (36 minutes) rebuilds release 1.0
+On a clean checkout of 39cff3c with an empty build folder (run record 13):
+- `make signoff SIGNOFF_ARGS=--record` (33 minutes) rebuilds release 1.0
   and gives SIGNOFF PASS (28 checks, faults 7 of 7) on
   `signoff/cde_slice.toml`, then rebuilds the ECO and gives SIGNOFF OPEN
   (28 checks passed, faults 3 of 3) on `signoff/cde_slice_eco1.toml`:
   every check passes but equiv, which stands open as a fault of the tool
   (below). The project's own scripts pass on both layouts;
-- `make handoff` gathers release 1.1's hand-off in
-  `build/cde_slice_eco1/handoff` with its manifest (13 files, naming commit 092d765; both view checks pass, every
-  register timed in shift mode), and `make
-  handoff-release` still gathers release 1.0's;
+- `make handoff` (at commit 1ef6327 on that build, 7 minutes) gathers
+  release 1.1's hand-off in `build/cde_slice_eco1/handoff` with its
+  manifest (13 files, naming commit 1ef6327; both view checks pass, every
+  register timed in shift mode), and `make handoff-release` still gathers
+  release 1.0's;
 - the rebuilt release 1.0 database equals release 1.0's manifest.
 
 Release 1.1 is therefore not signed off by the release bars:
 `signoff run signoff/cde_slice_eco1.toml --release` on the same build (at
-commit 823e95d, which changed only a make target of the ECO's own check)
-passes 29 checks, faults 8 of 8 and record 21 of 21, and fails equiv alone,
-since the release bars allow nothing open. The sign-off's equiv check leaves the next
-states of 148 product registers of four twiddle multipliers undecided: the
+commit 1ef6327, 16 minutes) passes 29 checks, faults 8 of 8 and record 21
+of 21, and fails equiv alone, since the release bars allow nothing open.
+The sign-off's equiv check leaves the next states of 149 product registers of four twiddle multipliers undecided: the
 ECO keeps release 1.0's multipliers, and the resynthesis of the patched RTL
-builds them another way. eqcheck proves the ECO's netlist equal to that
+builds them another way. A resynthesis told to build its operators as
+release 1.0's synthesis did gave the same netlist, and the check was run
+again with signoff 1.6d, with the same result (run record 13,
+`tools/README.rst`). The equivalence checker proves the ECO's netlist equal to that
 resynthesis register by register in 14 s (`make eco-equiv-layout`), and the
 resynthesis equal to the patched RTL (`make eco-equiv-rtl`); the sign-off's
 rtl check passes on the ECO's netlist against the patched RTL.
@@ -70,18 +81,19 @@ rtl check passes on the ECO's netlist against the patched RTL.
 |---|---|---|---|
 | setup at SS, functional (888.9 ps) | +13.9 ps | +13.9 ps | sign-off slack |
 | hold at FF, functional | +10.6 ps | +10.6 ps | sign-off slack |
-| setup at SS, scan shift (10 ns) | +502.4 ps | +362.5 ps (the crossing's maximum delay through the restore's page select) | sign-off slack |
+| setup at SS, scan shift (10 ns) | +502.4 ps | +395.4 ps (the crossing's maximum delay through the restore's page select) | sign-off slack |
 | hold at FF, scan shift | +10.6 ps | +10.6 ps | sign-off slack |
 | power on the workload at TT | 76.44 mW | 76.44 mW | sign-off power |
 | static drop, VDD and VSS | 2.08%, 2.03% | 2.08%, 2.03% (estimate) | sign-off ir |
 | Vt mix, RVT / LVT / SLVT | 89.31 / 7.24 / 3.46% | 89.34 / 7.21 / 3.45% | `checks/vt_mix.py` |
 | leakage at TT, SS | 0.6684, 0.8383 mW | 0.6684, 0.8384 mW | `make handoff` leakage report |
-| cells, synthesized / placed | 41,981 / 48,010 | 41,896 / 48,169 | sign-off size, placement |
-| cells added, removed, moved | | 427, 268, 0 (goal: added at most 465) | sign-off frozen, goals |
-| nets rerouted | | 1,000 (goal: at most 1,083) | sign-off frozen, goals |
+| cells, synthesized / placed | 41,981 / 48,010 | 42,232 / 48,173 | sign-off size, placement |
+| cells added, removed, moved | | 431, 268, 0 (goal: added at most 469) | sign-off frozen, goals |
+| nets rerouted | | 999 (goal: at most 1,083) | sign-off frozen, goals |
 | clk_cfg scan chain | 191 flops | 199 flops | `checks/scan_chains.py`, `make scan-flush` |
-| clk_core skew over every sink at SS | 39.9 ps | 39.9 ps (limit 44.4 ps) | `checks/clock_tree.tcl` |
+| clk_core skew over every sink at SS | 39.9 ps | 40.0 ps (limit 44.4 ps) | `checks/clock_tree.tcl` |
 | bench runs, coverage, mutants | 7 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | 10 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | sign-off bench, coverage, mutants |
+| runs with metastable synchronizers | 21 of 21 | 60 of 60 | `make test-meta` |
 
 Every other target of the table below holds for release 1.1 as for 1.0.
 
@@ -182,16 +194,21 @@ for more leakage. The integration notes give the same figures.
 
 ## What is closed and what is open
 
-Closed for release 1.1, at commit 092d765:
+Closed for release 1.1, at commit 1ef6327:
 - the restore and the `out_data` fix in the specification, the interface
   (with a row for each request that meets a restore) and the integration
   notes, each saying what release 1.0 did;
 - the review of the change, E-1 to E-9 in `doc/design_review.rst`, each
-  with its case in the patched bench and passing;
+  with its case in the patched bench and passing, and E-10 to E-14 from
+  the runs with metastable synchronizers, each fixed in the patch, the bench
+  or the interface and passing;
 - the patched bench: 10 runs (three new: `restore`, `restore_meet`,
   `restore_flow`), coverage 99.7% of lines and 99.0% of branches, mutants
   29 of 30 and 18 of 20 on the patched RTL (survivors 8, 93 and 103 as in
   1.0, none in changed code);
+- `make test-meta`: both benches with each synchronizer's first stage
+  settling late at random (two or three edges a crossing), release 1.1's
+  also with late reset synchronizers; 81 runs, in CI;
 - the ECO stage, its start check against release 1.0's checksums, the frozen
   check with its exceptions, the ECO's own goals on cells added and nets
   rerouted, and the project's own scripts on the ECO's layout;
@@ -204,8 +221,22 @@ Closed for release 1.1, at commit 092d765:
 Open for release 1.1:
 - `cde_slice_eco1:equiv:registers` in `signoff/pending`, a fault of the
   tool (Release 1.1 above), so the release bars are not met;
-- the bench runs without delays, so the synchronizers' metastable edges
-  that the bounds of the interface allow for are argued, not simulated.
+- `meta-release-reset` in `signoff/pending`: with late reset synchronizers,
+  release 1.0's locked bench sends its first-cycle block one edge before
+  the core leaves reset and fails run `reset` on 9 of 16 seeds (`make
+  test-meta-release-reset`, E-13). The interface allows the miss; release
+  1.1's bench waits for the third edge;
+- the hand-off check holds shift setup to the sign-off's within 15 ps,
+  widened from 10 ps after release 1.1's worst shift path, a long crossing
+  net, read 12.2 ps apart on the two extractions (run record 12).
+
+Known weaknesses of release 1.1, none of them a failing check:
+- the metastability model only delays: a first stage keeps the old value
+  for one edge or takes the new one, drawn at random. The clocks keep the
+  bench's periods and phases, so the phases at which requests meet move
+  only with those draws;
+- the second-reset races of E-10 were met in 72 runs on 24 seeds, and no
+  run was made that aims a reset at each phase of the acknowledge.
 
 Closed, at commit 6ed6760 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
@@ -254,11 +285,11 @@ Known weaknesses, none of them a failing check:
 
 ## Not analysed
 
-For release 1.1 as for 1.0, with these additions:
-- DRC on the ECO's layout: only the sign-off's own draw of 36 windows;
-  the extra draws of run record 11 were made on release 1.0's layout;
-- the restore's bounds at the synchronizers' metastable edges: the bench
-  runs without delays;
+For release 1.1 as for 1.0, with this addition:
+- DRC on the ECO's layout: only the sign-off's own draw of 36 windows.
+  16 more draws passed on the layout of commit 092d765, which the ECO of
+  the E-10 fix replaced (run record 13), and the draws of run record 11
+  were made on release 1.0's layout.
 
 For release 1.0:
 - crosstalk (signal-integrity) delay and noise: no timer here models
@@ -288,6 +319,7 @@ and counts them. It runs the model's self-tests, the unit benches, the
 sign-off's lock, design, bench, coverage and mutants checks for release 1.0
 and for release 1.1's patched copy, the project's
 own bench at two edge taps, the clock-gating run at both edge-tap counts,
+the benches with metastable synchronizers (`make test-meta`),
 the flow through global placement with its checks, the equivalence proof of
 that netlist, the scan flush, the four-state reset check and `signoff run
 --early` on the placed layout.
@@ -311,7 +343,8 @@ eco-views`, `make eco-equiv`, `make eco-own-checks`, `make eco-signoff`,
 `make eco-picture`.
 Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
 views-qa`, `make handoff-sdc-qa`, `make leakage`, `make margin`, `make
-picture`, `make test-gating`, `make equiv NETLIST=...`, `make scan-flush
+picture`, `make test-gating`, `make test-meta`, `make
+test-meta-release-reset`, `make equiv NETLIST=...`, `make scan-flush
 NETLIST=...`, `make synth-edge2`. Build outputs go to `build/`, which may be
 a link to a cache folder.
 
@@ -327,7 +360,7 @@ and Python 3.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register files' pins |
 | `tb/` | the top-level bench |
-| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan, reset and clock-gating checks, the faults planted in the sign-off (`tests/faults/`) |
+| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan, reset and clock-gating checks, the metastable synchronizer models (`tests/meta/`), the faults planted in the sign-off (`tests/faults/`) |
 | `model/` | the bit-exact reference model and its self-tests |
 | `constraints/` | one SDC per mode |
 | `flow/` | the layout's Tcl library; `flow/eco/` the ECO stage |
