@@ -306,7 +306,7 @@ Requests that meet
        or falls for at most three clk_cfg cycles between two restores; the
        48-edge bound counts from the last reset
    * - a second reset seen by clk_core alone after the core's acknowledge of
-       a restore (``T_DRAIN`` clk_core cycles or more after the first reset
+       a restore (160 clk_core cycles, the drain, or more after the first reset
        ends), before ``u_cfg`` has taken it
      - the restore ends on that acknowledge. If the request is still up when
        the core leaves reset, the core loads the page from it and bit 3

@@ -104,7 +104,15 @@ has the same path.
 
 After the fixes, 12 seeds of ``eco`` (120 runs) and 16 seeds of
 ``eco-reset`` (160 runs) passed, and the zero-delay runs (probability 0)
-passed all 30.
+passed all 30. ``make test-meta`` meets the race of E-10 in 3 of its 6 runs
+of ``restore_meet``, where the bench reports a restore "ended on the
+acknowledge given before the second reset". A copy of the bench, not
+committed, put the second reset at every clk_core cycle from 150 to 229
+after the first reset ends, in place of the bench's four delays around the
+acknowledge: all 10 runs passed on 6 seeds with metastable synchronizers,
+with 0 to 3 restores a run ended on such an acknowledge, and
+``restore_meet`` passed at zero delay on 2 seeds, where the race was not
+met.
 
 Synthesis of the patch
 ======================
@@ -194,6 +202,13 @@ layout of commit 092d765 (``signoff run signoff/cde_slice_eco1.toml --only
 drc --seed N``). All 16 passed, with 25,629 to 29,062 markers in the 12 to
 14 rules that stock blocks break too, and with the release run's draw they
 covered 161 distinct windows. That layout is replaced by the one below.
+
+After the release run below, the same 16 seeds were drawn on the new
+layout (the clean build of 39cff3c). All passed, with 25,619 to 29,049
+markers in the 12 to 14 rules that stock blocks break too, none judged, and
+with the release run's draw they covered the same 161 of the 180 windows,
+each window's place read from the cell outlines of its clipped copy. 19
+windows were never checked.
 
 What failed on the way
 ======================
@@ -336,8 +351,8 @@ build.
 Not run here
 ============
 
-- DRC draws beyond the sign-off's own 36 windows on the new layout;
-- a sweep that aims a second reset at each phase of a restore's
-  acknowledge, beyond the 72 runs with metastable synchronizers;
+- DRC on the 19 windows that no draw reached;
+- a sweep of the second reset over the phases of the clocks at the
+  acknowledge: the copy above moved it in whole clk_core cycles only;
 - the metastable models in the gate-level runs: they replace the RTL's
   synchronizers in the RTL runs only.

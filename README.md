@@ -228,15 +228,19 @@ Open for release 1.1:
   1.1's bench waits for the third edge;
 - the hand-off check holds shift setup to the sign-off's within 15 ps,
   widened from 10 ps after release 1.1's worst shift path, a long crossing
-  net, read 12.2 ps apart on the two extractions (run record 12).
+  net, read 12.2 ps apart on the two extractions (run record 12); on the
+  layout of 1ef6327 they are 9.9 ps apart.
 
 Known weaknesses of release 1.1, none of them a failing check:
 - the metastability model only delays: a first stage keeps the old value
   for one edge or takes the new one, drawn at random. The clocks keep the
   bench's periods and phases, so the phases at which requests meet move
   only with those draws;
-- the second-reset races of E-10 were met in 72 runs on 24 seeds, and no
-  run was made that aims a reset at each phase of the acknowledge.
+- the race of E-10 is met by chance: `make test-meta` meets it in 3 of its
+  6 runs of `restore_meet`, and a copy of the bench that moved the second
+  reset over every clk_core cycle around the acknowledge met it 0 to 3
+  times a run (run record 13). No run moves it in steps finer than a
+  clk_core cycle.
 
 Closed, at commit 6ed6760 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
@@ -286,10 +290,9 @@ Known weaknesses, none of them a failing check:
 ## Not analysed
 
 For release 1.1 as for 1.0, with this addition:
-- DRC on the ECO's layout: only the sign-off's own draw of 36 windows.
-  16 more draws passed on the layout of commit 092d765, which the ECO of
-  the E-10 fix replaced (run record 13), and the draws of run record 11
-  were made on release 1.0's layout.
+- DRC over the whole of the ECO's layout: the release run's draw and 16
+  more (`--seed` 1 to 16) passed and covered 161 of the 180 windows; 19
+  were never checked (run record 13).
 
 For release 1.0:
 - crosstalk (signal-integrity) delay and noise: no timer here models
