@@ -388,7 +388,10 @@ The benches run at zero delay, so every crossing takes exactly two edges.
 settling to the old value at random where its input has just changed
 (``tests/meta``), so that a crossing takes two or three edges and the clock
 phases at which requests meet move. The reset synchronizers keep two edges
-in one pass and take three in another. E-10 to E-14 were found so.
+in one pass and take three in another. E-10 to E-14 were found so. Release
+1.1's bench then also ran clk_cfg up to 0.5% fast and at a phase set by the
+seed, so that its edges drift over clk_core's during a run, and 480 runs on
+24 seeds passed with no new finding (run record 14).
 
 .. list-table::
    :header-rows: 1

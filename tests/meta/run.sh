@@ -6,11 +6,14 @@
 # their accesses in the first cycle after a reset on two; the -reset runs let them take three as well,
 # and tell release 1.1's bench so (+reset_edges=3). Release 1.0's bench has no such setting.
 # LATE_CYCLES above 1 holds a first stage longer than any flop can, a fault that the bench must reject.
+# Release 1.1's bench also runs clk_cfg up to 0.5% fast and at another phase on each seed, so that its
+# edges drift over clk_core's within a run; release 1.0's bench keeps its 5 ns and 1.3 ns.
 set -u
 cd "$(dirname "$0")/../.."
 
 target=${1:-}
 late_cycles=${2:-1}
+drift=0
 release_runs=(workload gaps td_only saturate swap reset errors)
 case "$target" in
   release)
@@ -27,11 +30,13 @@ case "$target" in
     source_dir=${ECO_SRC:-build/cde_slice_eco1/src}
     runs=("${release_runs[@]}" restore restore_meet restore_flow)
     plusargs=(+reset_late_percent=0)
+    drift=1
     ;;
   eco-reset)
     source_dir=${ECO_SRC:-build/cde_slice_eco1/src}
     runs=("${release_runs[@]}" restore restore_meet restore_flow)
     plusargs=(+reset_edges=3)
+    drift=1
     ;;
   *)
     echo "usage: $0 release|release-reset|eco|eco-reset [LATE_CYCLES]" >&2
@@ -78,10 +83,22 @@ passed=0
 failed=0
 late_total=0
 for seed in "${seeds[@]}"; do
+  # clk_cfg's half period 0 to 12 ps short of 2.5 ns and its first edge 0 to 5 ns late, fixed by the seed
+  clock_plusargs=()
+  clock_text=""
+  clock_line=""
+  if [ "$drift" -eq 1 ]; then
+    cfg_half_ps=$((2500 - (seed * 7) % 13))
+    cfg_phase_ps=$(((seed * 1237) % 5000))
+    clock_plusargs=(+cfg_period_ns=$((2 * cfg_half_ps / 1000)).$(printf '%03d' $((2 * cfg_half_ps % 1000))) \
+      +cfg_phase_ns=$((cfg_phase_ps / 1000)).$(printf '%03d' $((cfg_phase_ps % 1000))))
+    clock_text="  ${clock_plusargs[*]}"
+    clock_line="clk_cfg ${clock_plusargs[0]#+cfg_period_ns=} ns from ${clock_plusargs[1]#+cfg_phase_ns=} ns"
+  fi
   for run in "${runs[@]}"; do
     log=$build/${run}_$seed.log
     timeout "$run_timeout" "$build/obj/Vcde_slice_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
-      +test="$run" +period_ns="$period_ns" +late_cycles="$late_cycles" "${plusargs[@]}" ${META_PLUSARGS:-} > "$log" 2>&1
+      +test="$run" +period_ns="$period_ns" +late_cycles="$late_cycles" "${plusargs[@]}" "${clock_plusargs[@]}" ${META_PLUSARGS:-} > "$log" 2>&1
     status=$?
 
     # the models' counts come last, then the simulator's own closing report ("- " lines)
@@ -97,16 +114,19 @@ for seed in "${seeds[@]}"; do
       problem="failure message in the log"
     elif [ "$models" -eq 0 ]; then
       problem="no synchronizer model reported"
+    elif [ -n "$clock_line" ] && ! grep -q "^CLOCKS .*$clock_line\$" "$log"; then
+      problem="the bench did not run clk_cfg as given"
     fi
     first_error=$(grep -m 1 -e '^ERROR' -e '%Error' "$log")
 
     late_total=$((late_total + late))
     if [ -z "$problem" ]; then
       passed=$((passed + 1))
-      printf 'PASS %s %-12s seed %s  late edges %5d\n' "$target" "$run" "$seed" "$late"
+      printf 'PASS %s %-12s seed %s  late edges %5d%s\n' "$target" "$run" "$seed" "$late" "$clock_text"
     else
       failed=$((failed + 1))
-      printf 'FAIL %s %-12s seed %s  late edges %5d  %s; %s\n' "$target" "$run" "$seed" "$late" "$problem" "$first_error"
+      printf 'FAIL %s %-12s seed %s  late edges %5d%s  %s; %s\n' "$target" "$run" "$seed" "$late" "$clock_text" \
+        "$problem" "$first_error"
     fi
   done
 done

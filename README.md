@@ -38,7 +38,11 @@ then found that a second clk_core reset at a restore's acknowledge could
 leave `STATUS` bit 3 clear for a cycle while the core had no page (E-10),
 together with three faults of the bench and one statement of the interface
 (E-11 to E-14). Bit 3 now also shows a loss that is seen and not yet taken
-up, and the ECO was made again from its first step.
+up, and the ECO was made again from its first step. After release 1.1,
+the patched bench gained settings for clk_cfg's period and phase, which
+`make test-meta` uses so that clk_cfg drifts over clk_core (run record 14);
+without them the bench runs as released, and the RTL, the layout and the
+hand-off are unchanged.
 
 The RTL, the bench and its vectors stay as released. `eco/eco1/rtl.patch`
 and `eco/eco1/tb.patch` are applied by make to a copy, the copy is
@@ -72,7 +76,7 @@ ECO keeps release 1.0's multipliers, and the resynthesis of the patched RTL
 builds them another way. A resynthesis told to build its operators as
 release 1.0's synthesis did gave the same netlist, and the check was run
 again with signoff 1.6d, with the same result (run record 13,
-`tools/README.rst`). The equivalence checker proves the ECO's netlist equal to that
+`tools/README.rst`), and once more in run record 14 (149 in 661 s). The equivalence checker proves the ECO's netlist equal to that
 resynthesis register by register in 14 s (`make eco-equiv-layout`), and the
 resynthesis equal to the patched RTL (`make eco-equiv-rtl`); the sign-off's
 rtl check passes on the ECO's netlist against the patched RTL.
@@ -93,7 +97,7 @@ rtl check passes on the ECO's netlist against the patched RTL.
 | clk_cfg scan chain | 191 flops | 199 flops | `checks/scan_chains.py`, `make scan-flush` |
 | clk_core skew over every sink at SS | 39.9 ps | 40.0 ps (limit 44.4 ps) | `checks/clock_tree.tcl` |
 | bench runs, coverage, mutants | 7 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | 10 runs; 99.7% lines, 99.0% branches; 29/30, 18/20 | sign-off bench, coverage, mutants |
-| runs with metastable synchronizers | 21 of 21 | 60 of 60 | `make test-meta` |
+| runs with metastable synchronizers | 21 of 21 | 60 of 60 (clk_cfg drifting) | `make test-meta` |
 
 Every other target of the table below holds for release 1.1 as for 1.0.
 
@@ -233,14 +237,14 @@ Open for release 1.1:
 
 Known weaknesses of release 1.1, none of them a failing check:
 - the metastability model only delays: a first stage keeps the old value
-  for one edge or takes the new one, drawn at random. The clocks keep the
-  bench's periods and phases, so the phases at which requests meet move
-  only with those draws;
-- the race of E-10 is met by chance: `make test-meta` meets it in 3 of its
-  6 runs of `restore_meet`, and a copy of the bench that moved the second
-  reset over every clk_core cycle around the acknowledge met it 0 to 3
-  times a run (run record 13). No run moves it in steps finer than a
-  clk_core cycle.
+  for one edge or takes the new one, drawn at random. Release 1.1's bench
+  runs clk_cfg up to 0.5% fast and at a phase set by the seed, so its edges
+  drift over clk_core's; clk_core keeps its period, and release 1.0's
+  locked bench keeps both clocks as they are (run record 14);
+- the race of E-10 is met by chance, at phases that the drift sets: in 4 of
+  the 18 restore runs of `make test-meta`, and in 24 of 144 on 24 seeds
+  (run record 14). No run places the second reset at a chosen phase of the
+  acknowledge.
 
 Closed, at commit 6ed6760 (release 1.0):
 - specification (`doc/cde_slice.rst`), interface (`doc/interface.rst`),
