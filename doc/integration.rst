@@ -380,9 +380,11 @@ The sign-off and the project's own checks leave these out:
 - the drop with any feed points other than those listed above;
 - timing, power and the drop with register-file views at SS and FF, since
   the kit has typical views only; those figures are estimates;
-- DRC over the whole die. The sign-off judges 36 of its 180 windows a
-  run. Twenty-seven draws on the release layout passed and covered 168
-  windows together, so 12 were never checked;
+- DRC over the whole of release 1.0's layout. The sign-off judges 36 of
+  its 180 windows a run. Twenty-seven draws on that layout passed and
+  covered 168 windows together, so 12 were never checked. Release 1.1's
+  layout, the one handed off, passed in all 180 windows over 81 draws
+  (run record 14);
 - metal fill and density, and timing with fill;
 - stuck-at test coverage, since no ATPG was run. Only the chains' shift
   is simulated;

@@ -65,7 +65,10 @@ handoff-release`` still gathers release 1.0's hand-off.
 Figures
 -------
 
-The figures come from the clean run of run record 13.
+The figures come from the clean run of run record 13. A clean run of
+commit 6cc1824, whose patched bench also takes clk_cfg's period and phase
+for the metastable runs, gave the same figures and the same ECO layout
+byte for byte (run record 14).
 
 .. list-table::
    :header-rows: 1

@@ -95,10 +95,40 @@ DRC draws
 =========
 
 ``signoff run signoff/cde_slice_eco1.toml --only drc --seed N`` for N from
-17 to 40 on the same layout: each passes (3 of 3 items, 289 to 354 s). With
-the release run's draw and seeds 1 to 16 these cover 174 of the die's 180
-windows, by the centres of the clipped windows. Seeds 41 to 64 follow
-below.
+17 to 80 on the same layout: each passes (3 of 3 items, 286 to 434 s). By
+the centres of the clipped windows, the release run's draw and seeds 1 to
+16 covered 161 of the die's 180 windows, seeds up to 40 brought 174, up to
+64 178, and up to 80 all 180. DRC has now been run on every window of the
+ECO's layout.
+
+Clean run
+=========
+
+On a clean clone of commit 6cc1824 with an empty build folder:
+
+- ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` (40 min 54 s,
+  beside the drc draws): release 1.0 SIGNOFF PASS (28 passed, faults 7 of
+  7), the ECO SIGNOFF OPEN (28 passed, equiv open, 149 undecided in
+  1103 s, faults 3 of 3), own scripts pass on both layouts, and
+  ``runs/signoff.csv`` came out equal to the committed one. The ECO's
+  ``eco_final.v``, ``.def`` and ``.spef`` are byte for byte those of run
+  record 13's clean build;
+- ``make handoff`` (6 min 11 s): pass, manifest of 13 files naming commit
+  6cc1824; shift setup at SS 385.5 ps against the sign-off's 395.4 ps
+  (-9.9 ps, within 15 ps), hold 0.4 ps apart;
+- the rebuilt release 1.0 database equals release 1.0's manifest
+  (``checks/release_start.py``: 3 files equal the release).
+
+Then ``signoff run signoff/cde_slice_eco1.toml --release -j 10`` on the
+same build (15 min 29 s)::
+
+    PASS  faults       8 of 8 items passed, 120 s
+    PASS  record       21 of 21 items passed, 0 s
+    ERROR equiv        5 of 6 items passed, 799 s
+    SIGNOFF FAIL cde_slice_eco1 (not signed off): 29 passed; failed: equiv;
+      not applicable: lock, antenna, rebuilt, levels
+
+as in run record 13: every release bar is met but equiv.
 
 Not run here
 ============

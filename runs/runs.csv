@@ -19,3 +19,4 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 11_release commit 6ed6760 (sign-off PASS with --release),final,13.9,0.0,10.6,0,0,7655.6,48010
 12_release_1_1_eco commit 993baa1 (ECO; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7669.9,48169
 13_metastable_synchronizers commit 39cff3c (ECO again for E-10; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
+14_clock_drift commit 6cc1824 (clean rebuild, ECO layout equal to 13's; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173

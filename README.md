@@ -42,7 +42,9 @@ up, and the ECO was made again from its first step. After release 1.1,
 the patched bench gained settings for clk_cfg's period and phase, which
 `make test-meta` uses so that clk_cfg drifts over clk_core (run record 14);
 without them the bench runs as released, and the RTL, the layout and the
-hand-off are unchanged.
+hand-off are unchanged. A clean run of commit 6cc1824 (run record 14) gave
+the same verdicts and figures, an ECO layout byte for byte that of
+39cff3c, and a hand-off manifest naming 6cc1824.
 
 The RTL, the bench and its vectors stay as released. `eco/eco1/rtl.patch`
 and `eco/eco1/tb.patch` are applied by make to a copy, the copy is
@@ -293,10 +295,9 @@ Known weaknesses, none of them a failing check:
 
 ## Not analysed
 
-For release 1.1 as for 1.0, with this addition:
-- DRC over the whole of the ECO's layout: the release run's draw and 16
-  more (`--seed` 1 to 16) passed and covered 161 of the 180 windows; 19
-  were never checked (run record 13).
+For release 1.1 as for 1.0, except DRC: on the ECO's layout the release
+run's draw and 80 more (`--seed` 1 to 80) passed and together covered all
+180 windows of the die (run records 13 and 14).
 
 For release 1.0:
 - crosstalk (signal-integrity) delay and noise: no timer here models
