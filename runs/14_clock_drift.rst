@@ -130,6 +130,10 @@ same build (15 min 29 s)::
 
 as in run record 13: every release bar is met but equiv.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) at commit a6f162e,
+which changed documents only after 6cc1824: 13 passed, 0 failed, 11 min
+28 s, with ``make test-meta`` and its drifting clk_cfg.
+
 Not run here
 ============
 
