@@ -13,6 +13,11 @@ PNR_THREADS ?= 4
 # synthesis effort: 2 is the tool's default, 3 builds twice and keeps the better
 SYNTH_EFFORT ?= 2
 
+# under SYNTH_HIERARCHY=units: the port times of an earlier run (its synth_borders.txt), and a cache
+# folder that saves time only (tools/README.rst, "Synthesis by units")
+SYNTH_BORDERS ?=
+SYNTH_CACHE ?=
+
 SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 PNR_CMD = $(PNR_TOOL) -no_init -exit
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
