@@ -92,14 +92,15 @@ def check_settings(settings, failures):
         failures.append(f"core_chains is {settings['core_chains']}, not {scan_chains.CORE_CHAINS}")
 
 
-def check_outline(design, masters, sites, failures):
+def check_outline(design, masters, sites, failures, window):
     x_low, y_low, x_high, y_high = design_db.core_box(design, sites)
     aspect = (x_high - x_low) / (y_high - y_low)
     value = utilization.measure(design, masters, sites)
-    print(f"floorplan utilization {value:.2f} % (window {utilization.TARGET_LOW:.0f} to {utilization.TARGET_HIGH:.0f} %), "
+    low, high = window
+    print(f"floorplan utilization {value:.2f} % (window {low:.0f} to {high:.0f} %), "
           f"core aspect {aspect:.3f}, long edge south")
-    if not utilization.TARGET_LOW <= value <= utilization.TARGET_HIGH:
-        failures.append(f"floorplan utilization {value:.2f} % is not about {100 * UTILIZATION:.0f} %")
+    if not low <= value <= high:
+        failures.append(f"floorplan utilization {value:.2f} % lies outside {low:.0f} to {high:.0f} %")
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         failures.append(f"core aspect {aspect:.3f} is not {ASPECT} with the long edge south")
 
@@ -277,6 +278,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement, with the chains stitched")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    # a speed grade in the fixed outline has its own window (grade.mk)
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=(utilization.TARGET_LOW, utilization.TARGET_HIGH), help="utilization window in percent")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cells and register files)")
     args = parser.parse_args()
 
@@ -284,7 +288,7 @@ def main():
     settings = read_settings(args.settings)
     failures = []
     check_settings(settings, failures)
-    check_outline(design_db.read_def(args.floorplan), masters, sites, failures)
+    check_outline(design_db.read_def(args.floorplan), masters, sites, failures, args.utilization)
     placed = design_db.read_def(args.placed)
     boxes = check_macros(placed, masters, failures)
     check_keepouts(placed, masters, settings, boxes, failures)

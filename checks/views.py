@@ -10,8 +10,9 @@ import design_db
 TOP = "cde_slice"
 CORNERS = ("SS", "FF")
 CLOCKS = ("clk_core", "clk_cfg")
-# periods of the functional constraints, in ps: a model whose minimum period is longer fails its clock
-PERIODS = {"clk_core": 888.889, "clk_cfg": 5000.0}
+# periods of the functional constraints, in ps: a model whose minimum period is longer fails its clock.
+# clk_core's comes from the speed grade, as in the constraints.
+PERIODS = {"clk_core": float(os.environ.get("CDE_CORE_PERIOD_PS") or 888.889), "clk_cfg": 5000.0}
 
 # the clocks of each port, as the functional constraints give them (constraints/cde_slice_func.sdc)
 INPUT_CLOCKS = [

@@ -1,7 +1,14 @@
 # times in ps, loads in fF, as in the kit's Liberty
 
+# clk_core's period comes from the speed grade: 888.889 ps for 1.125 GHz, unless the grade sets another
+if {[info exists ::env(CDE_CORE_PERIOD_PS)] && $::env(CDE_CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CDE_CORE_PERIOD_PS)
+} else {
+  set core_period 888.889
+}
+
 # clocks
-create_clock -name clk_core -period 888.889 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -54,7 +61,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # scan ports
 # the tester keeps its shift share of the period, 4 of 10 ns
 set scan_share 0.4
-set core_scan [expr {$scan_share * 888.889}]
+set core_scan [expr {$scan_share * $core_period}]
 set cfg_scan [expr {$scan_share * 5000}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -75,7 +82,7 @@ set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 
 # crossings
 # a held word is loaded two core cycles or more after its request changes, so one core cycle bounds every crossing path
-set crossing_bound 888.889
+set crossing_bound $core_period
 
 # clk_cfg to clk_core: swap and clear requests through two-flop synchronizers, and the held words they qualify
 set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core] $crossing_bound

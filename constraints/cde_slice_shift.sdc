@@ -1,5 +1,12 @@
 # times in ps, loads in fF, as in the kit's Liberty
 
+# clk_core's functional period comes from the speed grade: 888.889 ps for 1.125 GHz, unless the grade sets another
+if {[info exists ::env(CDE_CORE_PERIOD_PS)] && $::env(CDE_CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CDE_CORE_PERIOD_PS)
+} else {
+  set core_period 888.889
+}
+
 # clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
@@ -71,7 +78,7 @@ set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 
 # crossings
 # the functional bound of one core cycle stays, since the crossing wires are the same
-set crossing_bound 888.889
+set crossing_bound $core_period
 
 # clk_cfg to clk_core: swap and clear requests through two-flop synchronizers, and the held words they qualify
 set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core] $crossing_bound
