@@ -12,6 +12,8 @@ CFG_CLOCK = "clk_cfg"
 BALANCE_PCT = 5.0
 # a flop that takes one of these directly is a synchronizer's first stage
 ASYNC_PORTS = ("rst_n",)
+# the names of the planned spare cells
+SPARE_PREFIX = "spare_"
 # buffers and inverters that a trace passes through, at most this many in a row
 PASS_DEPTH = 16
 
@@ -183,8 +185,12 @@ def evaluate(design, masters):
         last = chain[-1] if chain else "nothing"
         print(f"chain {index}: {len(chain)} flops on {wanted}, ends on {last}")
 
-    left_out = [name for name in flops if name not in on_chain]
-    print(f"scan flops {len(flops)}, on chains {len(on_chain)}, on no chain {len(left_out)}")
+    # planned spare flops (flow/spares.tcl) stay off the chains with their clock tied, until a metal-only change
+    spares = [name for name in flops if name.startswith(SPARE_PREFIX) and name not in on_chain
+              and clocks[name] not in (CORE_CLOCK, CFG_CLOCK)]
+    left_out = [name for name in flops if name not in on_chain and name not in spares]
+    print(f"scan flops {len(flops)}, on chains {len(on_chain)}, spare flops off the chains {len(spares)}, "
+          f"on no chain {len(left_out)}")
     if left_out:
         failures.append(f"{len(left_out)} flops are on no chain, first {left_out[0]} on '{clocks[left_out[0]]}'")
     longest = max(core_lengths)

@@ -48,6 +48,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set core_height [snap $core_height $row_height]
 set core_width [snap $core_width $site_width]
+if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) eq "1"} {
+  lassign $frozen_core_size core_width core_height
+}
 set core [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 set die [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]]
 initialize_floorplan -die_area $die -core_area $core -site $site

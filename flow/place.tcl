@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 
 # the scan connections move the flops a little
 global_placement -incremental -timing_driven -density $place_density
+# spare cells where a grade's flow asks for them, legalized below with the rest; without SPARE_CELLS=1
+# the stage is as released
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 # every port that switches gets a buffer of its own, which the sign-off asks for;
 # scan_en is under case analysis here and gets its tree below, the clocks get theirs from the tree builder

@@ -32,6 +32,9 @@ set clock_layers M4-M7
 # floorplan
 set core_utilization 0.53
 set core_aspect 2.2
+# the core fixed at RTL freeze, width and height in um. A speed grade keeps it (FIXED_OUTLINE = 1),
+# so that either grade fits the same slot of the chip, whatever its own netlist's area.
+set frozen_core_size {186.462 84.780}
 # die margin of 2.16 um: a whole number of rows (0.27), sites (0.054) and M4 and M5 tracks (0.048)
 set die_margin 2.16
 # grid on which macros are put: it keeps their M4 pins on M4 tracks and their edges on rows
@@ -190,3 +193,41 @@ set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 # and small enough to keep in the repository
 set picture_resolution 0.1
 set congestion_resolution 0.3
+
+# spare cells for metal-only changes, added by flow/spares.tcl after global placement (flow/place.tcl)
+# when SPARE_CELLS is 1.
+# Share of the placed cells: 1 %, counted on release 1.0's 48,010 placed cells, in clusters of 20,
+# so 24 clusters and 480 spares
+set spare_share 0.01
+set spare_placed_cells 48010
+set spare_cluster_size 20
+# mix of a cluster, RVT as the threshold plan wants for cells with slack: the kit has no 2:1 mux, so AO22
+# with one spare inverter on the select makes one; two scan flops for a register that a change adds
+set spare_mix {
+  {INVx2_ASAP7_75t_R   4}
+  {NAND2x1_ASAP7_75t_R 4}
+  {NOR2x1_ASAP7_75t_R  4}
+  {AO22x1_ASAP7_75t_R  3}
+  {BUFx2_ASAP7_75t_R   3}
+  {SDFHx1_ASAP7_75t_R  2}
+}
+# every input, a spare flop's clock among them, is tied low: the outputs stay still, and a flop so tied
+# loads no clock tree. One tie cell for each 8 input pins of a cluster, 6 to a cluster of 43 pins,
+# keeps each tie net short and its fanout modest
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 8
+# where clusters go: each unit's placed cells are split by x into columns of equal count, and each column
+# by y into rows, and a cluster takes the middle cell of each part. Name, instance, columns and rows:
+# the transforms get 8 each over their halves, the time-domain FIR 3, the multiplier 3 along the north
+# centre, and the output end, the summer and output reorder, one each near the output pins
+set spare_units {
+  {fft  u_fft  4 2}
+  {ifft u_ifft 4 2}
+  {td   u_td   3 1}
+  {cmul u_cmul 3 1}
+  {sum  u_sum  1 1}
+  {oro  u_oro  1 1}
+}
+# a cluster's cells are set side by side in rows of at most this width, centred on its place;
+# the detailed placement then puts each on a free site nearby
+set spare_cluster_width 2.7
