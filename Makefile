@@ -24,7 +24,7 @@ DEFINES := $(if $(EDGE_TAPS),CDE_EDGE_TAPS=$(EDGE_TAPS))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/scan_reset.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl flow/report_stage.tcl
 GRT_SCRIPTS := flow/global_route.tcl flow/report_stage.tcl
 ROUTE_SCRIPTS := flow/route.tcl
@@ -42,9 +42,18 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx3* DFFL* DFFASR* DHL*
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 # share by which a leakier twin counts as larger: it sets the threshold mix
 SYNTH_LEAK_PRICE ?= 0.04
+# empty: every module optimised across its borders, as releases 1.0 and 1.1 were built.
+# units: each unit of the top synthesized within its own borders (tools/synth.tcl)
+SYNTH_HIERARCHY ?=
+# the period, the spare cells and the fixed outline of a speed grade go into every stage's stamp
+GRADE_SETTINGS = $(CDE_CORE_PERIOD_PS) $(SPARE_CELLS) $(FIXED_OUTLINE)
 
 export FLOW_HOME
 export PNR_THREADS
+# a speed grade sets clk_core's period for the constraints, and its flow may add spare cells
+export CDE_CORE_PERIOD_PS
+export SPARE_CELLS
+export FIXED_OUTLINE
 export RESULTS_DIR
 export REPORTS_DIR
 
@@ -54,21 +63,22 @@ all: place
 # a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
 define stamp
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS_DIR)
-	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(strip $(TOOL_VERSIONS) $(GRADE_SETTINGS) $(2))'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # synthesis
-SYNTH_SETTINGS = $(DEFINES) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT)
+SYNTH_SETTINGS = $(DEFINES) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_HIERARCHY)
 $(BUILD)/synth.sha: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BORDERS),$(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sha
 	@test -f $(SDC) || { echo "missing $(SDC)"; exit 1; }
 	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_DEFINES="$(DEFINES)" SYNTH_SDC=$(SDC) \
 	SYNTH_LIBS="$(LIBERTY)" SYNTH_MACRO_LIBS="$(MACRO_LIBERTY)" SYNTH_LEFS="$(LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(REPORTS_DIR) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(REPORTS_DIR) SYNTH_HIERARCHY=$(SYNTH_HIERARCHY) \
+	SYNTH_BORDERS=$(SYNTH_BORDERS) SYNTH_CACHE=$(SYNTH_CACHE) \
 	SYNTH_NETLIST=$@ $(SYNTH_CMD) 2>&1 | tee $(LOGS_DIR)/1_synth.log
 	python3 flow/cell_mix.py --units $@ > $(REPORTS_DIR)/synth_mix.txt
 	cat $(REPORTS_DIR)/synth_mix.txt
@@ -268,9 +278,12 @@ HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(D
   $(notdir $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT))
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(DESIGN).gds $(DESIGN)_vt_mix.txt $(DESIGN)_leakage.txt
 
-# make handoff gathers release 1.1 (eco.mk); make handoff-release gathers release 1.0 from its own layout
-.PHONY: handoff-build handoff-release
-handoff: eco-handoff
+# make handoff gathers release 2.0, the 1.25 GHz grade (grade.mk); make handoff-eco gathers release 1.1
+# (eco.mk), and make handoff-release release 1.0 from its own layout
+.PHONY: handoff-build handoff-release handoff-eco
+handoff: grade-handoff
+
+handoff-eco: eco-handoff
 
 handoff-release:
 	$(MAKE) --no-print-directory handoff-build
@@ -317,3 +330,5 @@ include verify.mk
 include eco.mk
 
 include eco_layout.mk
+
+include grade.mk

@@ -4,7 +4,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-release-reset early check-floorplan test-steps
 
-TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early
+TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early \
+  test-signoff-grade grade-ci-place grade-check-floorplan grade-equiv grade-early
 
 test: $(TEST_STEPS)
 
@@ -39,6 +40,11 @@ test-meta: eco-src
 test-meta-release-reset:
 	bash tests/meta/run.sh release-reset
 
+# the utilization window, low and high in percent: empty for the specification's 53 % start (52 to 54 %)
+UTILIZATION_WINDOW ?=
+UTILIZATION_ARGS = $(if $(UTILIZATION_WINDOW),--min $(word 1,$(UTILIZATION_WINDOW)) --max $(word 2,$(UTILIZATION_WINDOW)))
+FLOORPLAN_ARGS = $(if $(UTILIZATION_WINDOW),--utilization $(UTILIZATION_WINDOW))
+
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
@@ -46,16 +52,18 @@ early: $(BUILD)/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_gpl.def --out build/signoff_early
 
 check-floorplan: $(BUILD)/3_1_gpl.odb
-	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_1_gpl.def --settings flow/settings.tcl
+	python3 checks/floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_1_gpl.def --settings flow/settings.tcl $(FLOORPLAN_ARGS)
 
 # the whole sign-off: the layout to GDS, the command, then the project's own scripts on the final layout
 .PHONY: signoff signoff-release own-checks own-checks-layout
 
 # SIGNOFF_ARGS takes --record to renew runs/signoff.csv, or --release for the release bars (not both).
-# Release 1.0 comes first, since the ECO of release 1.1 starts from its final database.
+# Release 1.0 comes first, since the ECO of release 1.1 starts from its final database and the
+# 1.25 GHz grade holds its boundary to it.
 signoff:
 	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 signoff-release: $(SIGNED).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -69,9 +77,9 @@ own-checks: $(SIGNED).gds
 own-checks-layout: $(SIGNED).gds
 	$(MAKE) scan-flush NETLIST=$(SIGNED).v
 	$(MAKE) xcheck XCHECK_NETLIST=$(SIGNED).v
-	python3 checks/utilization.py $(FLOORPLAN_DEF)
+	python3 checks/utilization.py $(FLOORPLAN_DEF) $(UTILIZATION_ARGS)
 	python3 checks/vt_mix.py $(SIGNED).def
 	python3 checks/scan_chains.py $(SIGNED).def
-	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl
+	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl $(FLOORPLAN_ARGS)
 	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl
 	$(MAKE) views-qa
