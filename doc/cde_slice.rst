@@ -9,6 +9,7 @@ the number of edge taps (``EDGE_TAPS``). A 64-point FFT, a per-bin complex
 multiply and a 64-point IFFT apply the central 17 taps. A time-domain FIR
 applies the E outer taps. The two results are summed, rounded and saturated
 to 8-bit I/Q. The block is hardened flat on ASAP7 at 1.125 GHz.
+A 1.25 GHz grade in the same outline has budgets of its own (1.25 GHz grade).
 
 This document is the specification. It refines the plan (Candlefish-CDE
 architecture) and keeps its names. Targets come from the Requirements
@@ -890,6 +891,211 @@ Every unit gates its pipeline registers through ``cde_icg`` with an enable
 that is high while a block is in flight in the unit, or ``rst`` is high
 (Scan and clock gating gives each gate's exact rule).
 Valid, first and tag registers are not gated and are reset.
+
+1.25 GHz grade
+==============
+
+The 1.25 GHz grade is release 1.1's RTL and bench laid out afresh with clk_core
+at 800 ps. The die, the pin shapes, places and order and the register files'
+places stay those of release 1.0, and so do the function, clk_cfg at 200 MHz,
+scan shift at 100 MHz, the latency of 115 cycles (92.0 ns, limit 130 cycles)
+and 44 samples a block at four edge taps (3.44 GS/s). What changes is
+clk_core's period, the synthesis by units and spare cells. Its limits are the
+specification's for the grade: those of 1.125 GHz with clk_core at 800 ps and
+the files' drop-analysis power times 1.25 / 1.125. These budgets precede its
+first placement; a figure marked (estimate) is a planning figure that the
+grade's own runs replace.
+
+Register to register
+--------------------
+
+Setup is judged as at 1.125 GHz (Clocks and timing budget). Flop figures are
+the kit's SS tables of SDFHx1 at 30 ps of clock slew, 40 ps of data slew and
+1.5 fF, with clock-to-output derated by 5% (setup is not). OCV is 5% early and
+late on about 150 ps of unshared clock path in the 315 to 355 ps insertion (run
+record 11, estimate). The rest is divided by 1.05 to give logic at library
+delay, as was the 705 ps of 1.125 GHz, which took 40 ps of setup and 65 ps of
+clock-to-output. A stage has 85 ps less logic, 12%, and the flow's aim of 10 ps
+above zero (``setup_margin``) comes off it too.
+
+=====================================  =========  =========
+ps                                     RVT flops  LVT flops
+=====================================  =========  =========
+period                                 800        800
+setup uncertainty                      27         27
+setup of the capturing flop            35         28
+clock to output, 89.6 and 65.8 x 1.05  94         69
+OCV on the unshared clock path         15         15
+left, derated                          629        661
+logic at library delay                 599        630
+logic at library delay, 888.9 ps       684        714
+=====================================  =========  =========
+
+===============================================  ======  ======  ======  =======
+stage of release 1.0, at SS                      slack   record  at 800  to gain
+===============================================  ======  ======  ======  =======
+twiddle product, ``u_ifft`` twiddle2, placed     +47.7   01      -41.2   51
+edge-tap product, ``u_td``, placed               +48.7   01      -40.2   50
+``u_td``, routed, before the return to RVT       +31.6   03      -57.3   67
+whole block, routed, before the return to RVT    +33.3   06      -55.6   66
+twiddle1 product of ``u_ifft``, final            +13.9   09      -75.0   85
+===============================================  ======  ======  ======  =======
+
+Slacks are in ps; "at 800" is less 88.9 ps and "to gain" adds the flow's 10 ps.
+The ten worst placed paths were all product stages of about 770 ps (run
+record 01). Butterflies, sums, saturations and bin products therefore had over
++52.3 ps, over -36.6 ps at 800 ps (estimate). The final +13.9 ps is what the
+return to RVT left, so the product stages need about 66 ps routed, 8% of their
+794 ps. LVT flops at both ends give 32 ps, and at SS an LVT gate is about 24%
+faster than RVT and SLVT 38% (NAND2x1, FAx1, AO22x1), so the rest needs about a
+quarter of a product cone's delay on LVT (estimate). The twiddle and bin
+multipliers take products, sums with rounding and saturation in three stages,
+the edge taps products and sums in two.
+
+================  ===================================  ==========  ===========
+multiplier        instances                            cone cells  to gain
+================  ===================================  ==========  ===========
+twiddle, 10 x 10  12: lanes 1 to 3 of four stages      11,381      66 ps
+bin, 10 x 8       4 lanes of ``u_cmul``                2,812       under 47 ps
+edge tap, 9 x 8   8: 4 lanes, 2 pairs, as 9 x 4 parts  5,685       50 to 67 ps
+================  ===================================  ==========  ===========
+
+The product-stage cones, counted back from the product registers in release
+1.0's final netlist (run record 11's layout, counted outside the flow), hold
+19,878 of its 48,010 cells, 41%, so they cannot all be SLVT under the 35% cap.
+SLVT is kept for the last compressor levels and carry chains, and LVT, which is
+free, takes the rest. Each product stage then fits under the cap, since LVT
+alone gives 24% where 8% is needed. The sums (a 20-bit add, 2,046 cells) and
+saturations (288 cells) are planned in RVT (estimate).
+
+Register-file reads. Read data appears 218 ps after ``rclk``, timed as 240 ps
+with the 10% derate. Setup and hold at the files' pins are 50 ps, and each
+file's clock lies within 12 ps of the registers' mean at the tree stage (run
+record 09). A read leaves 800 - 27 - 240 - 35 - 15 = 483 ps (572 ps at
+888.9 ps) before the landing register. The history bank select and lane
+rotation, two 2:1 selections of about 100 ps in RVT, and 40 ps of wire across
+the 20 um channel leave about 340 ps (estimate); the coefficient word fans out
+in the next stage. Address, enable and write data have
+800 - 27 - 94 - 50 - 15 = 614 ps. For hold a pin needs 50 + 8 + 8 (OCV) + 10
+(margin) = 76 ps after its clock; an RVT flop gives 42 ps at FF and an LVT flop
+33 ps, so two or three BUFx2 of 19 ps fit the band of five a pin (Floorplan).
+
+Ports and crossings
+-------------------
+
+==========  =======  ======  ==================================================
+port        outside  inside  left after uncertainty (27 ps) and the flop
+==========  =======  ======  ==================================================
+``in_*``    355 ps   445 ps  383 ps after setup (35 ps)
+``out_*``   400 ps   400 ps  279 ps after clock to output (94 ps), for 10 fF
+``cfg_*``   2.5 ns   2.5 ns  unchanged, on the 5 ns clk_cfg (150 ps uncertainty)
+``scan_*``  4 ns     6 ns    unchanged, shift at 10 ns on both clocks
+==========  =======  ======  ==================================================
+
+Budgets count from the mean clock arrival, so the port buffer, the wire and a
+port register's offset from the mean come out of what is left. The sign-off
+holds port registers within 5% of the period, 40.0 ps; release 1.0's lay within
+30.8 ps, and its worst ``out_*`` path had +249.3 ps at TT, about +160 ps at
+800 ps (run record 09). The project's clock check holds the spread over every
+sink to the same 40.0 ps, against 39.9 ps in release 1.0 and 40.0 ps in release
+1.1 (run record 13), so the tree must be tighter.
+
+Every crossing path, and ``rst_n`` into its reset synchronizers, is bounded by
+``set_max_delay -ignore_clock_latency`` of one clk_core period, which the
+constraints take from the grade (``CDE_CORE_PERIOD_PS``): 800 ps in place of
+888.889 ps, in both modes. One period still bounds them, since the argument
+counts core cycles: a held word (``swap_page``, ``swap_taps``, ``swap_valid``,
+``err_clr_mask``) is loaded by the synchronized request two core edges or more
+after the request changes, so a word that settles within one period is settled
+at its load. A restore counts one period for each crossing (Restoring the page
+after a core reset): 6 x 5 ns + 10 x 0.8 ns = 38.0 ns, 47.5 periods, so blocks
+from the 48th edge after ``rst_n`` rises stay bit-exact with no edge to spare
+in place of four, which the run ``restore`` at 800 ps must show. The worst
+shift setup, a crossing, was +502.4 ps in release 1.0 and +395.4 ps in release
+1.1 (run record 13), about +413 and +306 ps at 800 ps. The specification
+computes no MTBF and the kit gives no resolution constant, so none is given; a
+first stage's resolution time falls from about 760 to about 670 ps.
+
+Threshold voltages and hold
+---------------------------
+
+Synthesis maps RVT, LVT and SLVT together, and after routing the return to RVT
+swaps cells back wherever setup at SS and hold at FF keep 10 ps (Threshold
+voltages). SLVT stays at most 35% of cells, RVT at least 30%, LVT free
+(Requirements, Targets), with leakage at TT recorded before and after.
+
+=============  ============  =============================  ===============
+figure         limit         release 1.0 placed/routed/end  grade routed/end
+=============  ============  =============================  ===============
+SLVT           at most 35%   9.4 / 8.47 / 3.46%             12-20 / 6-10%
+RVT            at least 30%  72.5 / 73.89 / 89.31%          55-65 / 75-85%
+LVT            free          18.1 / 17.64 / 7.24%           the rest
+leakage at TT  on record     0.688 and 0.668 mW             0.74 and 0.70 mW
+=============  ============  =============================  ===============
+
+The shares come from run records 01, 06 and 11, the leakage (before and after)
+from run record 11; the grade's are estimates. At TT an LVT cell leaks
+9.5 times its RVT twin and an SLVT cell 95 times, and the files' 0.645 mW does
+not change, so a point of SLVT (500 cells) adds 0.005 mW.
+
+Hold is judged at SS, TT and FF with 8 ps of uncertainty, and the flow aims
+10 ps above zero (``hold_margin``); release 1.0 had +10.6 ps at FF and +31.8 ps
+at SS (run record 09). At FF clock-to-output falls from 44 ps (RVT) to 35 ps
+(LVT) and 30 ps (SLVT). After the early derate, hold (5 to 7 ps), uncertainty
+and 8 ps of OCV (insertion 179 ps, run record 09), a flop driving a flop keeps
++21, +11 and +5 ps from RVT, LVT and SLVT (estimate): an SLVT flop on a short
+path takes a hold buffer, and a flop stays RVT unless its stage needs LVT.
+
+Static drop and utilization
+---------------------------
+
+================================  =====================  ======================
+figure                            release 1.0 (07, 09)   grade (estimate)
+================================  =====================  ======================
+file on two clk_core pins         6.20 + 2 or 3 mW       6.87 + 2.222 or 3.333
+``u_coef_ram``                    3.74 + 2 mW            4.08 + 2.222 mW
+register files in the analysis    40.5 mW                44.8 mW
+block on the workload at TT       76.4 mW                about 87 mW
+static drop, VDD and VSS (3%)     2.08%, 2.03%           2.4%, 2.3%
+================================  =====================  ======================
+
+A file's Liberty gives 1.345 pJ on each edge of each clock pin (run record 07),
+so a file on clk_core draws 1.111 times as much at 1.25 GHz, and
+``u_coef_ram``, written on clk_cfg, 1.09 times. The cells draw 1.111 times
+their 35.9 mW, plus about 5% for upsizing and faster flavours. The grid and
+feed points stay, so the drop grows with the current, 1.135 times, to about
+2.4% on VDD (16.5 mV of 21 mV) and 2.3% on VSS, on typical-only file views.
+
+The core keeps 186.462 x 84.780 um (15,808 um2), the files 1,264 um2 of it.
+Release 1.0 had 52.93% at the floorplan (run record 11), 54.5% after the trial
+placement (run record 01) and 56.9% routed (run record 09). The grade adds 1.4
+to 2.7 points for 3 to 6% of upsizing at 800 ps, up to 1.8 for synthesis by
+units and 0.4 of spare cells: 55 to 58% at the floorplan and 59 to 63% routed
+with more hold buffers (estimates). The room is the placement's target density
+of 62%, above which the placer keeps no room for repair buffers, so the
+floorplan window is 53 to 62%. Release 1.0 routed at 56.9% with no overflow,
+its tightest area over ``u_hist0_ram`` at 89% of what the router can fill (run
+record 07).
+
+Spares for metal-only changes, 1% of release 1.0's 48,010 placed cells, are 24
+clusters of 20 RVT cells (four INVx2, NAND2x1 and NOR2x1, three AO22x1 and
+BUFx2, two SDFHx1): eight over each transform, three in ``u_td`` and in
+``u_cmul``, one each by ``u_sum`` and ``u_oro``. Every input, a spare flop's
+clock among them, is tied low through six TIELO cells a cluster, and the
+outputs are free, so none switches.
+
+Stable synthesis
+----------------
+
+Release 1.1's resynthesis built four twiddle multipliers another way than
+release 1.0's, which left 149 product registers undecided in the sign-off's
+equivalence check (run record 13). For the grade, each unit of the top is
+synthesized within its own borders and the netlist is written flat for layout,
+so a later functional ECO in one unit leaves every other unit cell for cell as
+laid out. The cost is the optimization lost across unit ports, mostly
+registered streams: little timing and 1 to 4% more cells (estimate). Both are
+to be measured by a trial synthesis, in which one edit in ``u_cfg`` must leave
+every other unit as in the grade's own netlist.
 
 Review findings
 ===============
