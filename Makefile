@@ -21,7 +21,7 @@ EDGE_TAPS ?=
 DEFINES := $(if $(EDGE_TAPS),CDE_EDGE_TAPS=$(EDGE_TAPS))
 
 # each stage is redone when its own scripts, or the shared ones, change
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(GRADE_FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/scan_reset.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl flow/spares.tcl
@@ -54,6 +54,7 @@ export PNR_THREADS
 export CDE_CORE_PERIOD_PS
 export SPARE_CELLS
 export FIXED_OUTLINE
+export GRADE_FLOW_SETTINGS
 export RESULTS_DIR
 export REPORTS_DIR
 

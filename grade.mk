@@ -12,7 +12,8 @@ GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 # utilization in release 1.0's outline, low and high in percent (the specification's section on the grade)
 GRADE_UTILIZATION := 53 62
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" CDE_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
-  SYNTH_HIERARCHY=units SPARE_CELLS=1 FIXED_OUTLINE=1 UTILIZATION_WINDOW="$(GRADE_UTILIZATION)"
+  SYNTH_HIERARCHY=units SPARE_CELLS=1 FIXED_OUTLINE=1 UTILIZATION_WINDOW="$(GRADE_UTILIZATION)" \
+  GRADE_FLOW_SETTINGS=grade/$(GRADE)/flow_settings.tcl
 
 .PHONY: grade-src grade-synth grade-stage grade-place grade-layout grade-gds grade-views grade-picture grade-leakage \
   grade-margin grade-equiv grade-xcheck grade-scan-flush grade-ci-place grade-check-floorplan grade-early \

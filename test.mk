@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-release-reset early check-floorplan test-steps
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-grade test-meta-release-reset early check-floorplan test-steps
 
 TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early \
   test-signoff-grade grade-ci-place grade-check-floorplan grade-equiv grade-early
@@ -34,6 +34,12 @@ test-meta: eco-src
 	bash tests/meta/run.sh release
 	bash tests/meta/run.sh eco
 	bash tests/meta/run.sh eco-reset
+
+# the same runs of release 1.1's bench at the 1.25 GHz grade's clk_core of 800 ps, where the restore's bound of
+# 48 edges has none to spare (design review G-1)
+test-meta-grade: grade-src
+	META_PERIOD_NS=0.8 ECO_SRC=$(GRADE_SRC) META_BUILD_DIR=build/meta_grade bash tests/meta/run.sh eco
+	META_PERIOD_NS=0.8 ECO_SRC=$(GRADE_SRC) META_BUILD_DIR=build/meta_grade bash tests/meta/run.sh eco-reset
 
 # release 1.0's bench with late reset synchronizers: its accesses in the first cycle after a reset can miss,
 # which the specification allows and the released bench does not (a listed miss)

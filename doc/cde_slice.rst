@@ -942,13 +942,17 @@ twiddle1 product of ``u_ifft``, final            +13.9   09      -75.0   85
 ===============================================  ======  ======  ======  =======
 
 Slacks are in ps; "at 800" is less 88.9 ps and "to gain" adds the flow's 10 ps.
+The table above assumes no skew between launch and capture; the routed slacks
+that set "to gain" include the tree's (design review G-8).
 The ten worst placed paths were all product stages of about 770 ps (run
 record 01). Butterflies, sums, saturations and bin products therefore had over
 +52.3 ps, over -36.6 ps at 800 ps (estimate). The final +13.9 ps is what the
 return to RVT left, so the product stages need about 66 ps routed, 8% of their
 794 ps. LVT flops at both ends give 32 ps, and at SS an LVT gate is about 24%
 faster than RVT and SLVT 38% (NAND2x1, FAx1, AO22x1), so the rest needs about a
-quarter of a product cone's delay on LVT (estimate). The twiddle and bin
+quarter of a product cone's delay on LVT (estimate). Release 1.0's routed
+netlist already held 8.5% SLVT and 17.6% LVT, so the margin that LVT leaves is
+about 24 ps a stage, not a factor of three (design review G-5). The twiddle and bin
 multipliers take products, sums with rounding and saturation in three stages,
 the edge taps products and sums in two.
 
@@ -995,8 +999,10 @@ port        outside  inside  left after uncertainty (27 ps) and the flop
 Budgets count from the mean clock arrival, so the port buffer, the wire and a
 port register's offset from the mean come out of what is left. The sign-off
 holds port registers within 5% of the period, 40.0 ps; release 1.0's lay within
-30.8 ps, and its worst ``out_*`` path had +249.3 ps at TT, about +160 ps at
-800 ps (run record 09). The project's clock check holds the spread over every
+30.8 ps. Its worst ``out_*`` path had +249.3 ps at TT (run record 09), which
+is about +45 to +60 ps at SS and 800 ps, not the +160 ps that the TT figure
+suggests (design review G-3); the grade's sign-off gives +87.8 ps at SS
+(run record 15). The project's clock check holds the spread over every
 sink to the same 40.0 ps, against 39.9 ps in release 1.0 and 40.0 ps in release
 1.1 (run record 13), so the tree must be tighter.
 
@@ -1008,9 +1014,15 @@ counts core cycles: a held word (``swap_page``, ``swap_taps``, ``swap_valid``,
 ``err_clr_mask``) is loaded by the synchronized request two core edges or more
 after the request changes, so a word that settles within one period is settled
 at its load. A restore counts one period for each crossing (Restoring the page
-after a core reset): 6 x 5 ns + 10 x 0.8 ns = 38.0 ns, 47.5 periods, so blocks
-from the 48th edge after ``rst_n`` rises stay bit-exact with no edge to spare
-in place of four, which the run ``restore`` at 800 ps must show. The worst
+after a core reset): 6 x 5 ns + 10 x 0.8 ns = 38.0 ns, 47.5 periods. The load
+is made at a clk_core edge, so it comes at or before the 48th edge after
+``rst_n`` rises. ``u_in`` takes a block's tag in its stage 2, one edge after it
+samples ``in_sob``, so a block sampled at the load's own edge already has the
+restored page. Blocks from the 48th edge on therefore stay bit-exact, as the
+interface states, with no edge to spare in place of four (design review G-1).
+The bench's ``restore`` runs at 800 ps in the sign-off and with metastable
+synchronizers in ``make test-meta-grade``; the crossings' wire budgets in the
+count are argued, not simulated. The worst
 shift setup, a crossing, was +502.4 ps in release 1.0 and +395.4 ps in release
 1.1 (run record 13), about +413 and +306 ps at 800 ps. The specification
 computes no MTBF and the kit gives no resolution constant, so none is given; a
@@ -1073,7 +1085,10 @@ to 2.7 points for 3 to 6% of upsizing at 800 ps, up to 1.8 for synthesis by
 units and 0.4 of spare cells: 55 to 58% at the floorplan and 59 to 63% routed
 with more hold buffers (estimates). The room is the placement's target density
 of 62%, above which the placer keeps no room for repair buffers, so the
-floorplan window is 53 to 62%. Release 1.0 routed at 56.9% with no overflow,
+floorplan window is 53 to 62%. The requirements' start of 53% belonged to the outline fixed at RTL freeze;
+the grade keeps that outline, so its start follows from its netlist and is
+held to the window instead (design review G-6). Hold buffers come out of the
+same room (G-9): release 1.0's repair added 2,164. Release 1.0 routed at 56.9% with no overflow,
 its tightest area over ``u_hist0_ram`` at 89% of what the router can fill (run
 record 07).
 

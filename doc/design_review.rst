@@ -503,3 +503,124 @@ Hand-off finding on release 1.0
        shift mode at SS and FF; with the installed Liberty the check fails
        (471 of 9,716)
      - pass
+
+1.25 GHz grade review
+=====================
+
+The grade's budgets (specification, 1.25 GHz grade) were reviewed before its
+first placement from the requirements and the specification alone. The
+review recomputed the budgets at 800 ps and worked the port paths, the
+crossings, the multipliers under the SLVT cap, the register files, hold at
+FF, the clock tree, the drop and the outline. It found no case that fails a
+target by the plan's own figures, and nine budgets that were wrong, missing
+or without margin. Each was given a run or a test on the grade's layout
+(run record 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - G-1
+     - The restore's load comes at most 6 x 5 ns + 10 x 0.8 ns = 38.0 ns
+       after ``rst_n`` rises, 47.5 periods. If ``rst_n`` rises just before
+       a clk_core edge, the load can fall on the 48th edge itself, so the
+       promise for blocks sampled from the 48th edge holds with no edge to
+       spare (four at 1.125 GHz), and a zero-delay bench cannot show the
+       crossings' own budgets.
+     - C
+     - The specification shows that the load comes at or before the 48th
+       edge, and that ``u_in`` takes the tag one edge after it samples
+       ``in_sob`` (stage 2), so a block sampled at the load's edge has the
+       new page. The interface's bound of 48 edges stands for both grades.
+     - The sign-off's bench at 0.8 ns (``restore``, ``restore_meet``,
+       ``restore_flow``); ``make test-meta-grade``: the bench at 800 ps with
+       metastable synchronizers and clk_cfg drifting, 60 runs. The crossings'
+       wire budgets are argued, not simulated.
+     - pass
+   * - G-2
+     - The project's clock check holds every sink to 5% of the period,
+       40.0 ps at 800 ps, where release 1.0 measured 39.9 ps and release
+       1.1 40.0 ps. The grade's first layout measured 41.6 ps: registers
+       over 38.8 ps, ``u_td``'s held window words 33 ps past the mean behind
+       their gate, and ``u_iro_ram`` early.
+     - B
+     - The grade's tree builder holds register clock pins to 30 ps of slew
+       (``grade/1g25/flow_settings.tcl``); the slew at a register fell from
+       37.5 to 24.1 ps and the spread over every sink to 29.2 ps.
+     - ``checks/clock_tree.tcl`` on the grade's final layout
+     - pass
+   * - G-3
+     - The ``out_*`` margin at 800 ps was quoted from release 1.0's slack at
+       TT (+249.3 ps, so +160 ps). At SS the same path arrives about 100 ps
+       later, so the margin is nearer +45 to +61 ps.
+     - C
+     - The specification takes the port slacks from the grade's sign-off
+       at SS.
+     - The sign-off's slack at SS: ``out_*`` +87.8 ps, ``in_*`` met
+     - pass
+   * - G-4
+     - Butterflies, sums, saturations, bin products and clock-gate enables
+       were budgeted from release 1.0's placed slacks. Routing took 14 to
+       17 ps from the product stages, so a stage with +52 ps placed could
+       miss by over 50 ps routed at 800 ps.
+     - C
+     - The grade's placed and routed worst paths by class are recorded
+       (run record 15); no class is planned RVT-only.
+     - The flow's timing at each stage and the sign-off's setup at SS
+     - pass
+   * - G-5
+     - The multipliers' fit assumed all-RVT cones. Release 1.0's routed
+       netlist already had 8.5% SLVT and 17.6% LVT, so the margin from
+       more LVT is about 24 ps, not a factor of three.
+     - C
+     - The specification gives the smaller margin. The grade's Vt shares at
+       placement, routing and the end are recorded.
+     - The grade's Vt mix reports (placed, routed, final)
+     - pass
+   * - G-6
+     - In the same outline the grade starts above the requirements' 53%
+       (55 to 58% planned), and a routed 62 to 63% would meet the
+       placement's target density; congestion over ``u_hist0_ram`` scales
+       toward 98%.
+     - C
+     - The specification states the start as a consequence of the fixed
+       outline, and the grade's own window (53 to 62%) is checked at the
+       floorplan. The global route must not overflow.
+     - ``checks/utilization.py`` with the grade's window; the global
+       route's overflow and the congestion map (run record 15)
+     - pass
+   * - G-7
+     - 48 spare scan flops with their clocks tied lie on no chain, against
+       full scan, and are unclocked endpoints and extra state for the
+       equivalence checks; 624 RVT spare and tie cells raise the RVT share.
+     - C
+     - Spare cells are named ``spare_*``; the project's chain checks list
+       spare flops apart and fail on any other flop off a chain; the Vt mix
+       is reported with them, and the integration notes say how a
+       metal-only change takes them onto the tree.
+     - ``checks/spares.py``, ``checks/scan_chains.py`` and the scan flush
+       on the final layout; the sign-off's structure, constrained and equiv
+       checks
+     - pass
+   * - G-8
+     - The register-to-register table leaves out clock skew; a launch
+       clocked 40 ps after its capture cuts a stage from 599 to 561 ps.
+     - C
+     - The specification states that the table assumes no skew; the routed
+       slacks that set "to gain" include it.
+     - None beyond the sign-off's setup at SS
+     - pass
+   * - G-9
+     - The hold estimates leave out skew: with about 21 ps of spread at FF
+       an LVT flop driving a flop falls to about -10 ps, and the hold
+       buffers that follow are not counted in the utilization.
+     - C
+     - The hold buffers of the grade's repair are counted (run record 15).
+     - The sign-off's hold at FF
+     - pass

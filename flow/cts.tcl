@@ -8,7 +8,7 @@ set_dont_use $dont_use
 set_parasitics_model
 
 set macro_clocks [detach_macro_clocks]
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}$clock_tree_options
 set report [open $::env(REPORTS_DIR)/cts_macro_clocks.txt w]
 puts $report [join [attach_macro_clocks $macro_clocks] \n]
 close $report

@@ -168,6 +168,8 @@ set macro_clock_early 8
 set macro_clock_delay_stages 3
 # skew bound of the tree: the sign-off holds port registers to 5 % of the period (44 ps) about the mean arrival
 set clock_max_skew 25
+# further options of the tree builder, none at 1.125 GHz
+set clock_tree_options {}
 # hold is aimed 10 ps past zero for the step from estimated to extracted wires
 set hold_margin 10
 # setup is aimed 10 ps past zero at the clock tree, for the detours of routing
@@ -231,3 +233,8 @@ set spare_units {
 # a cluster's cells are set side by side in rows of at most this width, centred on its place;
 # the detailed placement then puts each on a free site nearby
 set spare_cluster_width 2.7
+
+# a speed grade's own settings, which replace some of those above (grade.mk)
+if {[info exists ::env(GRADE_FLOW_SETTINGS)] && $::env(GRADE_FLOW_SETTINGS) ne ""} {
+  source $::env(GRADE_FLOW_SETTINGS)
+}

@@ -18,6 +18,25 @@ cde_slice,synth_cells,41981
 cde_slice,throughput_vs_taps,48
 cde_slice,timed_endpoints,39898
 cde_slice,wire_length_um,216953
+cde_slice_1g25,bench_edge_taps,4
+cde_slice_1g25,bench_latency_cycles,115
+cde_slice_1g25,bench_samples_per_block,44
+cde_slice_1g25,bench_traffic_end_ns,1742
+cde_slice_1g25,bench_traffic_start_ns,1231
+cde_slice_1g25,cell_area_um2,8193.33
+cde_slice_1g25,core_area_um2,15808.2
+cde_slice_1g25,die_area_um2,16998.7
+cde_slice_1g25,excepted_endpoints,328
+cde_slice_1g25,exceptions,14
+cde_slice_1g25,hold_slack_ns,0.008021
+cde_slice_1g25,max_delays_ns,0.8
+cde_slice_1g25,period_ns,0.8
+cde_slice_1g25,power_mw,88.0982
+cde_slice_1g25,setup_slack_ns,0.013563
+cde_slice_1g25,synth_cells,44686
+cde_slice_1g25,throughput_vs_taps,48
+cde_slice_1g25,timed_endpoints,40106
+cde_slice_1g25,wire_length_um,224878
 cde_slice_eco1,bench_edge_taps,4
 cde_slice_eco1,bench_latency_cycles,115
 cde_slice_eco1,bench_samples_per_block,44

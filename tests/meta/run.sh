@@ -45,7 +45,8 @@ case "$target" in
 esac
 
 seeds=(${META_SEEDS:-7 8 9})
-period_ns=0.888889
+# clk_core's period: 1.125 GHz, unless a speed grade's run sets another
+period_ns=${META_PERIOD_NS:-0.888889}
 build=${META_BUILD_DIR:-build/meta}/$target
 jobs=${META_JOBS:-4}
 run_timeout=120

@@ -121,13 +121,19 @@ def main():
             failed += 1
             print(f"FAIL structure {summary}: {fault}")
     # the census by clock, apart from the chains, lets the bench check that the data pass every flop
+    census_clocks = ("clk_core", "clk_cfg")
     census = {"clk_core": 0, "clk_cfg": 0}
     for name in all_flops:
         root = clock_root(cells[name][1].get("CLK", ""), cells, driver, aliases)
         census[root] = census.get(root, 0) + 1
     lines.append(f"+core_flops={census['clk_core']}")
     lines.append(f"+cfg_flops={census['clk_cfg']}")
-    outside = sorted(all_flops - owner.keys())
+    # planned spare flops stay off the chains with their clock tied, until a metal-only change uses them
+    spares = sorted(name for name in all_flops - owner.keys() if name.startswith("spare_")
+                    and clock_root(cells[name][1].get("CLK", ""), cells, driver, aliases) not in census_clocks)
+    if spares:
+        print(f"note: {len(spares)} spare flops lie on no chain, with their clock tied (first: {spares[:3]})")
+    outside = sorted(all_flops - owner.keys() - set(spares))
     repeated = sorted(name for name, chains in owner.items() if len(chains) > 1)
     if outside or repeated or not all_flops:
         failed += 1
@@ -135,7 +141,8 @@ def main():
               f"(first: {outside[:3]}), {len(repeated)} on several (first: {repeated[:3]})")
     else:
         passed += 1
-        print(f"PASS structure coverage: each of {len(all_flops)} scan flops lies on one chain")
+        spared = f" apart from {len(spares)} spares" if spares else ""
+        print(f"PASS structure coverage: each of {len(all_flops) - len(spares)} scan flops{spared} lies on one chain")
     open(plusargs, "w").write("\n".join(lines) + "\n")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
