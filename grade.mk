@@ -123,3 +123,22 @@ grade-synth-trial: grade-synth
 	  SYNTH_HIERARCHY=units $(GRADE_TRIAL)/1_synth.v
 	python3 checks/synth_units.py $(GRADE_BUILD)/1_synth.v $(GRADE_TRIAL)/1_synth.v --changed u_cfg \
 	  | tee $(GRADE_BUILD)/reports/synth_trial.txt
+
+# The price of the stable synthesis: the grade's RTL and settings with the flat synthesis of releases 1.0
+# and 1.1 (SYNTH_HIERARCHY empty), through placement, for its cells and placed slack beside the grade's.
+GRADE_FLAT := $(GRADE_BUILD)_flat
+
+.PHONY: grade-flat-place
+grade-flat-place: grade-src
+	$(MAKE) --no-print-directory $(GRADE_VARS) BUILD=$(GRADE_FLAT) SYNTH_HIERARCHY= $(GRADE_FLAT)/3_place.odb
+
+# worst placed setup slack at SS by unit, with and without synthesis by units
+.PHONY: grade-units-slack
+grade-units-slack: grade-flat-place
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_BUILD)/3_place.odb
+	for build in $(GRADE_BUILD) $(GRADE_FLAT); do \
+	  DB=$$build/3_place.odb SDC=$(SDC) CDE_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) REPORTS_DIR=$$build/reports \
+	    REPORT=$$build/reports/place_units_slack.txt $(PNR_CMD) flow/report_units_slack.tcl > $$build/logs/units_slack.log 2>&1 \
+	    || { tail -5 $$build/logs/units_slack.log; exit 1; }; \
+	  cat $$build/reports/place_units_slack.txt; \
+	done
