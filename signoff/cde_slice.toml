@@ -153,7 +153,10 @@ name = "equivalence_one_gate"
 build = '''sed -i '0,/^ AND2x2_ASAP7_75t_\(R\|L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' build/cde_slice/3_1_gpl.v'''
 command = "make equiv"
 says = "FAIL: not equivalent"
-needs = ["build/cde_slice/3_1_gpl.v", "build/cde_slice/synth.sha", "build/cde_slice/verify/stages"]
+# the proof's stages one by one: past 3 GB the sign-off copies a built file of over 1 MB only if a
+# fault names it, and a folder named here brought none of them, so the proof ran out of time
+needs = ["build/cde_slice/3_1_gpl.v", "build/cde_slice/synth.sha", "build/cde_slice/verify/stages/hints.lec", "build/cde_slice/verify/stages/ladder.txt",
+  "build/cde_slice/verify/stages/adders.v", "build/cde_slice/verify/stages/cells.v", "build/cde_slice/verify/stages/clean.v", "build/cde_slice/verify/stages/filled.v", "build/cde_slice/verify/stages/gathered.v", "build/cde_slice/verify/stages/joined.v", "build/cde_slice/verify/stages/mapped.v", "build/cde_slice/verify/stages/merged.v", "build/cde_slice/verify/stages/picked.v", "build/cde_slice/verify/stages/read.v", "build/cde_slice/verify/stages/sized.v", "build/cde_slice/verify/stages/sums.v", "build/cde_slice/verify/stages/swept.v", "build/cde_slice/verify/stages/tidied.v", "build/cde_slice/verify/stages/w1.v", "build/cde_slice/verify/stages/w2.v", "build/cde_slice/verify/stages/w3.v", "build/cde_slice/verify/stages/w4.v", "build/cde_slice/verify/stages/w5.v", "build/cde_slice/verify/stages/w6.v", "build/cde_slice/verify/stages/words.v"]
 release = true
 
 [[fault]]

@@ -7,6 +7,11 @@ synth = "build/cde_slice_1g25/1_synth.v"
 def = "build/cde_slice_1g25/6_final.def"
 gds = "build/cde_slice_1g25/6_final.gds"
 
+# Spare cells for metal-only changes are part of the grade's layout (flow/spares.tcl): 480 RVT cells named
+# spare_<cluster>_<n> and 144 tie cells sparetie_<cluster>_<n>, every input tied low, every output free.
+# No check needs an entry for them: structure, constrained, crossings and equiv pass with them in, and equiv
+# compares the 9,763 registers of the synthesized netlist, among which the 48 spare flops are not.
+
 # The grade is a new layout in release 1.0's slot: the same die, pin shapes, places and order.
 # Placement and clock tree are its own, so only the boundary is held to release 1.0's final layout.
 [frozen]
@@ -166,7 +171,10 @@ name = "grade_equivalence_one_gate"
 build = '''sed -i '0,/^ AND2x2_ASAP7_75t_\(R\|L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' build/cde_slice_1g25/3_1_gpl.v'''
 command = "make grade-equiv"
 says = "FAIL: not equivalent"
-needs = ["build/cde_slice_1g25/3_1_gpl.v", "build/cde_slice_1g25/synth.sha", "build/cde_slice_1g25/verify/stages"]
+# the proof's stages one by one: past 3 GB the sign-off copies a built file of over 1 MB only if a
+# fault names it, and a folder named here brought none of them, so the proof ran out of time
+needs = ["build/cde_slice_1g25/3_1_gpl.v", "build/cde_slice_1g25/synth.sha", "build/cde_slice_1g25/verify/stages/hints.lec", "build/cde_slice_1g25/verify/stages/ladder.txt",
+  "build/cde_slice_1g25/verify/stages/adders.v", "build/cde_slice_1g25/verify/stages/cells.v", "build/cde_slice_1g25/verify/stages/clean.v", "build/cde_slice_1g25/verify/stages/filled.v", "build/cde_slice_1g25/verify/stages/gathered.v", "build/cde_slice_1g25/verify/stages/joined.v", "build/cde_slice_1g25/verify/stages/mapped.v", "build/cde_slice_1g25/verify/stages/merged.v", "build/cde_slice_1g25/verify/stages/picked.v", "build/cde_slice_1g25/verify/stages/read.v", "build/cde_slice_1g25/verify/stages/sized.v", "build/cde_slice_1g25/verify/stages/sums.v", "build/cde_slice_1g25/verify/stages/tidied.v", "build/cde_slice_1g25/verify/stages/w1.v", "build/cde_slice_1g25/verify/stages/w2.v", "build/cde_slice_1g25/verify/stages/w3.v", "build/cde_slice_1g25/verify/stages/w4.v", "build/cde_slice_1g25/verify/stages/w5.v", "build/cde_slice_1g25/verify/stages/words.v"]
 release = true
 
 [[fault]]
