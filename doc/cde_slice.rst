@@ -1001,7 +1001,7 @@ port register's offset from the mean come out of what is left. The sign-off
 holds port registers within 5% of the period, 40.0 ps; release 1.0's lay within
 30.8 ps. Its worst ``out_*`` path had +249.3 ps at TT (run record 09), which
 is about +45 to +60 ps at SS and 800 ps, not the +160 ps that the TT figure
-suggests (design review G-3); the grade's sign-off gives +87.8 ps at SS
+suggests (design review G-3); the grade's sign-off gives +77.3 ps at SS
 (run record 15). The project's clock check holds the spread over every
 sink to the same 40.0 ps, against 39.9 ps in release 1.0 and 40.0 ps in release
 1.1 (run record 13), so the tree must be tighter.
@@ -1111,6 +1111,42 @@ laid out. The cost is the optimization lost across unit ports, mostly
 registered streams: little timing and 1 to 4% more cells (estimate). Both are
 to be measured by a trial synthesis, in which one edit in ``u_cfg`` must leave
 every other unit as in the grade's own netlist.
+
+Results
+-------
+
+The grade's runs (run record 15) against these budgets. No placed path
+missed 800 ps, so the grade needed no RTL change of its own: its RTL is
+release 1.1's.
+
+=======================================  =====================  ======================
+figure                                   budget or estimate     grade
+=======================================  =====================  ======================
+worst placed setup at SS, ideal clocks   product stages first   +24.1 ps (edge-tap sum)
+setup at SS, functional, sign-off        at least 0             +13.6 ps
+``out_*`` setup at SS                    +45 to +61 ps (G-3)    +77.3 ps
+hold at FF, functional, sign-off         at least 0             +8.0 ps
+SLVT, routed / end                       12-20 / 6-10%          10.42 / 4.10%
+RVT, routed / end                        55-65 / 75-85%         70.37 / 87.33%
+leakage at TT, before / after            0.74 / 0.70 mW         0.706 / 0.676 mW
+power on the workload at TT              about 87 mW            88.1 mW
+static drop, VDD / VSS                   2.4 / 2.3%             2.34 / 2.28%
+utilization at the floorplan             55 to 58%              54.2%
+utilization routed                       59 to 63%              60.3%
+hold buffers                             about 2,200            2,056
+spread of clk_core over every sink, SS   at most 40.0 ps        29.2 ps
+synthesis by units, cells                1 to 4% more           4.1% more, placed 0.1%
+=======================================  =====================  ======================
+
+The ``out_*`` figure is the sign-off's worst output setup at SS on the
+final layout; the first layout, before the tree changed, gave +87.8 ps.
+Synthesis by units cost 9.3 ps of
+placed setup slack against the flat synthesis on the same RTL (+24.1
+against +33.4 ps), up to 20 ps on the butterflies and the edge-tap sum.
+The first layout missed the project's clock check (41.6 ps); the grade's
+tree builder limits the sink slew to 30 ps (design review G-2). Hold at FF
+ends 2 ps under the flow's aim of 10 ps (``hold_margin``): the return to
+RVT keeps hold where it found it, +9.0 ps on the flow's extraction.
 
 Review findings
 ===============

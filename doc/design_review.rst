@@ -562,7 +562,8 @@ or without margin. Each was given a run or a test on the grade's layout
      - C
      - The specification takes the port slacks from the grade's sign-off
        at SS.
-     - The sign-off's slack at SS: ``out_*`` +87.8 ps, ``in_*`` met
+     - The sign-off's slack at SS on the final layout: ``out_*`` +77.3 ps
+       (+87.8 ps on the first layout), ``in_*`` met
      - pass
    * - G-4
      - Butterflies, sums, saturations, bin products and clock-gate enables

@@ -6,7 +6,9 @@ Integration notes
 polarization. The distributor hands each slice whole overlapped 64-sample
 blocks in turn, and the combiner interleaves their outputs. This page lists
 what chip integration needs beyond the interface document (cde_slice
-interface).
+interface). Figures are those of releases 1.0 and 1.1 at 1.125 GHz unless
+named otherwise; the 1.25 GHz grade (release 2.0) has a section of its own
+(1.25 GHz grade), and so do its spare cells.
 
 Placement at the spine
 ======================
@@ -367,6 +369,237 @@ had more than that spare was spent. An ECO that needs more room can rerun
 the recovery stage from the routed database (``5_route.odb``) with a larger
 ``setup_margin``, at the price of more LVT and SLVT cells and more leakage.
 
+1.25 GHz grade
+==============
+
+Release 2.0 is a second speed grade of the same slice: release 1.1's RTL
+laid out afresh with clk_core at 800 ps (1.25 GHz). The sections above
+hold for it except where this section says otherwise; its figures come
+from its final layout and sign-off (run record 15).
+
+Drop-in. The die (190.782 x 89.100 um), the pin shapes, places, layers and
+order, the supply straps' layers and the register files' places are those
+of release 1.0, so the chip can place either grade in the same slot. The
+sign-off holds ports, pins, pin order and outline to release 1.0's final
+layout (``[frozen]`` in ``signoff/cde_slice_1g25.toml``: 0 changes). The
+LEF obstructions follow each layout's own routing.
+
+Function. The RTL is release 1.1's, so ``ID`` reads the same word
+(``0xCE14``, revision 1) on both: software cannot tell the grades apart by
+``ID``. Latency stays 115 cycles, 92.0 ns at 800 ps against 102.2 ns, and a
+block still gives 44 samples in 16 cycles, 3.44 GS/s. The restore after a
+core reset keeps its bound of the 48th clk_core edge (design review G-1).
+
+Timing at the boundary. The budgets outside the slice are the same in ns:
+``in_*`` 355 ps and ``out_*`` 400 ps, which leave 445 ps and 400 ps of the
+800 ps period inside, with configuration and scan as above. The grade's
+models (``make grade-views``, ``checks/views.py --table``):
+
+.. list-table:: setup and hold at the pins, worst of each group, ps (20 ps clock and 20 ps data transition)
+   :header-rows: 1
+
+   * - inputs
+     - clock
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``in_*``
+     - clk_core
+     - -55.8
+     - 220.2
+     - -50.0
+     - 126.7
+   * - ``cfg_*``
+     - clk_cfg
+     - 481.6
+     - 133.5
+     - 231.0
+     - 70.2
+   * - ``scan_in[6:0]``
+     - clk_core
+     - -60.5
+     - 259.1
+     - -48.3
+     - 147.7
+   * - ``scan_in[7]``
+     - clk_cfg
+     - -60.9
+     - 129.1
+     - -29.4
+     - 66.5
+   * - ``scan_en``
+     - clk_core
+     - 1314.7
+     - 329.6
+     - 651.7
+     - 183.0
+   * - ``scan_en``
+     - clk_cfg
+     - 716.4
+     - -162.9
+     - 355.1
+     - -78.4
+   * - ``rst_n``
+     - clk_core
+     - -191.9
+     - no arc
+     - -112.0
+     - no arc
+   * - ``rst_n``
+     - clk_cfg
+     - -81.8
+     - no arc
+     - -38.6
+     - no arc
+
+.. list-table:: clock to output, worst of each group, ps (20 ps clock transition, 10 fF load)
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - clock to output at SS
+     - clock to output at FF
+     - shortest at FF
+   * - ``out_*``
+     - clk_core
+     - 588.3
+     - 311.3
+     - 242.3
+   * - ``cfg_*``
+     - clk_cfg
+     - 486.0
+     - 235.7
+     - 200.9
+   * - ``scan_out[6:0]``
+     - clk_core
+     - 640.5
+     - 335.2
+     - 274.7
+   * - ``scan_out[7]``
+     - clk_cfg
+     - 468.6
+     - 232.3
+     - 221.8
+
+Clock insertion (``checks/clock_tree.tcl`` with ``CHECK_CORNER``, no
+derate). The grade's tree limits the slew at register clock pins to 30 ps
+(design review G-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register
+     - mean
+     - latest register
+     - register files
+   * - clk_core
+     - SS
+     - 307.0 ps
+     - 313.9 ps
+     - 336.2 ps
+     - 308.8 to 316.1 ps
+   * - clk_core
+     - TT
+     - 220.2 ps
+     - 227.8 ps
+     - 239.5 ps
+     - 218.1 to 223.5 ps
+   * - clk_core
+     - FF
+     - 169.7 ps
+     - 178.9 ps
+     - 185.5 ps
+     - 166.8 to 173.2 ps
+   * - clk_cfg
+     - SS
+     - 217.8 ps
+     - 222.0 ps
+     - 226.0 ps
+     - 173.0 ps (``u_coef_ram`` write clock)
+   * - clk_cfg
+     - TT
+     - 145.6 ps
+     - 152.1 ps
+     - 155.7 ps
+     - 115.9 ps
+   * - clk_cfg
+     - FF
+     - 105.4 ps
+     - 112.8 ps
+     - 116.4 ps
+     - 84.6 ps
+
+A chip that carries both grades on one clk_core tree balances each slot to
+its own mean: the grade's is 11.9 ps earlier at SS than release 1.0's.
+
+Scan. Chains 0 and 1 hold 1,367 flops and chains 2 to 6 hold 1,366, all on
+clk_core, and chain 7 199 on clk_cfg. Chains 0, 1 and 7 give their data
+inverted at ``scan_out``, chains 2 to 6 as shifted in (``make
+grade-scan-flush`` on the final netlist): a test program written for
+release 1.0's chains does not fit the grade. The 48 spare flops are on no
+chain.
+
+Power and margin. On the workload at TT the grade draws 88.1 mW (register
+files 44.9 mW), against 76.4 mW. The static drop is 2.34% on VDD and 2.28%
+on VSS with the same bump plan, on the files' drop-analysis power scaled
+to 1.25 GHz (3.333 and 2.222 mW). Leakage at TT is 0.706 mW before and
+0.676 mW after the return to RVT (SS: 1.086 and 0.893 mW); RVT 87.33%,
+LVT 8.57%, SLVT 4.10% of the standard cells. The sign-off leaves +13.6 ps
+of setup at SS and +8.0 ps of hold at FF in functional mode, and +318.0 ps
+of setup in shift mode. On the flow's own extraction the hundred worst
+functional setup endpoints at SS lie between +10.0 and +11.0 ps: 31 in
+``u_fft``, 29 in ``u_ifft``, 20 in ``u_cmul``, 18 in ``u_td`` and 2 in
+``u_sum``. The hundred worst hold endpoints at FF lie between +9.0 and
++14.0 ps, 44 of them in ``u_fft`` and 28 in ``u_ifft`` (``make
+grade-margin``). A later change to the grade starts with less hold margin
+than one to release 1.0 (+10.6 ps).
+
+Spare cells
+===========
+
+The 1.25 GHz grade carries 480 spare cells for metal-only changes, in 24
+clusters of 20 RVT cells: four ``INVx2``, four ``NAND2x1``, four
+``NOR2x1``, three ``AO22x1``, three ``BUFx2`` and two ``SDFHx1``. The kit
+has no 2:1 multiplexer: an ``AO22x1`` with a spare inverter on the select
+makes one. Releases 1.0 and 1.1 have none.
+
+Eight clusters lie over each transform (``fft0`` to ``fft7`` in the west
+half, ``ifft0`` to ``ifft7`` in the east), three in the edge-tap FIR
+(``td0`` to ``td2``), three along the multiplier at the north centre
+(``cmul0`` to ``cmul2``), and one each by the summer (``sum0``) and the
+output reorder (``oro0``). ``checks/spares.py`` lists every cluster with
+its place and counts the cells (``build/cde_slice_1g25/reports/
+spares.txt``); a cell is named ``spare_<cluster>_<n>`` and its tie cells
+``sparetie_<cluster>_<n>``.
+
+Every input, a spare flop's ``CLK``, ``SE`` and ``SI`` among them, is tied
+low through six ``TIELOx1`` cells a cluster, eight inputs at most a tie;
+every output is free. No spare switches, and the spare flops take no clock
+and join no chain. A metal-only change uses them so:
+
+- take cells from the cluster nearest the logic that changes, and leave
+  their places as they are;
+- cut each input that the change uses from its tie net and connect it to
+  its new net; connect the output to its loads in place of their old
+  driver. A tie cell that keeps no load may stay;
+- a spare flop that becomes a register has its ``CLK`` cut from the tie and
+  joined to the nearest leaf net of its clock, of the same gated branch as
+  its neighbours. Its arrival, skew and hold were not budgeted: time it at
+  SS and FF, and where hold fails add delay with spare ``BUFx2`` cells. It
+  stays off the chains (``SE`` and ``SI`` tied) unless the change restitches
+  one and runs the scan flush again;
+- destroy the wires of the touched nets alone, route them incrementally
+  (global route, then detailed route), and sign off with the placement held
+  by the sign-off's ``[frozen]`` table: no cell added, removed or moved;
+- count the spares used, so the next change knows what remains.
+
+The spares and their ties raise the cell count by 624 (1.2%), the RVT
+share by 0.15 points and leakage at TT by under 0.001 mW (estimate). Counted on release 1.0's
+48,010 placed cells they are 1%; of the grade's 52,765 they are 0.91%.
+
 Not analysed
 ============
 
@@ -396,12 +629,14 @@ The sign-off and the project's own checks leave these out:
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of release 1.1's final layout, the
-ECO's, in ``build/cde_slice_eco1/handoff`` with a ``MANIFEST`` of each
-file's SHA-256 and the commit that built them. ``make handoff-release``
-gathers release 1.0's in ``build/cde_slice/handoff``. The files are the
-same for both, except that release 1.1's leakage file gives release 1.0's
-and release 1.1's final layouts, at TT and SS.
+``make handoff`` gathers the views of the 1.25 GHz grade's final layout
+(release 2.0) in ``build/cde_slice_1g25/handoff`` with a ``MANIFEST`` of
+each file's SHA-256 and the commit that built them. ``make handoff-eco``
+gathers release 1.1's, the ECO's, in ``build/cde_slice_eco1/handoff``, and
+``make handoff-release`` release 1.0's in ``build/cde_slice/handoff``. The
+files are the same for all three, except that release 1.1's leakage file
+gives release 1.0's and release 1.1's final layouts, at TT and SS. The
+grade's views are timed with clk_core at 800 ps.
 
 .. list-table::
    :header-rows: 1

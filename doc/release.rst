@@ -2,6 +2,100 @@
 cde_slice releases
 ==================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.25 GHz grade of ``cde_slice``: release 1.1's RTL and
+bench, function for function, laid out afresh with clk_core at 800 ps in
+release 1.0's die, pin shapes, places and order and register-file places,
+so that the chip can place either grade in the same slot. clk_cfg stays at
+200 MHz, scan shift at 100 MHz, and the port budgets stay in ns (355 ps in,
+400 ps out, 2.5 ns configuration). Its layout and ``make signoff`` were
+run on a clean checkout of commit 0f4760c, and its release run on commit
+f53276b, which changes only the files that the equivalence faults bring
+into the sign-off's copies (run record 15).
+
+Sign-off
+--------
+
+``signoff/cde_slice_1g25.toml`` includes the grade's locked limits, gives
+clk_core's period to the constraints of each mode (``CDE_CORE_PERIOD_PS``)
+and holds ports, pins, pin order and outline to release 1.0's final layout
+(``[frozen]``). ``make signoff`` on a clean checkout gives SIGNOFF PASS (31
+checks), and ``signoff run signoff/cde_slice_1g25.toml --release`` gives
+SIGNOFF PASS with nothing open. Every own script passes on the final
+layout. Releases 1.0 and 1.1 keep their verdicts.
+
+Contents
+--------
+
+``make handoff`` gathers the grade's views in
+``build/cde_slice_1g25/handoff`` with its ``MANIFEST``: GDS, LEF, netlist,
+Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt mix and the
+leakage before and after the return to RVT. ``make handoff-eco`` and ``make
+handoff-release`` still gather release 1.1's and release 1.0's.
+
+What differs from release 1.1:
+
+- clk_core at 800 ps; power, drop, leakage and margins follow (Figures);
+- synthesis by units, so that a functional ECO in one unit leaves the
+  others cell for cell as laid out (specification, 1.25 GHz grade);
+- 480 spare cells in 24 clusters for metal-only changes (integration
+  notes, Spare cells);
+- the clock tree's sink slew limited to 30 ps (design review G-2);
+- scan chains of 1,366 and 1,367 flops, chains 0 and 1 inverting; a test
+  program for release 1.0 or 1.1 does not fit the grade;
+- ``ID`` reads as in release 1.1: software cannot tell the grades apart.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, functional (800 ps)
+     - +13.6 ps
+   * - hold at FF, functional
+     - +8.0 ps
+   * - setup at SS, scan shift (10 ns)
+     - +318.0 ps
+   * - hold at FF, scan shift
+     - +8.0 ps
+   * - power on the workload at TT
+     - 88.1 mW, of which the register files 44.9 mW (estimate)
+   * - static drop, VDD and VSS
+     - 2.34% and 2.28% (estimate)
+   * - leakage at TT, before and after the return to RVT
+     - 0.706 and 0.676 mW
+   * - leakage at SS, before and after
+     - 1.086 and 0.893 mW
+   * - Vt mix of the standard cells, routed
+     - RVT 70.37%, LVT 19.22%, SLVT 10.42%
+   * - Vt mix of the standard cells, final
+     - RVT 87.33%, LVT 8.57%, SLVT 4.10%
+   * - cells
+     - 44,686 synthesized, 52,765 placed (480 spares and 144 ties among them)
+   * - utilization
+     - 54.2% at the floorplan, 60.3% routed
+   * - clk_core insertion at SS
+     - 307.0 to 336.2 ps, mean 313.9 ps; 29.2 ps over every sink
+   * - die
+     - 190.782 x 89.100 um, 16,998.7 um2, as release 1.0
+   * - latency
+     - 115 clk_core cycles, 92.0 ns
+   * - new samples a 16-cycle block
+     - 44, 3.44 GS/s
+
+Limits of the release
+---------------------
+
+The same as release 1.0's (below), and the known weaknesses of release 2.0
+in the README: hold at FF under the flow's aim of 10 ps, spare flops whose
+clocks no one budgeted, and the restore's bound with no clk_core edge to
+spare.
+
 Release 1.1
 ===========
 

@@ -20,3 +20,8 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 12_release_1_1_eco commit 993baa1 (ECO; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7669.9,48169
 13_metastable_synchronizers commit 39cff3c (ECO again for E-10; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
 14_clock_drift commit 6cc1824 (clean rebuild, ECO layout equal to 13's; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
+15_1g25_grade flat synthesis placed at 800 ps (trial; not routed),place,33.4,0.0,,,,7591.5,47356
+15_1g25_grade first placement at 800 ps (synthesis by units),place,24.1,0.0,,,,7543.0,47395
+15_1g25_grade first layout (flow; clock check 41.6 ps failed),final,10.0,0.0,10.2,0,0,,
+15_1g25_grade sink slew 30 ps (flow; clock check 29.2 ps),final,10.0,0.0,9.0,0,0,,52765
+15_1g25_grade clean run of 0f4760c (sign-off PASS),final,13.6,0.0,8.0,0,0,8193.3,52765

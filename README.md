@@ -9,14 +9,133 @@ returns 44 new 8-bit samples, bit-exact against the model in `model/`. The
 slice is hardened flat on ASAP7 at 1.125 GHz with five two-port register
 files.
 
-![cde_slice, routed](doc/img/cde_slice_eco1_final.png)
+A second speed grade, release 2.0, runs clk_core at 1.25 GHz in the same
+outline and pins.
 
-The routed layout of release 1.1 (commit 1ef6327), the ECO on release 1.0's
-layout. The register files stand in a row above the south port strip, and
-the coefficient file sits on the north edge between the FFT (west half) and
-the IFFT (east half). The ECO's 431 cells sit among release 1.0's, none of
-which moved. Release 1.0's layout, placement and congestion map are in
-`doc/img/`.
+![cde_slice at 1.25 GHz, routed](doc/img/cde_slice_1g25_final.png)
+
+The routed layout of the 1.25 GHz grade (release 2.0). The register files
+stand in a row above the south port strip, and the coefficient file sits on
+the north edge between the FFT (west half) and the IFFT (east half), as in
+release 1.0. Releases 1.0 and 1.1's layouts, their placement and the
+congestion maps are in `doc/img/`.
+
+## Release 2.0
+
+Release 2.0 is the 1.25 GHz grade of the slice: release 1.1's RTL and bench
+laid out afresh with clk_core at 800 ps in release 1.0's die, pins and
+register-file places, so that the chip can place either grade in the same
+slot. It is signed off. Its layout and `make signoff` were run on a clean
+checkout of commit 0f4760c. Commit f53276b names the proof's stage files
+one by one in the equivalence faults of releases 1.0 and 2.0, so that the
+sign-off's copies of a build of over 3 GB hold them, and the release runs
+were made on it in the same build; the commits after it change documents
+only (run record 15).
+
+`grade.mk` makes it: the locked patches of release 1.1 applied to a copy of
+the RTL and bench, no patch of the grade's own (no placed path needed one),
+synthesis by units (`SYNTH_HIERARCHY=units`), 480 spare cells, release 1.0's
+core, and clk_core's period of 800 ps for the constraints, which take it
+from `CDE_CORE_PERIOD_PS` (888.889 ps when unset). The grade's own flow
+setting is one: its tree builder limits the slew at register clock pins to
+30 ps (`grade/1g25/flow_settings.tcl`), which took the spread of clk_core
+over every sink from 41.6 to 29.2 ps (design review G-2).
+
+On a clean checkout of 0f4760c with an empty build folder, and f53276b for
+the release runs (run record 15):
+- `make signoff SIGNOFF_ARGS=--record` rebuilds and signs off all three:
+  SIGNOFF PASS on `signoff/cde_slice.toml` (release 1.0), SIGNOFF OPEN on
+  `signoff/cde_slice_eco1.toml` (release 1.1, equiv alone, as before) and
+  SIGNOFF PASS on `signoff/cde_slice_1g25.toml` (31 checks); the project's
+  own scripts pass on all three layouts, and `runs/signoff.csv` comes out
+  equal to the committed one;
+- `signoff run signoff/cde_slice_1g25.toml --release` gives SIGNOFF PASS;
+- `make handoff` gathers the grade's hand-off in
+  `build/cde_slice_1g25/handoff` with its manifest; `make handoff-eco` and
+  `make handoff-release` still gather release 1.1's and 1.0's;
+- the rebuilt release 1.0 database equals release 1.0's manifest (`make
+  eco-start-check`).
+
+| figure | release 1.0 (1.125 GHz) | release 2.0 (1.25 GHz) | source |
+|---|---|---|---|
+| setup at SS, functional | +13.9 ps at 888.9 ps | +13.6 ps at 800 ps | sign-off slack |
+| setup at TT, FF, functional | +249.3, +318.7 ps | +182.7, +238.9 ps | sign-off slack |
+| hold at FF, SS, TT, functional | +10.6, +31.8, +18.9 ps | +8.0, +29.0, +18.2 ps | sign-off slack |
+| setup at SS, scan shift (10 ns) | +502.4 ps | +318.0 ps | sign-off slack |
+| hold at FF, scan shift | +10.6 ps | +8.0 ps | sign-off slack |
+| `out_*` setup at SS | | +77.3 ps | sign-off slack |
+| power on the workload at TT | 76.4 mW (register files 40.5, clock 5.1) | 88.1 mW (register files 44.9, clock 7.9) | sign-off power |
+| static drop, VDD and VSS | 2.08%, 2.03% | 2.34%, 2.28% (files at 3.333 and 2.222 mW) | sign-off ir (estimate) |
+| Vt mix routed, RVT / LVT / SLVT | 75.35 / 16.50 / 8.15% | 70.37 / 19.22 / 10.42% | `checks/vt_mix.py` on `5_route.def` |
+| Vt mix final, RVT / LVT / SLVT | 89.31 / 7.24 / 3.46% | 87.33 / 8.57 / 4.10% | `checks/vt_mix.py` |
+| leakage at TT, before and after the return to RVT | 0.688, 0.668 mW | 0.706, 0.676 mW | `make leakage`, hand-off |
+| leakage at SS, before and after | 0.965, 0.838 mW | 1.086, 0.893 mW | `make leakage`, hand-off |
+| cells synthesized / placed | 41,981 / 48,010 | 44,686 / 52,765 (480 spares, 144 ties) | sign-off size, placement |
+| cell area, utilization routed | 7,655.6 um2, 56.9% | 8,193.3 um2, 60.3% | sign-off placement |
+| utilization at the floorplan | 52.9% | 54.2% (window 53 to 62%) | `checks/utilization.py` |
+| hold buffers | 2,164 | 2,056 | final netlist |
+| clk_core insertion at SS, mean (earliest to latest) | 325.8 ps (315.4 to 355.3) | 313.9 ps (307.0 to 336.2) | `checks/clock_tree.tcl` |
+| clk_core spread over every sink at SS | 39.9 ps | 29.2 ps (limit 40.0 ps, 5% of the period) | `checks/clock_tree.tcl` |
+| port registers from the mean, SS | 30.8 ps | 8.9 ps | sign-off clocks |
+| clock slew, worst register pin at TT | 26.1 ps | 17.0 ps | sign-off clocks |
+| wire length | 216,953 um | 224,878 um | sign-off record |
+| scan chains | 7 x 1,360 on clk_core, 191 on clk_cfg | 1,366 to 1,367 x 7, 199; 48 spare flops on none | `checks/scan_chains.py`, `make scan-flush` |
+
+Stable synthesis. With synthesis by units, a resynthesis with `ID`'s
+revision field one higher changes `u_cfg` alone: every other unit and the
+top come out cell for cell as before (`make grade-synth-trial`). Against
+the flat synthesis of releases 1.0 and 1.1 on the same RTL it costs 1,779
+synthesized cells (4.1%), 39 placed cells (0.1%) and 9.3 ps of placed setup
+slack at SS (+24.1 against +33.4 ps, `make grade-units-slack`).
+
+Spare cells. 24 clusters of 20 RVT cells (inverters, NAND2, NOR2, AO22 as
+multiplexers, buffers and scan flops) near the transforms, the multiplier,
+the FIR and the output end, inputs tied low, outputs free
+(`checks/spares.py`). The integration notes say where they are and how a
+metal-only change uses them. No sign-off check needs an entry for them:
+structure, constrained, equiv and crossings pass with them in.
+
+Closed for release 2.0:
+- the grade's budgets in the specification (1.25 GHz grade) before its
+  first placement, and its results beside them;
+- the review of the budgets, G-1 to G-9 in `doc/design_review.rst`, each
+  with its run or test and passing;
+- the sign-off, with the release bars, and every own script on the final
+  layout: equivalence with the RTL, scan flush (18 of 18), the four-state
+  reset check (38 of 38), Vt mix, utilization, floorplan, scan chains,
+  clock tree, views, hand-off SDCs and spares;
+- the drop-in boundary: ports, pins, pin order and outline held to release
+  1.0's final layout by the sign-off's `[frozen]` check (0 changes);
+- `make test-meta-grade`: release 1.1's bench at 800 ps with metastable
+  synchronizers and a drifting clk_cfg, 60 runs pass (not in CI).
+
+Open for release 2.0: nothing in the pending list.
+
+Known weaknesses of release 2.0, none of them a failing check:
+- hold at FF ends at +8.0 ps in the sign-off, +9.0 ps on the flow's
+  extraction, under the flow's aim of 10 ps: the return to RVT keeps hold
+  where routing left it;
+- the spare flops' clocks are tied: a change that uses one joins it to a
+  leaf of the tree with an arrival, skew and hold that nothing budgeted;
+- the spares were counted as 1% of release 1.0's 48,010 placed cells; they
+  are 0.91% of the grade's 52,765;
+- utilization routed is 60.3%, 1.7 points under the top of the grade's
+  window, so a later change has less room than one to release 1.0;
+- the restore's bound at 800 ps holds with no clk_core edge to spare
+  (G-1); the crossings' wire budgets in that count are argued, not
+  simulated;
+- chains 0 and 1 of the grade invert the data and release 1.0's do not, so
+  test programs differ between the grades (integration notes);
+- `checks/synth_units.py` compares units by cell names and connections; a
+  renumbering of the top's nets alone would make it fail where the units
+  are the same. `synth_borders.txt` is written but no run reads it back.
+
+The bench, coverage and mutants of the grade's RTL and bench are those of
+release 1.1: `make test-signoff-eco` runs them in CI on the same patched
+copy, and the grade's CI steps run its lock and design checks. Its full
+sign-off runs them again at 800 ps (bench 14 of 14 items, coverage and
+mutants pass).
+
 
 ## Release 1.1
 
@@ -295,6 +414,10 @@ Known weaknesses, none of them a failing check:
 
 ## Not analysed
 
+For release 2.0 as for 1.0, except DRC: the grade's layout was drawn only
+in the windows of its sign-off runs, 36 of the die's 180 a run (run record
+15).
+
 For release 1.1 as for 1.0, except DRC: on the ECO's layout the release
 run's draw and 80 more (`--seed` 1 to 80) passed and together covered all
 180 windows of the die (run records 13 and 14).
@@ -330,7 +453,13 @@ own bench at two edge taps, the clock-gating run at both edge-tap counts,
 the benches with metastable synchronizers (`make test-meta`),
 the flow through global placement with its checks, the equivalence proof of
 that netlist, the scan flush, the four-state reset check and `signoff run
---early` on the placed layout.
+--early` on the placed layout. For the 1.25 GHz grade it adds the
+sign-off's lock and design checks on its configuration, its flow through
+global placement with the floorplan and scan checks, the equivalence proof
+of that netlist and `--early` on its placed layout. The grade's RTL and
+bench are release 1.1's patched copy, whose bench, coverage and mutants
+the ECO's step already runs, so CI does not run them twice. CI took 17
+minutes 33 seconds on a clean clone of 58a3f62 (run record 15).
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
@@ -339,13 +468,23 @@ project's own scripts on the final layout (`make own-checks`). It then
 does the same for release 1.1: the patched copy and its synthesis, the ECO
 stage on release 1.0's final database (about a minute), the ECO's views,
 the sign-off of `signoff/cde_slice_eco1.toml` and the own scripts on the
-ECO's layout (`make eco-own-checks`).
+ECO's layout (`make eco-own-checks`). Last it builds the 1.25 GHz grade
+from its patched copy to GDS (about 6 minutes) and its views, signs off
+`signoff/cde_slice_1g25.toml` and runs the own scripts and the spare-cell
+check on its layout (`make grade-signoff`; `make signoff-release` and
+`make eco-signoff` do the other two alone).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars instead. `make handoff`
-writes release 1.1's views, runs their two checks and gathers the hand-off
-in `build/cde_slice_eco1/handoff` with a `MANIFEST` of checksums and the
-commit; `make handoff-release` does the same for release 1.0 in
-`build/cde_slice/handoff`. ECO targets: `make eco-src`, `make eco-synth`,
+writes the grade's views, runs their two checks and gathers the hand-off
+in `build/cde_slice_1g25/handoff` with a `MANIFEST` of checksums and the
+commit; `make handoff-eco` does the same for release 1.1 in
+`build/cde_slice_eco1/handoff` and `make handoff-release` for release 1.0
+in `build/cde_slice/handoff`. Grade targets: `make grade-src`, `make
+grade-synth`, `make grade-place`, `make grade-layout`, `make grade-gds`,
+`make grade-views`, `make grade-equiv`, `make grade-scan-flush`, `make
+grade-own-checks`, `make grade-signoff`, `make grade-margin`, `make
+grade-leakage`, `make grade-picture`, `make grade-synth-trial`, `make
+grade-units-slack`, `make test-meta-grade`. ECO targets: `make eco-src`, `make eco-synth`,
 `make eco-start-check`, `make eco-layout`, `make eco-gds`, `make
 eco-views`, `make eco-equiv`, `make eco-own-checks`, `make eco-signoff`,
 `make eco-picture`.
@@ -374,10 +513,11 @@ and Python 3.
 | `flow/` | the layout's Tcl library; `flow/eco/` the ECO stage |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1, locked limits, pending list |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 2.0 (the 1.25 GHz grade), locked limits, pending list |
 | `eco/` | release 1.1's patches, changed endpoints, design description and frozen exceptions; release 1.0's checksums |
+| `grade/` | the 1.25 GHz grade's design description and flow settings (`grade.mk` builds it) |
 | `doc/` | specification, interface, integration notes, design review, release note, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
 The pictures in `doc/img/` are made by `make picture` (`make eco-picture`
-for release 1.1's) and scaled to 900 pixels wide with ImageMagick.
+for release 1.1's, `make grade-picture` for the grade's) and scaled to 900 pixels wide with ImageMagick.
