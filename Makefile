@@ -333,3 +333,4 @@ include eco.mk
 include eco_layout.mk
 
 include grade.mk
+include eco2.mk

@@ -6,6 +6,11 @@ cells with no such part belong to the top. Two units are identical when they hol
 same instance names, each with the same cell type, attributes and connections, net names
 taken exactly as written. The check fails if a unit that --changed does not name differs,
 if the ports of the top differ, if a named unit is absent, or if a netlist can't be read.
+
+With --lef, which gives each cell's output pins, the top's unnamed nets (_123_), whose numbers
+move when a unit gains or loses a net, are named by their driver instead: the driving
+instance and pin when its unit is not named as changed, else only that unit, since a changed
+unit may renumber its cells. A net with no driver, or with two, fails the check.
 """
 
 import argparse
@@ -25,6 +30,8 @@ TOKEN = re.compile(r"""
 
 DECLARATIONS = ("input", "output", "inout", "wire")
 TOP = "(top)"
+# the top's unnamed nets, as the synthesis numbers them
+UNNAMED = re.compile(r"^_\d+_$")
 
 
 class NetlistError(Exception):
@@ -200,6 +207,106 @@ def read_netlist(path):
     return module, ports, units
 
 
+def output_pins(lef_paths):
+    """The output pins of every macro in the LEF files."""
+    outputs = defaultdict(set)
+    for path in lef_paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise NetlistError(f"{path}: {error.strerror}")
+        for macro, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
+                if re.search(r"DIRECTION\s+OUTPUT", pin_body):
+                    # a bus's bits are pins of their own in LEF, and one connection in the netlist
+                    outputs[macro].add(re.sub(r"\[\d+\]$", "", pin))
+    if not outputs:
+        raise NetlistError("no output pin in the LEF files given")
+    return outputs
+
+
+def elements(expression_text):
+    """The nets and bits of a connection, in order: a concatenation gives each of its parts."""
+    words = expression_text.split(" ")
+    parts = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("{", "}", ","):
+            index += 1
+            continue
+        if index + 3 < len(words) + 1 and words[index + 1:index + 2] == ["["] and words[index + 3:index + 4] == ["]"]:
+            parts.append(" ".join(words[index:index + 4]))
+            index += 4
+        else:
+            parts.append(word)
+            index += 1
+    return parts
+
+
+def canonical(units, outputs, changed, path):
+    """The cells with each unnamed net of the top named by its driver, and the top's unnamed cells
+    (tie cells, numbered as the synthesis meets them) by what they drive."""
+    loads = defaultdict(list)
+    for unit, cells in units.items():
+        for name, (master, _, pins) in cells.items():
+            if master == "assign":
+                continue
+            for pin, expression_text in pins:
+                if master in outputs and pin not in outputs[master]:
+                    for position, net in enumerate(elements(expression_text)):
+                        loads[net].append(f"unit {unit}" if unit in changed else f"{name}.{pin}:{position}")
+    top_cells = {}
+    for name, (master, attributes, pins) in list(units.get(TOP, {}).items()):
+        if master == "assign" or not UNNAMED.match(name):
+            continue
+        targets = []
+        for pin, expression_text in pins:
+            if master in outputs and pin in outputs[master]:
+                for net in elements(expression_text):
+                    targets.append(" ".join(sorted(set(loads[net]))) if UNNAMED.match(net.split(" ")[0]) else net)
+        new_name = f"{master} to {', '.join(targets)}"
+        if new_name in top_cells.values():
+            raise NetlistError(f"{path}: two cells of the top are {new_name}")
+        top_cells[name] = new_name
+    if top_cells:
+        units[TOP] = {top_cells.get(name, name): cell for name, cell in units[TOP].items()}
+
+    drivers = defaultdict(list)
+    for unit, cells in units.items():
+        for name, (master, _, pins) in cells.items():
+            if master == "assign":
+                continue
+            if master not in outputs:
+                raise NetlistError(f"{path}: {name} is a {master}, which no LEF file given holds")
+            for pin, expression_text in pins:
+                if pin not in outputs[master]:
+                    continue
+                for position, net in enumerate(elements(expression_text)):
+                    if UNNAMED.match(net.split(" ")[0]):
+                        drivers[net].append((unit, name, f"{pin}:{position}"))
+
+    def rename(net):
+        if not UNNAMED.match(net.split(" ")[0]):
+            return net
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            raise NetlistError(f"{path}: the net {net} has {len(found)} drivers")
+        unit, name, pin = found[0]
+        return f"from unit {unit}" if unit in changed else f"from {name}.{pin}"
+
+    renamed = {}
+    for unit, cells in units.items():
+        renamed[unit] = {}
+        for name, (master, attributes, pins) in cells.items():
+            if master == "assign":
+                renamed[unit][name] = (master, attributes, pins)
+            else:
+                renamed[unit][name] = (master, attributes, tuple(
+                    (pin, " ".join(rename(net) for net in elements(text))) for pin, text in pins))
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -208,12 +315,19 @@ def main():
     parser.add_argument("--changed", action="append", default=[], metavar="UNIT",
                         help="a unit that may differ (repeat, or separate by commas)")
     parser.add_argument("--show", type=int, default=3, help="differing cells shown per unit")
+    parser.add_argument("--lef", nargs="+", default=[],
+                        help="LEF files with every cell's pins: the top's unnamed nets are then named by their driver")
     args = parser.parse_args()
     changed = {name for item in args.changed for name in item.split(",") if name}
 
     try:
         module_a, ports_a, units_a = read_netlist(args.a)
         module_b, ports_b, units_b = read_netlist(args.b)
+        if args.lef:
+            outputs = output_pins(args.lef)
+            units_a = canonical(units_a, outputs, changed, args.a)
+            units_b = canonical(units_b, outputs, changed, args.b)
+            print("the top's unnamed nets are named by their driver")
     except NetlistError as error:
         print(f"FAIL: {error}")
         sys.exit(1)

@@ -1148,6 +1148,101 @@ tree builder limits the sink slew to 30 ps (design review G-2). Hold at FF
 ends 2 ps under the flow's aim of 10 ps (``hold_margin``): the return to
 RVT keeps hold where it found it, +9.0 ps on the flow's extraction.
 
+Output saturation flag (release 2.1)
+====================================
+
+Release 2.1 adds ``ERR_SAT``, ``STATUS`` bit 8, to the 1.25 GHz grade
+(cde_slice interface, Output saturation): a sticky flag for an output block
+that saturated, cleared by ``ERR_CLEAR`` bit 8, with ``ID`` revision 2. Data,
+latency, throughput and every other register stay as in release 2.0. The
+1.125 GHz releases do not take it. The change is made in metal on release
+2.0's layout with its spare cells (Spare cells, below), so the RTL is
+written for few gates and taps on signals that the laid-out netlist holds.
+
+Function
+--------
+
+- ``u_sum``, stage 2: ``word_sat`` is high when a kept sample of the word
+  saturates, I or Q (the cases of the sat8 that give 0x7F or 0x80).
+  ``block_sat`` gathers it from the block's first word (``add_first``);
+  ``o_block_sat = word_sat | block_sat``. No reset: a block's first word
+  always comes before the flag is taken.
+- ``u_oro`` takes ``o_block_sat`` with the frame record at its sample
+  phase (``sample & ~i_dropped``). The sample phase falls on the block's
+  last word in stage 2 of ``u_sum`` (``AT_ORO`` = 82 cycles after the read
+  frame starts; the block's words leave stage 2 at 67 to 82), so the flag
+  covers all 16 words. It waits with the pending read (``pend_sat``) and
+  moves to the read at ``start`` (``read_sat``); reads start at least 16
+  cycles apart, so neither is overwritten while in use.
+- The event, ``o_sat_event = out_valid & ~send & read_sat``, is the
+  block's last output beat. Dropped blocks, blocks cut by a reset and idle
+  cycles give none. Samples outside the kept window are zero from stage 2
+  and never count.
+- ``u_ctrl`` holds it as ``core_err[2]`` under the rules of ``ERR_ABORT``
+  and ``ERR_STRAY``: the event wins over the clear, a clk_core reset clears
+  it. ``err_clr_mask`` grows to three bits, ``ERR_CLEAR`` bit 8 its third.
+- ``u_cfg`` synchronizes ``core_err[2]`` by two flops with reset
+  (``g_core_err_sync[2]``) and shows it as ``STATUS`` bit 8. A write of
+  ``ERR_CLEAR`` with bit 8, 5 or 4 set starts the clear handshake; the mask
+  is loaded with bits 8, 5 and 4, so a clear of ``ERR_SAT`` alone leaves
+  the other two.
+
+Timing of the flag: set at the clk_core edge that ends the block's last
+beat; seen in ``STATUS`` by a read whose data is taken at the fourth
+clk_cfg edge after it, or later. The cleared state: as for ``ERR_ABORT``,
+the clear's acknowledge and the cleared level cross by synchronizers of
+the same depth, and ``cfg_ack`` follows a clk_cfg edge later.
+
+Spare cells and the change in metal
+-----------------------------------
+
+Release 2.0 holds 24 clusters of 20 RVT spare cells (4 INVx2, 4 NAND2x1,
+4 NOR2x1, 3 AO22x1, 3 BUFx2, 2 SDFHx1), every input tied low. The change
+uses spares only: no cell is added, removed, moved or resized, so the
+base layers stay and only wires and vias change. The plan, before the
+change is drawn (estimates; the ECO's run record gives the figures):
+
+- Registers: 7 spare flops. ``block_sat`` near ``u_sum`` (cluster sum0);
+  ``pend_sat`` and ``read_sat`` near ``u_oro`` (oro0); ``core_err[2]`` and,
+  in clk_cfg, the two synchronizer stages and ``err_clr_mask[2]`` near
+  ``u_ctrl`` and ``u_cfg`` (fft7, fft5, cmul0, the clusters within 20 um of
+  them). Each takes its clock from the nearest leaf net of its clock's tree
+  by a wire; the sum0, oro0 and fft7 clusters lie within 10 um of such a
+  leaf.
+- Logic: about 45 gates of the spare kinds (NAND2, NOR2, INV, AO22, BUF).
+  ``word_sat`` reads the over- and under-range nets that the saturation of
+  lanes 1 and 2 already computes, and builds those of lanes 0 and 3 with
+  the kept window where the netlist has none; the changed configuration
+  paths read nets that hold ``take & ~cfg_we``, ``clear_write``,
+  ``clear_core``, ``clear_done`` and the resets, and decode the two new
+  addresses where no net holds them. The taps are found by simulating the
+  laid-out netlist (``flow/eco2/taps.py``).
+- Changed existing paths, each an exact Boolean rewrite of the register's
+  next state: ``cfg_rdata[8]`` gains ``~rst & take & ~cfg_we & is_status
+  & seen``; ``cfg_rdata[5]`` and ``[4]`` (revision 1 to 2) gain and lose
+  ``take & ~cfg_we & is_id``; ``clear_pending`` gains ``~rst & clear_write
+  & wdata[8]``; ``cfg_ack`` loses ``take & ~clear_core`` when only bit 8
+  asks for a core clear (unless the clear is done); ``err_clr_mask[1:0]``
+  load 0 on a clear of bit 8 alone.
+- Crossings: ``core_err[2]`` to its first synchronizer stage (clk_core to
+  clk_cfg, the existing bound of one clk_core period, 800 ps), and the mask
+  bit into ``u_ctrl`` (qualified by the synchronized request, as the other
+  two). The spare flops' instance names are listed in the configuration's
+  crossings.
+- Scan: the spare flops stay off every chain, with scan enable and scan
+  input tied low; their faults are not reached by the scan test
+  (integration notes).
+- Timing budget: the new paths are short in logic (at most five gates) and
+  their longest wires (``o_sat_event`` from ``u_oro`` to the sticky flop,
+  and ``core_err[2]`` to clk_cfg, about 100 to 150 um) cost 60 to 120 ps
+  at SS (estimate), against 800 ps; hold at FF on the new flops, fed by
+  one to four gates from flops on the same leaf, at least the flow's
+  10 ps. The clock spread over every sink must stay within 40 ps (29.2 ps
+  in release 2.0).
+- Masks: metal 1 to metal 4 and vias 1 to 3 at most are planned to change
+  (the router's lower layers; the configuration's ``layers`` gives the
+  layers of the drawn change).
+
 Review findings
 ===============
 

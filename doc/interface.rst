@@ -183,15 +183,17 @@ Registers
      - [0] active page, [1] page valid, [2] swap pending, [3] restore
        pending (a restore of the active page is under way, or the core is
        seen without that page while no swap is pending), [4] ``ERR_ABORT``,
-       [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``
+       [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``, [8] ``ERR_SAT``
+       (release 2.1; 0 in earlier releases)
    * - 0x52
      - ``ERR_CLEAR``
      - W
-     - a 1 in bits [7:4] clears that sticky error
+     - a 1 in bits [8:4] clears that sticky error (bit 8 from release 2.1)
    * - 0x53
      - ``ID``
      - R
-     - [15:8] 0xCE, [7:4] revision (1), [3:0] ``EDGE_TAPS``
+     - [15:8] 0xCE, [7:4] revision (2 in release 2.1, 1 in releases 1.1
+       and 2.0), [3:0] ``EDGE_TAPS``
    * - others
      - none
      - RW
@@ -246,11 +248,33 @@ Sticky errors
 -------------
 
 ``ERR_ABORT`` and ``ERR_STRAY`` are set in clk_core by the input events
-above; ``ERR_WRITE`` and ``ERR_SWAP`` in clk_cfg by refused accesses. A bit
-stays set until the host writes a 1 to it in ``ERR_CLEAR``. The write's
-``cfg_ack`` rises after the bits are clear in both domains, so a ``STATUS``
-read after it shows the cleared state, or a bit set again by an event that
-came after the clear.
+above, and ``ERR_SAT`` (release 2.1) by an output block that saturated
+(Output saturation); ``ERR_WRITE`` and ``ERR_SWAP`` in clk_cfg by refused
+accesses. A bit stays set until the host writes a 1 to it in ``ERR_CLEAR``.
+The write's ``cfg_ack`` rises after the bits are clear in both domains, so a
+``STATUS`` read after it shows the cleared state, or a bit set again by an
+event that came after the clear. ``ERR_SAT`` follows every rule of
+``ERR_ABORT`` and ``ERR_STRAY`` here and under Reset.
+
+Output saturation
+-----------------
+
+Each output sample is ``sat8`` of its rounded sum, I and Q apart
+(cde_slice, Arithmetic). A sample saturates when the rounded sum of its I
+or its Q part is above 127 or below -128. ``ERR_SAT`` (release 2.1) is set
+by a block that the slice drives on ``out_data`` with ``out_valid`` and of
+whose 44 samples at least one saturated. The event is the block's last
+output beat: the bit is set in clk_core at the rising edge that ends that
+beat, when every sample of the block has been driven. Samples that the
+overlap discards, idle cycles and blocks that give no output (dropped, or
+cut by a reset) never set it. A ``STATUS`` read whose data is taken at the
+fourth rising clk_cfg edge after that clk_core edge, or later, shows it: two
+edges of the two-flop synchronizer, one more if its first stage settles
+late, and the read register's.
+
+A block whose saturated sample was driven but whose last beat was cut by a
+reset of clk_core does not set ``ERR_SAT``; that reset clears the bit in
+any case.
 
 Requests that meet
 ------------------
@@ -268,7 +292,8 @@ Requests that meet
      - the order is free: the block uses the old or the new page, and every
        later block uses the new page
    * - an input error in the same clk_core cycle as the clear of that bit
-     - the error wins: the bit stays set
+     - the error wins: the bit stays set (``ERR_SAT``: a saturated block's
+       last beat in the clear cycle)
    * - an input error after the clear, before the write's ``cfg_ack``
      - the bit stays set
    * - ``ERR_CLEAR`` of a clk_cfg bit together with a refused write of the
@@ -351,8 +376,8 @@ is taken normally. A block whose ``in_sob`` came earlier is not seen, and
 its remaining beats set ``ERR_STRAY``.
 
 A reset seen by clk_core alone drops every block in flight and clears
-``ERR_ABORT`` and ``ERR_STRAY``. A block that the reset cuts can raise either
-bit in the cycles before the reset takes effect, and that bit can cross to
+``ERR_ABORT``, ``ERR_STRAY`` and ``ERR_SAT``. A block that the reset cuts can raise any of
+them in the cycles before the reset takes effect, and that bit can cross to
 clk_cfg before it is cleared, so a ``STATUS`` read taken before the sixth
 rising clk_cfg edge after ``rst_n`` falls may still show it. A pending swap
 then completes normally.
