@@ -9,32 +9,35 @@
 
 # ---- u_sum: a kept sample of the word saturates (word_sat), gathered over the block
 # lanes 0 and 3: kept and above 127, from the complement nets that the saturation already has
-gate s_o0    NAND2 A=u_sum._0207_ B=u_sum._0192_ Y=eco2_over_l0
-gate s_o3    NAND2 A=u_sum._0285_ B=u_sum._0271_ Y=eco2_over_l3
+gate s_o0    NAND2 A=u_sum._0207_ B=u_sum._0192_ Y=eco2_over_l0 at=sum0
+gate s_o3    NAND2 A=u_sum._0285_ B=u_sum._0271_ Y=eco2_over_l3 at=oro0
 # lanes 0 and 3: kept and below -128 = (kept and sign) and (a clear bit of 14 to 19, or not kept)
-gate s_u0    AO22  A1=u_sum._0218_ A2=u_sum._0209_ B1=u_sum._0203_ B2=u_sum._0194_ Y=eco2_under_l0
-gate s_u3    AO22  A1=u_sum._0296_ A2=u_sum._0287_ B1=u_sum._0282_ B2=u_sum._0273_ Y=eco2_under_l3
+gate s_u0    AO22  A1=u_sum._0218_ A2=u_sum._0209_ B1=u_sum._0203_ B2=u_sum._0194_ Y=eco2_under_l0 at=sum0
+gate s_u3    AO22  A1=u_sum._0296_ A2=u_sum._0287_ B1=u_sum._0282_ B2=u_sum._0273_ Y=eco2_under_l3 at=oro0
 # lanes 1 and 2, always kept: above 127 from complement nets, below -128 as they are
-gate s_o1    NAND2 A=u_sum._0235_ B=u_sum._0223_ Y=eco2_over_l1
-gate s_o2    NAND2 A=u_sum._0259_ B=u_sum._0247_ Y=eco2_over_l2
-# the OR of the ten: pairs by NOR2, then NAND2, NOR2, NAND2
-gate s_n1    NOR2  A=eco2_over_l0 B=eco2_under_l0 Y=eco2_sat_n1
-gate s_n2    NOR2  A=eco2_over_l3 B=eco2_under_l3 Y=eco2_sat_n2
-gate s_n3    NOR2  A=eco2_over_l1 B=eco2_over_l2 Y=eco2_sat_n3
-gate s_n4    NOR2  A=u_sum._0233_ B=u_sum._0221_ Y=eco2_sat_n4
-gate s_n5    NOR2  A=u_sum._0257_ B=u_sum._0245_ Y=eco2_sat_n5
-gate s_pa    NAND2 A=eco2_sat_n1 B=eco2_sat_n2 Y=eco2_sat_pa
-gate s_pb    NAND2 A=eco2_sat_n3 B=eco2_sat_n4 Y=eco2_sat_pb
-gate s_nab   NOR2  A=eco2_sat_pa B=eco2_sat_pb Y=eco2_sat_nab
-gate s_ws    NAND2 A=eco2_sat_nab B=eco2_sat_n5 Y=eco2_word_sat
+gate s_o1    NAND2 A=u_sum._0235_ B=u_sum._0223_ Y=eco2_over_l1 at=sum0
+gate s_o2    NAND2 A=u_sum._0259_ B=u_sum._0247_ Y=eco2_over_l2 at=sum0
+# the OR of the ten: pairs by NOR2, then NAND2, NOR2, NAND2. Lane 3's pair, whose over-range net comes
+# last (an AO331 with eight loads, south of the unit), enters at the last gate, beside the others
+gate s_n1    NOR2  A=eco2_over_l0 B=eco2_under_l0 Y=eco2_sat_n1 at=sum0
+gate s_n2    NOR2  A=eco2_over_l3 B=eco2_under_l3 Y=eco2_sat_n2 at=oro0
+gate s_n3    NOR2  A=eco2_over_l1 B=eco2_over_l2 Y=eco2_sat_n3 at=sum0
+gate s_n4    NOR2  A=u_sum._0233_ B=u_sum._0221_ Y=eco2_sat_n4 at=sum0
+gate s_n5    NOR2  A=u_sum._0257_ B=u_sum._0245_ Y=eco2_sat_n5 at=ifft2,td2
+gate s_pa    NAND2 A=eco2_sat_n1 B=eco2_sat_n3 Y=eco2_sat_pa at=ifft2,td2
+gate s_pb    NAND2 A=eco2_sat_n4 B=eco2_sat_n5 Y=eco2_sat_pb at=ifft2,td2
+gate s_nab   NOR2  A=eco2_sat_pa B=eco2_sat_pb Y=eco2_sat_nab at=ifft2,td2
+gate s_ws    NAND2 A=eco2_sat_nab B=eco2_sat_n2 Y=eco2_word_sat at=ifft2,td2,sum0
 # block_sat <= word_sat | (block_sat & ~add_first); u_sum._0184_ is ~add_first
-gate f_block SDFH  D=eco2_block_d CLK=@clk_core QN=eco2_block_qn register=u_sum.block_sat
-gate s_bq    INV   A=eco2_block_qn Y=eco2_block
-gate s_bd    AO22  A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=u_sum._0184_ Y=eco2_block_d
+gate f_block SDFH   D=eco2_block_d CLK=@clk_core QN=eco2_block_qn register=u_sum.block_sat at=sum0
+gate s_bq    INV    A=eco2_block_qn Y=eco2_block at=sum0
+gate s_bd    AO22   A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=u_sum._0184_ Y=eco2_block_d at=ifft2,sum0
 # o_block_sat = word_sat | block_sat
-gate s_bo    AO22  A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=eco2_block Y=eco2_block_sat
+gate s_bo    AO22   A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=eco2_block Y=eco2_block_sat at=sum0
 
-# ---- u_oro: the flag with the pending read, then with the read; the event at the last beat
+# ---- u_oro: the flag with the pending read, then with the read; the event at the last beat.
+# The flag is late in the cycle (word_sat), so pend_sat sits by u_sum; the read start (pend_valid, pend_count)
+# sits at the unit's west end and crosses to it early in the cycle; the event is built by out_valid, at the east end
 # u_oro._0525_ is ~(sample & ~i_dropped). start = pend_valid & (pend_count == 0) is built again, since
 # the nets that hold it reach M6: pin:u_oro.pend_valid$_SDFFE_PP0P_/QN and the pend_count QN nets
 gate o_za    NAND2 A=pin:u_oro.pend_count[0]$_SDFFE_PP0P_/QN B=pin:u_oro.pend_count[1]$_SDFFE_PP0P_/QN Y=eco2_count_low_n
@@ -42,19 +45,19 @@ gate o_zb    NAND2 A=pin:u_oro.pend_count[2]$_SDFFE_PP0P_/QN B=pin:u_oro.pend_co
 gate o_zt    NOR2  A=eco2_count_low_n B=pin:u_oro.pend_valid$_SDFFE_PP0P_/QN Y=eco2_start_low
 gate o_ztn   INV   A=eco2_start_low Y=eco2_start_low_n
 gate o_st    NOR2  A=eco2_start_low_n B=eco2_count_high_n Y=eco2_start
-gate o_en    INV   A=u_oro._0525_ Y=eco2_take_flag
-gate f_pend  SDFH  D=eco2_pend_d CLK=@clk_core QN=eco2_pend_qn register=u_oro.pend_sat
-gate o_pq    INV   A=eco2_pend_qn Y=eco2_pend
-gate o_pd    AO22  A1=eco2_take_flag A2=eco2_block_sat B1=u_oro._0525_ B2=eco2_pend Y=eco2_pend_d
-gate f_read  SDFH  D=eco2_read_d CLK=@clk_core QN=eco2_read_qn register=u_oro.read_sat
-gate o_rq    INV   A=eco2_read_qn Y=eco2_read
-gate o_ns    INV   A=eco2_start Y=eco2_no_start
-gate o_rd    AO22  A1=eco2_start A2=eco2_pend B1=eco2_no_start B2=eco2_read Y=eco2_read_d
+gate o_en    INV    A=u_oro._0525_ Y=eco2_take_flag at=sum0,td2
+gate f_pend  SDFH   D=eco2_pend_d CLK=@clk_core QN=eco2_pend_qn register=u_oro.pend_sat at=sum0
+gate o_pq    INV    A=eco2_pend_qn Y=eco2_pend at=sum0
+gate o_pd    AO22   A1=eco2_take_flag A2=eco2_block_sat B1=u_oro._0525_ B2=eco2_pend Y=eco2_pend_d at=sum0
+gate f_read  SDFH   D=eco2_read_d CLK=@clk_core QN=eco2_read_qn register=u_oro.read_sat at=oro0
+gate o_rq    INV   A=eco2_read_qn Y=eco2_read at=oro0
+gate o_ns    INV   A=eco2_start Y=eco2_no_start at=oro0,ifft4
+gate o_rd    AO22  A1=eco2_start A2=eco2_pend B1=eco2_no_start B2=eco2_read Y=eco2_read_d at=oro0
 # o_sat_event = out_valid & ~send & read_sat; send = landing_valid & ~landing_first. u_oro._0459_ is the QN
 # of landing_valid, u_oro._0534_ landing_first, net3711 out_valid (nets whose wires stay on M1 to M4)
-gate o_send  NOR2  A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send
-gate o_nsr   NOR2  A=eco2_send B=eco2_read_qn Y=eco2_last_read
-gate o_ev    AO22  A1=net3711 A2=eco2_last_read Y=eco2_sat_event
+gate o_send  NOR2   A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send at=oro0,ifft4
+gate o_nsr   NOR2   A=eco2_send B=eco2_read_qn Y=eco2_last_read at=oro0,ifft4
+gate o_ev    AO22   A1=net3711 A2=eco2_last_read Y=eco2_sat_event at=oro0,ifft4
 
 # ---- u_ctrl: core_err[2] <= ~rst & ((core_err[2] & ~(clear_rise & mask[2])) | event)
 # u_ctrl._097_ is the synchronized clear request, u_ctrl._077_ the QN of clear_prev

@@ -7,7 +7,8 @@ new net (eco2_*), pin:INSTANCE/PIN (the net on that pin in the start layout, bef
 port:NAME (the net behind the input port's own buffer, where its logic hangs), near:NET,NET,..
 (copies of one signal, such as a reset's buffered branches: the one whose driver lies nearest to the
 gate), or @CLOCK (the leaf net of CLOCK's tree nearest to the register). Each gate takes the free spare
-of its kind nearest to the mean place of the pins it connects to, in two rounds so that gates
+of its kind nearest to the mean place of the pins it connects to (within the clusters that at=
+names, where the timing wants a gate near one end), in rounds so that gates
 that feed each other settle near their other ends. The spare's unused inputs stay on their tie.
 
 Writes the resolved change for flow/eco2/edits.tcl and a table of the spares used by cluster.
@@ -85,11 +86,13 @@ def read_change(path):
             name, kind = words[1], words[2]
             if kind not in KINDS:
                 raise ChangeError(f"{path}:{number}: unknown kind {kind}")
-            pins, register = {}, None
+            pins, register, clusters = {}, None, None
             for word in words[3:]:
                 key, _, value = word.partition("=")
                 if key == "register":
                     register = value
+                elif key == "at":
+                    clusters = value.split(",")
                 elif key in KINDS[kind][1] or key == KINDS[kind][2]:
                     pins[key] = value
                 else:
@@ -98,7 +101,8 @@ def read_change(path):
                 raise ChangeError(f"{path}:{number}: the output of {name} is on no net")
             if (kind == "SDFH") != (register is not None):
                 raise ChangeError(f"{path}:{number}: a register, and only a register, names its RTL register")
-            gates.append({"name": name, "kind": kind, "pins": pins, "register": register, "line": number})
+            gates.append({"name": name, "kind": kind, "pins": pins, "register": register, "line": number,
+                          "clusters": clusters})
         elif words[0] == "rewire" and len(words) == 4:
             rewires.append({"instance": words[1], "pin": words[2], "net": words[3], "line": number})
         else:
@@ -193,7 +197,8 @@ def main():
         def place_gate(gate, points, placed):
             target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
             taken = set(placed.values())
-            choices = [name for name in free[gate["kind"]] if name not in taken]
+            choices = [name for name in free[gate["kind"]] if name not in taken
+                       and (gate["clusters"] is None or name.split("_")[1] in gate["clusters"])]
             if not choices:
                 raise ChangeError(f"no free spare {gate['kind']} for {gate['name']}")
             placed[gate["name"]] = min(choices, key=lambda name: math.dist(instances[name][1:], target))
