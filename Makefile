@@ -262,8 +262,9 @@ $(LEAKAGE): $(BUILD)/5_route.odb $(BUILD)/6_final.odb flow/report_leakage.tcl
 
 leakage: $(LEAKAGE)
 
-# an ECO hands off its own leakage report
+# an ECO hands off its own leakage report, and a metal-only change its list of cells and nets (HANDOFF_EXTRA)
 HANDOFF_LEAKAGE ?= $(LEAKAGE)
+HANDOFF_EXTRA ?=
 
 # setup at SS and hold at FF in each mode, with the units that own the hundred worst endpoints
 $(REPORTS_DIR)/margin_%.txt: $(BUILD)/6_final.odb flow/report_margin.tcl constraints/$(DESIGN)_%.sdc
@@ -297,7 +298,8 @@ handoff-build: views $(SIGNED).gds $(HANDOFF_LEAKAGE)
 	cp $(SIGNED).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	python3 checks/vt_mix.py $(SIGNED).def > $(HANDOFF_DIR)/$(DESIGN)_vt_mix.txt
 	cp $(HANDOFF_LEAKAGE) $(HANDOFF_DIR)/$(DESIGN)_leakage.txt
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES)
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR)/)
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES) $(notdir $(HANDOFF_EXTRA))
 
 # pictures are drawn from the DEF, which openroad reads
 $(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.odb flow/picture.tcl
@@ -334,3 +336,5 @@ include eco_layout.mk
 
 include grade.mk
 include eco2.mk
+
+include eco2_test.mk

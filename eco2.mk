@@ -150,3 +150,68 @@ $(ECO2_SIGNED).gds: $(ECO2_SIGNED).odb flow/stream_gds.py
 	  --allow-empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(ECO2_LOGS)/eco_gds.log
 
 eco2-gds: $(ECO2_SIGNED).gds
+
+# ---- views, sign-off and own checks of release 2.1's layout
+.PHONY: eco2-views eco2-equiv-rtl eco2-equiv-layout eco2-equiv eco2-xcheck eco2-own-checks eco2-signoff \
+  eco2-leakage eco2-handoff eco2-handoff-sdc-qa test-signoff-eco2 eco2-picture
+
+eco2-views: eco2-synth $(ECO2_SIGNED).odb
+	$(MAKE) --no-print-directory $(ECO2_VARS) views
+
+# equivalence in two steps, as for release 1.1: the patched synthesis against the patched RTL, then the
+# layout's netlist against that synthesis, register by register
+eco2-equiv-rtl: eco2-synth
+	$(MAKE) --no-print-directory $(ECO2_VARS) equiv NETLIST=$(ECO2_NETLIST)
+
+eco2-equiv-layout: eco2-synth
+	EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(LIBERTY) $(MACRO_LIBERTY)" EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv_netlists.sh $(ECO2_NETLIST) $(ECO2_SIGNED).v $(ECO2_BUILD)/verify/equiv_layout
+
+eco2-equiv: eco2-equiv-rtl eco2-equiv-layout
+
+eco2-xcheck: eco2-synth
+	$(MAKE) --no-print-directory $(ECO2_VARS) xcheck
+
+# the own checks of the layout; the spares check lists the spares that the change uses apart
+eco2-own-checks: eco2-equiv eco2-synth-units eco2-views
+	SCAN_USED=$(ECO2_BUILD)/change_resolved.txt $(MAKE) --no-print-directory $(ECO2_VARS) SCAN_CHAINS_ARGS="--used $(ECO2_BUILD)/change_resolved.txt" own-checks-layout
+	$(MAKE) --no-print-directory $(ECO2_VARS) HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_$(GRADE)_$(ECO2)/report.json handoff-sdc-qa
+	python3 checks/spares.py $(ECO2_SIGNED).def --used $(ECO2_BUILD)/change_resolved.txt
+
+eco2-signoff: eco2-start-check eco2-synth eco2-gds eco2-views
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco2-own-checks
+
+# leakage of release 2.1 at TT and SS beside release 2.0's
+ECO2_LEAKAGE := $(ECO2_REPORTS)/eco_leakage.txt
+
+$(ECO2_LEAKAGE): $(ECO2_SIGNED).odb $(ECO2_START).odb flow/report_leakage.tcl
+	@mkdir -p $(@D) $(ECO2_LOGS)
+	rm -f $@.new
+	LABEL="release 2.0 (6_final)" DEF=$(ECO2_START).def REPORT=$@.new \
+	  $(PICTURE_TOOL) -no_init -exit flow/report_leakage.tcl > $(ECO2_LOGS)/leakage_release.log 2>&1
+	LABEL="release 2.1 (eco_final)" DEF=$(ECO2_SIGNED).def REPORT=$@.new \
+	  $(PICTURE_TOOL) -no_init -exit flow/report_leakage.tcl > $(ECO2_LOGS)/leakage_eco.log 2>&1
+	mv $@.new $@
+	cat $@
+
+eco2-leakage: $(ECO2_LEAKAGE)
+
+# the hand-off of release 2.1, with the change's list of cells and nets beside the views
+eco2-handoff: eco2-synth $(ECO2_LEAKAGE) $(ECO2_REPORTS)/compare.txt
+	$(MAKE) --no-print-directory $(ECO2_VARS) HANDOFF_LEAKAGE=$(ECO2_LEAKAGE) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_$(GRADE)_$(ECO2)/report.json \
+	  HANDOFF_EXTRA="$(ECO2_BUILD)/change_resolved.txt $(ECO2_REPORTS)/changed_cells.txt $(ECO2_REPORTS)/compare.txt" handoff-build
+
+eco2-handoff-sdc-qa: eco2-synth
+	$(MAKE) --no-print-directory $(ECO2_VARS) HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_$(GRADE)_$(ECO2)/report.json handoff-sdc-qa
+
+# CI: the configuration's lock and design checks; the patched bench, its coverage and mutants run in eco2_test.mk
+test-signoff-eco2: eco2-src
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff_ci_eco2
+
+$(ECO2_BUILD)/$(DESIGN)_eco_final.png: $(ECO2_SIGNED).odb flow/picture.tcl
+	DEF=$(abspath $(ECO2_SIGNED).def) IMAGE=$(abspath $@) HIDDEN_LAYERS="M5 M6 M7 M8 M9" \
+	  $(PICTURE_CMD) flow/picture.tcl 2>&1 | tee $(ECO2_LOGS)/picture_eco_final.log
+
+eco2-picture: $(ECO2_BUILD)/$(DESIGN)_eco_final.png

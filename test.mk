@@ -4,8 +4,11 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-grade test-meta-release-reset early check-floorplan test-steps
 
+# The grade's configuration (test-signoff-grade) is left out: its RTL and bench are release 1.1's, which
+# test-signoff-eco runs through lock, design, bench, coverage and mutants. Release 2.1 adds its lock and design
+# checks (test-signoff-eco2) and its patched bench with the mutants of its new lines (test-eco2).
 TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early \
-  test-signoff-grade grade-ci-place grade-check-floorplan grade-equiv grade-early
+  grade-ci-place grade-check-floorplan grade-equiv grade-early test-signoff-eco2 test-eco2
 
 test: $(TEST_STEPS)
 
@@ -85,7 +88,7 @@ own-checks-layout: $(SIGNED).gds
 	$(MAKE) xcheck XCHECK_NETLIST=$(SIGNED).v
 	python3 checks/utilization.py $(FLOORPLAN_DEF) $(UTILIZATION_ARGS)
 	python3 checks/vt_mix.py $(SIGNED).def
-	python3 checks/scan_chains.py $(SIGNED).def
+	python3 checks/scan_chains.py $(SIGNED).def $(SCAN_CHAINS_ARGS)
 	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl $(FLOORPLAN_ARGS)
 	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl
 	$(MAKE) views-qa

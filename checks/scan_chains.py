@@ -156,7 +156,7 @@ def first_stage(netlist, inst, clocks):
     return clocks.get(name) != clocks[inst]
 
 
-def evaluate(design, masters):
+def evaluate(design, masters, used=None):
     # prints each chain and returns the failures
     netlist = Netlist(design, masters)
     flops = [name for name in design.components if netlist.is_flop(name)]
@@ -188,9 +188,13 @@ def evaluate(design, masters):
     # planned spare flops (flow/spares.tcl) stay off the chains with their clock tied, until a metal-only change
     spares = [name for name in flops if name.startswith(SPARE_PREFIX) and name not in on_chain
               and clocks[name] not in (CORE_CLOCK, CFG_CLOCK)]
-    left_out = [name for name in flops if name not in on_chain and name not in spares]
+    # spare flops that a metal-only change clocks stay off the chains when it names them (--used)
+    used_off = [name for name in flops if name in (used or {}) and name not in on_chain and name not in spares]
+    left_out = [name for name in flops if name not in on_chain and name not in spares and name not in used_off]
     print(f"scan flops {len(flops)}, on chains {len(on_chain)}, spare flops off the chains {len(spares)}, "
-          f"on no chain {len(left_out)}")
+          f"used by the change and off the chains {len(used_off)}, on no chain {len(left_out)}")
+    for name in used_off:
+        print(f"  off the chains by the change: {name} ({used[name]}) on '{clocks[name]}'")
     if left_out:
         failures.append(f"{len(left_out)} flops are on no chain, first {left_out[0]} on '{clocks[left_out[0]]}'")
     longest = max(core_lengths)
@@ -206,11 +210,21 @@ def main():
     parser = argparse.ArgumentParser(description="scan chains of a stitched DEF, traced from scan_in to scan_out through buffers and inverters")
     parser.add_argument("def_file", help="a DEF after the chains are stitched")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cells and register files)")
+    parser.add_argument("--used", help="the resolved change of a metal-only ECO, whose spare flops stay off the chains")
     args = parser.parse_args()
 
     masters, _ = design_db.read_lef(args.lef or design_db.default_lef_files())
     design = design_db.read_def(args.def_file)
-    design_db.finish("scan_chains", evaluate(design, masters))
+    used = None
+    if args.used:
+        used = {}
+        for line in open(args.used):
+            words = line.split("#", 1)[0].split()
+            if len(words) >= 4 and words[0] == "gate" and words[2] == "SDFH":
+                used[words[3]] = words[1]
+        if not used:
+            raise design_db.ParseError(f"{args.used}: no register in the change")
+    design_db.finish("scan_chains", evaluate(design, masters, used))
 
 
 if __name__ == "__main__":

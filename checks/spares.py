@@ -60,7 +60,26 @@ def supply_pins(path):
     return pins
 
 
-def evaluate(path, masters, sites, tie_fanout):
+def read_used(path):
+    """spare -> the change's gate, from the resolved change of a metal-only ECO (flow/eco2/assign.py)"""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] == "rewire":
+                continue
+            if words[0] != "gate" or len(words) < 4:
+                raise design_db.ParseError(f"{path}:{number}: can't read '{line.strip()}'")
+            if words[3] in used:
+                raise design_db.ParseError(f"{path}:{number}: {words[3]} is taken twice")
+            used[words[3]] = words[1]
+    if not used:
+        raise design_db.ParseError(f"{path}: no gate")
+    return used
+
+
+def evaluate(path, masters, sites, tie_fanout, used=None):
+    used = used or {}
     design = design_db.read_def(path)
     supplies = supply_pins(path)
     x_low, y_low, x_high, y_high = design_db.core_box(design, sites)
@@ -71,6 +90,8 @@ def evaluate(path, masters, sites, tie_fanout):
     failures = []
     kinds = Counter()
     clusters = Counter()
+    used_kinds = Counter()
+    used_clusters = Counter()
     tie_loads = Counter()
     spares = [name for name in design.components if name.startswith(SPARE_PREFIX + "_")]
     if not spares:
@@ -96,6 +117,18 @@ def evaluate(path, masters, sites, tie_fanout):
             if not (x_low <= component.x and component.x + width <= x_high and
                     y_low <= component.y and component.y + height <= y_high):
                 failures.append(f"{name} at ({component.x} {component.y}) lies outside the core")
+        if name in used:
+            # a used spare: its output drives the change's net, and no input is left on a tie but those
+            # that the change keeps there (an AO22 as a gate of two inputs)
+            used_kinds[master.name] += 1
+            used_clusters[found.group(1)] += 1
+            for pin_name, pin in master.pins.items():
+                if pin.direction == "OUTPUT":
+                    net = net_of.get((name, pin_name))
+                    others = [item for item in design.nets.get(net, []) if item != (name, pin_name)]
+                    if not others:
+                        failures.append(f"{name}, used as {used[name]}, drives nothing")
+            continue
         for pin_name, pin in master.pins.items():
             if pin.use in ("POWER", "GROUND"):
                 continue
@@ -127,11 +160,16 @@ def evaluate(path, masters, sites, tie_fanout):
     for tie, loads in sorted(tie_loads.items()):
         if loads > tie_fanout:
             failures.append(f"tie cell {tie} feeds {loads} spare inputs, over {tie_fanout}")
-    print(f"spare cells {sum(kinds.values())} in {len(clusters)} clusters, fed by {len(tie_loads)} tie cells")
+    missing = sorted(set(used) - set(spares))
+    if missing:
+        failures.append(f"the change uses {len(missing)} spares that the DEF lacks, first {missing[0]}")
+    print(f"spare cells {sum(kinds.values())} in {len(clusters)} clusters, fed by {len(tie_loads)} tie cells"
+          + (f"; used by the change {sum(used_kinds.values())}, left {sum(kinds.values()) - sum(used_kinds.values())}"
+             if used else ""))
     for kind, count in sorted(kinds.items()):
-        print(f"  {kind:24s} {count}")
+        print(f"  {kind:24s} {count}" + (f", used {used_kinds[kind]}, left {count - used_kinds[kind]}" if used else ""))
     for cluster, count in sorted(clusters.items()):
-        print(f"  cluster {cluster:8s} {count}")
+        print(f"  cluster {cluster:8s} {count}" + (f", used {used_clusters[cluster]}" if used else ""))
     return failures, kinds, clusters
 
 
@@ -152,12 +190,14 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cells and register files)")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"),
                         help="the flow's settings, for spare_tie_fanout")
+    parser.add_argument("--used", help="the resolved change of a metal-only ECO: the spares it uses are listed as used")
     args = parser.parse_args()
 
     tie_fanout = setting(args.settings, "spare_tie_fanout")
     masters, sites = design_db.read_lef(args.lef or design_db.default_lef_files())
     check_lines(args.def_file)
-    failures, _, _ = evaluate(args.def_file, masters, sites, tie_fanout)
+    used = read_used(args.used) if args.used else None
+    failures, _, _ = evaluate(args.def_file, masters, sites, tie_fanout, used)
     design_db.finish("spares", failures)
 
 

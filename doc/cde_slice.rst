@@ -507,7 +507,7 @@ it, and later reads do not.
 
 A write of ``ERR_CLEAR`` clears the clk_cfg bits at once. For the clk_core
 bits it starts a four-phase clear handshake: ``u_cfg`` raises ``err_clr_req``
-with a held two-bit mask; the core, on the rising edge of the synchronized
+with a held mask (two bits, three from release 2.1 with ``ERR_SAT``); the core, on the rising edge of the synchronized
 request, clears the masked bits once, where an error event in the same cycle
 wins, and then raises ``err_clr_ack``; ``u_cfg`` drops the request on the
 synchronized acknowledge and only then acknowledges the host's write. The
@@ -551,8 +551,9 @@ next swap.
 cycle ``out_data`` was not zero while ``out_valid`` was low (design review
 E-8).
 
-``ID`` bits [7:4] hold the revision of the design: 1 for release 1.1, which
-adds the restore and the ``out_data`` fix, and 0 for release 1.0.
+``ID`` bits [7:4] hold the revision of the design: 2 for release 2.1, which
+adds ``ERR_SAT``; 1 for releases 1.1 and 2.0, which add the restore and the
+``out_data`` fix; and 0 for release 1.0.
 
 While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
 ``cfg_req``. The interface document gives the edge from which each port
@@ -627,7 +628,7 @@ synchronized handshake:
      - clk_core
      - clk_cfg
      - synchronizer
-   * - ``ERR_ABORT``, ``ERR_STRAY``
+   * - ``ERR_ABORT``, ``ERR_STRAY``, ``ERR_SAT`` (release 2.1)
      - clk_core
      - clk_cfg
      - synchronizer (levels)

@@ -625,3 +625,148 @@ or without margin. Each was given a run or a test on the grade's layout
      - The hold buffers of the grade's repair are counted (run record 15).
      - The sign-off's hold at FF
      - pass
+
+Release 2.1 review
+==================
+
+The change of release 2.1, ``ERR_SAT`` in metal on release 2.0's layout
+(specification, Output saturation flag), was reviewed from the
+requirements, the interface, the specification's section on the change and
+the RTL patch, starting before the ECO stage was written; the stage was
+drawn while the review ran, so its last findings read the drawn layout as
+well. The review ran release 2.0's and the patched bench with an
+independent checker bound in, a full-range screen of the drawn change
+against the patched synthesis, timing on both layouts at SS and FF, and the
+project's clock and scan-chain checks. Each finding is entered with its fix
+and the run that covers it (run record 16). Severity as above; "-" marks a
+point that was checked and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - M-1
+     - A spare NAND2 on the ``cfg_wdata[8]`` port net, beside its input
+       buffer: the sign-off lists the port under ``port_buffers``. The
+       change's DEF reader took wire coordinates for pins, so ``port:``
+       never resolved behind the buffer.
+     - A
+     - The tap reads ``net3555``, behind the buffer; a net that only gains a
+       pin keeps its wires and gains a branch on M1 to M4; the reader stops
+       at the wiring; ``flow/eco2/assign.py`` fails on a gate on a port net.
+     - sign-off ``electrical``, item ``port_buffers``
+     - pass (run record 16)
+   * - M-2
+     - ``checks/scan_chains.py`` fails on the ECO: 7 clocked spare flops on
+       no chain (it exempted spare flops with a tied clock only).
+     - B
+     - The 7 flops stay off every chain, named by the change
+       (``--used``, ``SCAN_USED`` for the scan flush); the integration notes
+       give the faults that the scan test cannot reach.
+     - ``checks/scan_chains.py --used``, the scan flush on ``eco_final.v``
+     - pass (run record 16)
+   * - M-3
+     - The plan's budget, at most five gates and 60 to 120 ps, does not
+       hold: the path into ``pend_sat`` has 7 spare gates after the
+       saturation logic; with ``pend_sat`` 50 um from ``s_bo`` setup missed
+       by 9.7 to 12.9 ps (the ECO's own first layout by 42 ps).
+     - C
+     - Gates of the late path pinned to clusters (``at=`` in the change),
+       lane 3 at the tree's last gate; the measured budget in the
+       specification.
+     - sign-off ``slack`` at SS on the ECO's layout
+     - pass (run record 16)
+   * - M-4
+     - The clock leaf choice took any ``clknet_leaf`` with a ``CLK`` pin, a
+       clock gate's too: in one draw the synchronizer sat at 166 ps against
+       218 to 226 ps for the clk_cfg registers, and an earlier draw would
+       have put clk_core's spread at 113 to 158 ps against 40 ps.
+     - C
+     - Only leaves whose loads are all registers are taken.
+     - ``checks/clock_tree.tcl`` and sign-off ``clocks`` on the ECO
+     - pass (run record 16)
+   * - M-5
+     - A tap on ``net3711``, the driver of the ``out_valid`` port, cut its
+       output slack at SS from +146.4 to +74.7 ps.
+     - C
+     - The event reads the register's QN net ``u_oro._0460_``, which keeps
+       its wires and gains a branch.
+     - sign-off port budgets and ``slack``
+     - pass (run record 16)
+   * - M-6
+     - The tap search and the screen drew every sum within -200 to 200, so
+       upper sum bits followed the sign and a partial net (``u_sum._0208_``)
+       passed for the whole condition.
+     - C
+     - Half of the sums are drawn over their full 14 bits in both scripts.
+     - ``flow/eco2/check.py`` on the drawn change; equivalence is the proof
+     - pass (run record 16)
+   * - M-7
+     - The plan's counts and places (about 45 gates, clock wires within
+       10 um) differ from the drawn change; that existing nets are routed
+       again is not said.
+     - C
+     - The specification and run record 16 give the drawn figures.
+     - none beyond the documents
+     - done
+   * - M-8
+     - Documents: "44 samples" is 48 - E; the mask is three bits, not two;
+       the synchronizer table lacks ``ERR_SAT``; the ``ID`` sentence lacks
+       revision 2.
+     - C
+     - The interface and the specification corrected.
+     - none beyond the documents
+     - done
+   * - M-9
+     - After a reset of clk_cfg alone, bits 4, 5 and 8 read clear until the
+       synchronizer refills (true of bits 4 and 5 since release 1.0); the
+       interface does not say so.
+     - C
+     - One sentence in the interface's Reset section.
+     - the patched bench's reset run masks those reads as the interface says
+     - done
+   * - M-10
+     - Does the sample phase fall on the block's last word in every case?
+     - \-
+     - none: a bound checker saw 8,495 samples over the 11 runs at 0.8 ns,
+       none off word 15, no flag or event mismatch over 2,528 flagged
+       blocks (dropped, cut, restored, back-to-back and first blocks)
+     - the patched bench's runs
+     - holds
+   * - M-11
+     - The clear handshake: event in the clear cycle, a clear of bit 8 alone,
+       two clears in a row, ``cfg_ack`` against the cleared level.
+     - \-
+     - none: the event wins; bit 8 alone loads mask bits 0 and 1 as 0; the
+       second request waits for the first acknowledge; the cleared level and
+       the acknowledge cross by equal synchronizers within one clk_cfg period
+     - the patched bench's clear runs
+     - holds
+   * - M-12
+     - The new crossing: glitch, reset gating, bound.
+     - \-
+     - none: one gate with one asynchronous input before the first stage, as
+       for bits 4 and 5; slack to the 800 ps bound +487.5 and +342.6 ps
+     - sign-off ``crossings`` and ``slack``
+     - holds
+   * - M-13
+     - Each reset alone.
+     - \-
+     - none: ``block_sat``, ``pend_sat`` and ``read_sat`` have no reset and
+       none acts after one; the synchronizer and mask bit reset as bits 4
+       and 5 do
+     - the patched bench's reset runs
+     - holds
+   * - M-14
+     - Spares within reach, wires, hold at FF, masks.
+     - \-
+     - none: 409 of 480 spares left, every kind free within 25 um of the
+       four units; hold on new flops at least +17.9 ps at FF
+     - sign-off ``slack`` at FF, ``frozen``
+     - holds

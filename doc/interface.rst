@@ -263,7 +263,7 @@ Each output sample is ``sat8`` of its rounded sum, I and Q apart
 (cde_slice, Arithmetic). A sample saturates when the rounded sum of its I
 or its Q part is above 127 or below -128. ``ERR_SAT`` (release 2.1) is set
 by a block that the slice drives on ``out_data`` with ``out_valid`` and of
-whose 44 samples at least one saturated. The event is the block's last
+whose 48 - E samples (44 at four edge taps) at least one saturated. The event is the block's last
 output beat: the bit is set in clk_core at the rising edge that ends that
 beat, when every sample of the block has been driven. Samples that the
 overlap discards, idle cycles and blocks that give no output (dropped, or
@@ -391,7 +391,11 @@ page it holds, if any, and a request that the core sees rise only after the
 reset makes no page valid (zero output).
 
 A reset seen by clk_cfg alone makes no page valid, clears the taps, the
-written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. The output
+written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. ``ERR_ABORT``,
+``ERR_STRAY`` and ``ERR_SAT`` stay set in clk_core, but their synchronizers
+are reset too: a ``STATUS`` read whose data is taken before the third rising
+clk_cfg edge after u_cfg leaves reset (the fourth if a first stage settles
+late) shows them clear. The output
 is bit-exact again after the next swap.
 
 Scan

@@ -327,6 +327,28 @@ def process_block(x8, coef, taps, e, page_valid=True):
     return block_trace(x8, coef, taps, e, page_valid)["y"]
 
 
+# output saturation (release 2.1)
+# a sample saturates when its rounded sum, I or Q, leaves the 8-bit range before sat8
+
+def rounded_sums(f, t):
+    result = []
+    for n in range(POINTS):
+        value = (SUM_ALIGN * f[n][0] + t[n][0], SUM_ALIGN * f[n][1] + t[n][1])
+        result.append((rnd(value[0], COEF_FRACTION), rnd(value[1], COEF_FRACTION)))
+    return result
+
+
+def saturated_samples(x8, coef, taps, e, page_valid=True):
+    trace = block_trace(x8, coef, taps, e, page_valid)
+    start = first_output(e)
+    kept = rounded_sums(trace["f"], trace["t"])[start:start + output_count(e)]
+    return [not fits(value, SAMPLE_BITS) for value in kept]
+
+
+def block_saturated(x8, coef, taps, e, page_valid=True):
+    return any(saturated_samples(x8, coef, taps, e, page_valid))
+
+
 # port and word formats
 
 def encode8(value):

@@ -301,6 +301,78 @@ def check_saturation(e):
                     f"{trace['f'][model.first_output(e)]}, outputs {values}, imaginary parts positive: {passed}")
 
 
+# 5b output saturation flag (release 2.1)
+# with the bins at zero and edge tap h_1 = 127/128, y[n] = rnd7(127 (x[n - 9] + x[n + 9])), so a pair of
+# samples 18 apart sets the rounded sum of one output sample alone. Pair sums of 129 and -130 saturate;
+# 128 and -129 round to 127 and -128 exactly and do not.
+
+SAT_PAIRS = ((129, True), (128, False), (-130, True), (-129, False), (200, True), (-200, True))
+
+
+def pair_block(e, n, part, total, generator):
+    x8 = [(generator.randint(-20, 20), generator.randint(-20, 20)) for _ in range(64)]
+    first = total // 2
+    second = total - first
+    for index, value in (((n - 9) % 64, first), ((n + 9) % 64, second)):
+        sample = list(x8[index])
+        sample[part] = value
+        x8[index] = tuple(sample)
+    return x8
+
+
+def check_block_saturation(e):
+    generator = random.Random(55 + e)
+    coef = [(0, 0)] * 64
+    taps = [(127, 0)] + [(0, 0)] * (e // 2 - 1)
+    start = model.first_output(e)
+    stop = start + model.output_count(e) - 1
+    targets = [start, start + 1, 16, 31, 32, 47, stop, start - 1, stop + 1, 5, 60]
+    wrong = []
+    cases = 0
+    set_count = 0
+    for n in targets:
+        for part in (0, 1):
+            for total, saturates in SAT_PAIRS:
+                x8 = pair_block(e, n, part, total, generator)
+                expected = saturates and start <= n <= stop
+                flags = model.saturated_samples(x8, coef, taps, e)
+                found = [start + index for index, flag in enumerate(flags) if flag]
+                flagged = model.block_saturated(x8, coef, taps, e)
+                cases += 1
+                set_count += flagged
+                if flagged != expected or found != ([n] if expected else []):
+                    wrong.append((n, "IQ"[part], total, flagged, found))
+                if model.block_saturated(x8, coef, taps, e, page_valid=False):
+                    wrong.append((n, "IQ"[part], total, "page not valid", found))
+
+    # loud blocks through the dispersion filter: a flag exactly where a rounded sum leaves 8 bits, and the
+    # output of an unflagged block equal to its rounded sums
+    coef, taps = model.cd_filter(e)
+    loud = 0
+    for _ in range(20):
+        x8 = [tuple(model.sat(round(generator.gauss(0, 72)), 8) for _ in range(2)) for _ in range(64)]
+        trace = model.block_trace(x8, coef, taps, e)
+        sums = model.rounded_sums(trace["f"], trace["t"])[start:stop + 1]
+        flags = model.saturated_samples(x8, coef, taps, e)
+        for index, (value, flag) in enumerate(zip(sums, flags)):
+            if flag == model.fits(value, 8) or trace["y"][index] != model.requantize(value, 0, 8):
+                wrong.append(("loud", index, value, flag))
+        loud += model.block_saturated(x8, coef, taps, e)
+    passed = not wrong and 0 < loud < 20
+    return passed, (f"{cases} pair blocks, {set_count} flagged, {len(wrong)} wrong {wrong[:3]}; "
+                    f"{loud} of 20 loud blocks through the dispersion filter flagged")
+
+
+def all_samples_saturated(x8, coef, taps, e, page_valid=True):
+    trace = model.block_trace(x8, coef, taps, e, page_valid)
+    return [not model.fits(value, 8) for value in model.rounded_sums(trace["f"], trace["t"])]
+
+
+def output_at_rail(x8, coef, taps, e, page_valid=True):
+    y = model.process_block(x8, coef, taps, e, page_valid)
+    return [value[0] in (127, -128) or value[1] in (127, -128) for value in y]
+
+
 # 6 page not valid
 
 def check_page_invalid(e):
@@ -409,6 +481,7 @@ def main():
         run(f"impulse e={e}", check_impulse, e)
         run(f"dispersion filter e={e}", check_filter, e)
         run(f"saturation e={e}", check_saturation, e)
+        run(f"saturation flag e={e}", check_block_saturation, e)
         run(f"page not valid e={e}", check_page_invalid, e)
         run(f"port format e={e}", check_port_format, e)
         run(f"word helpers e={e}", check_words, e)
@@ -427,6 +500,10 @@ def main():
     rejects("dispersion filter e=2", lambda: check_filter(2), "twiddles one index off", ("TW", shifted_twiddle))
     rejects("saturation e=2", lambda: check_saturation(2), "wrapping for saturation", ("sat", wrap))
     rejects("page not valid e=2", lambda: check_page_invalid(2), "a bin multiply that ignores the page", ("bin_multiply", ignore_page))
+    rejects("saturation flag e=4", lambda: check_block_saturation(4), "a flag over the discarded samples too",
+            ("saturated_samples", all_samples_saturated))
+    rejects("saturation flag e=4", lambda: check_block_saturation(4), "a flag from outputs at 127 or -128",
+            ("saturated_samples", output_at_rail))
     rejects("port format e=2", lambda: check_port_format(2), "I and Q swapped", ("pack_sample", swapped_sample))
     rejects("word helpers e=2", lambda: check_words(2), "80-bit words packed in reverse lane order", ("pack_word80", reversed_word80))
 

@@ -9,12 +9,14 @@ gds = "build/cde_slice_1g25_eco2/eco_final.gds"
 
 # A metal-only change: release 2.0's final layout keeps its cells, places and fill (base_layers), its
 # boundary, and every wire on the layers that the change does not name.
-# Every net that the change touches had its wires on M1 to M4, and is routed anew there (flow/eco2), so only
-# those metals and the vias between them change.
+# The change needs metal 1 to 4 and vias 1 to 3, the fewest that reach the cells' pins and cross the die:
+# a net that loses a pin is routed anew and had its wires there, a net that gains one keeps its wires and
+# gains a branch there (flow/eco2). [frozen] names what stays: the cells, places and fill (base_layers), the
+# boundary, and every wire, via and fill shape on metal 5 to 9 and vias 4 to 8.
 [frozen]
 start = "build/cde_slice_1g25/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 2.1 is a metal-only change on release 2.0: spare cells rewired, no cell added, removed, moved or resized"
 
 [[macro]]

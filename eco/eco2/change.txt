@@ -54,10 +54,11 @@ gate o_rq    INV   A=eco2_read_qn Y=eco2_read at=oro0
 gate o_ns    INV   A=eco2_start Y=eco2_no_start at=oro0,ifft4
 gate o_rd    AO22  A1=eco2_start A2=eco2_pend B1=eco2_no_start B2=eco2_read Y=eco2_read_d at=oro0
 # o_sat_event = out_valid & ~send & read_sat; send = landing_valid & ~landing_first. u_oro._0459_ is the QN
-# of landing_valid, u_oro._0534_ landing_first, net3711 out_valid (nets whose wires stay on M1 to M4)
-gate o_send  NOR2   A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send at=oro0,ifft4
-gate o_nsr   NOR2   A=eco2_send B=eco2_read_qn Y=eco2_last_read at=oro0,ifft4
-gate o_ev    AO22   A1=net3711 A2=eco2_last_read Y=eco2_sat_event at=oro0,ifft4
+# of landing_valid, u_oro._0534_ landing_first, net3711 out_valid (the out_valid register's QN net reaches M6;
+# net3711 drives the port's buffer, so the AND sits by it, which costs the port some of its output margin)
+gate o_send  NOR2  A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send at=oro0,ifft4
+gate o_nsr   NOR2  A=eco2_send B=eco2_read_qn Y=eco2_last_read at=oro0,ifft4
+gate o_ev    AO22  A1=net3711 A2=eco2_last_read Y=eco2_sat_event at=ifft6,ifft4
 
 # ---- u_ctrl: core_err[2] <= ~rst & ((core_err[2] & ~(clear_rise & mask[2])) | event)
 # u_ctrl._097_ is the synchronized clear request, u_ctrl._077_ the QN of clear_prev
@@ -94,9 +95,9 @@ gate g_r4    AO22  A1=pin:u_cfg.cfg_rdata[4]$_SDFFE_PP0P_/D A2=eco2_read_id_n Y=
 rewire u_cfg.cfg_rdata[4]$_SDFFE_PP0P_ D eco2_rdata4_d
 
 # ---- u_cfg: ERR_CLEAR bit 8. u_cfg._0299_ is clear_write, _0300_ and _0301_ release 2.0's clear_core
-# and its complement, _0616_ the complement of clear_done. cfg_wdata[8] is read on the port's own net, beside
-# its input buffer: the buffered net reaches M6, and the port's net stays on M1 to M4
-gate g_xn    NAND2 A=u_cfg._0299_ B=cfg_wdata[8] Y=eco2_clear8_n
+# and its complement, _0616_ the complement of clear_done. u_cfg._0383_ is ~rst & cfg_wdata[8], the next
+# state of coef_word[8]: the buffered cfg_wdata[8] reaches M6, and every use of clear8 below is under ~rst
+gate g_xn    NAND2 A=u_cfg._0299_ B=u_cfg._0383_ Y=eco2_clear8_n
 gate g_x     INV   A=eco2_clear8_n Y=eco2_clear8
 # err_clr_mask[2] <= ~rst & (clear8 | (mask[2] & ~clear_core))
 gate f_mask2 SDFH  D=eco2_mask2_d CLK=@clk_cfg QN=eco2_mask2_qn register=u_cfg.err_clr_mask[2]

@@ -6,7 +6,7 @@ pins of existing cells that move to another net. A net is an existing net of the
 new net (eco2_*), pin:INSTANCE/PIN (the net on that pin in the start layout, before any rewiring),
 port:NAME (the net behind the input port's own buffer, where its logic hangs), near:NET,NET,..
 (copies of one signal, such as a reset's buffered branches: the one whose driver lies nearest to the
-gate), or @CLOCK (the leaf net of CLOCK's tree nearest to the register). Each gate takes the free spare
+gate), or @CLOCK (the leaf net of CLOCK's tree nearest to the register, among leaves that clock registers alone). Each gate takes the free spare
 of its kind nearest to the mean place of the pins it connects to (within the clusters that at=
 names, where the timing wants a gate near one end), in rounds so that gates
 that feed each other settle near their other ends. The spare's unused inputs stay on their tie.
@@ -120,7 +120,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--top-layer", type=int, required=True,
-                        help="highest metal that the change may rewire: a net whose wires reach above it is rerouted on more masks")
+                        help="highest metal that the change may rewire: a net that loses a pin is routed anew, so its wires must stay below")
     args = parser.parse_args()
     try:
         instances, nets, top = read_def(args.def_path)
@@ -221,6 +221,7 @@ def main():
                     raise ChangeError(f"gate {deferred[0]['name']}: no net with a place, to place it by")
                 waiting = deferred
 
+        pin_driver = {net: (instance, pin) for (instance, pin), net in pin_net.items() if pin in ("Y", "QN", "Q")}
         # copies of one signal: the one whose driver lies nearest to the gate
         drivers = {}
         for (instance, pin), net in pin_net.items():
@@ -246,8 +247,12 @@ def main():
                         if not re.fullmatch(r"clknet_leaf_\d+_" + re.escape(clock), name) \
                                 or top.get(name, 0) > args.top_layer:
                             continue
-                        for instance, sink_pin in pins:
-                            if sink_pin == "CLK" and instance in instances:
+                        # a leaf that clocks registers alone: a clock gate's or a tree buffer's input arrives earlier
+                        loads = [(i, p) for i, p in pins if i != "PIN" and (i, p) != pin_driver.get(name)]
+                        if not loads or not all(instances.get(i, ("",))[0].startswith(("SDF", "DFF")) for i, _ in loads):
+                            continue
+                        for instance, sink_pin in loads:
+                            if instance in instances:
                                 distance = math.dist(instances[instance][1:], spot)
                                 if best_distance is None or distance < best_distance:
                                     best, best_distance = name, distance
@@ -255,11 +260,20 @@ def main():
                         raise ChangeError(f"no leaf net of {clock}")
                     gate["nets"][pin] = best
                     gate["clock_distance"] = best_distance
-        high = sorted({net for gate in gates for net in gate["nets"].values()
-                       if not net.startswith("eco2_") and top.get(net, 0) > args.top_layer}
-                      | {r["resolved"] for r in rewires if top.get(r["resolved"], 0) > args.top_layer})
+        # a net that loses a pin is routed anew: the old nets of moved pins, and the tie nets, must lie low
+        high = sorted(pin_net[(r["instance"], r["pin"])] for r in rewires
+                      if top.get(pin_net.get((r["instance"], r["pin"]), ""), 0) > args.top_layer)
+        for gate in gates:
+            spare = placed[gate["name"]]
+            high += [pin_net[(spare, pin)] for pin in gate["nets"]
+                     if (spare, pin) in pin_net and top.get(pin_net[(spare, pin)], 0) > args.top_layer]
         if high:
-            raise ChangeError(f"nets with wires above M{args.top_layer}, which a reroute would change: {', '.join(high)}")
+            raise ChangeError(f"nets that lose a pin with wires above M{args.top_layer}: {', '.join(sorted(set(high)))}")
+        # the sign-off wants a buffer between each input port and its logic
+        ported = sorted({net for gate in gates for net in gate["nets"].values()
+                         if any(instance == "PIN" for instance, _ in nets.get(net, []))})
+        if ported:
+            raise ChangeError(f"gates on port nets, before the port's buffer: {', '.join(ported)}")
     except (ChangeError, OSError) as error:
         print(f"FAIL: {error}")
         sys.exit(1)

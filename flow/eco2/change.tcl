@@ -47,12 +47,18 @@ proc change_net {name} {
   return $net
 }
 
+# a net that loses a pin keeps a wire to nowhere, so it is routed anew; a net that only gains a pin keeps
+# its wires, and the router adds the branch
+set cut [dict create]
 proc move_pin {inst pin net_name} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "[$inst getName] has no pin $pin"
   }
-  touch_net [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    touch_net [$iterm getNet]
+    dict set ::cut [[$iterm getNet] getName] 1
+  }
   $iterm disconnect
   $iterm connect [change_net $net_name]
 }
@@ -104,9 +110,11 @@ if {[llength [$block getInsts]] != $count_before} {
 check_places $places_before {}
 
 set nets [lsort [dict keys $touched]]
-write_record $results/8_1_change.record [dict create nets $nets]
+set cut_nets [lsort [dict keys $cut]]
+write_record $results/8_1_change.record [dict create nets $nets cut $cut_nets]
 set report [open $reports/8_1_change.txt w]
-puts $report [format "spare cells rewired %d, existing pins moved %d, nets touched %d" $gates $rewires [llength $nets]]
+puts $report [format "spare cells rewired %d, existing pins moved %d, nets touched %d, of which %d lost a pin" \
+  $gates $rewires [llength $nets] [llength $cut_nets]]
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
 puts [exec cat $reports/8_1_change.txt]

@@ -1,4 +1,4 @@
-# 8_2: the nets that the change touched are routed anew on metal 2 to 4, the others keep their wires;
+# 8_2: the nets that the change touched are routed on metal 1 to 4, the others keep their wires;
 # then a check of the whole die, as after the flow's route
 set started [clock seconds]
 source [file join [file dirname [info script]] .. setup.tcl]
@@ -10,15 +10,37 @@ load_design $::env(DB)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set record [read_record $::env(RECORD)]
-# the flow's routing layers stay, so that no other net is routed anew; the global route of the touched nets
-# gets no room above the change's top metal, which keeps their guides, and so their wires, below it
-set_global_routing_layer_adjustment $eco2_closed_layers 1.0
+# The global route of the touched nets sees only metal 2 to the change's top metal, so their guides, and the
+# detailed router's wires along them, stay there. The detailed router then works with the flow's layers, since
+# a lower top layer would route anew every net with a wire above it.
+set_routing_layers -signal $eco2_layers -clock $eco2_layers
 
+# the nets that lost a pin are laid anew; the others keep their wires and gain a branch
 set nets [dict get $record nets]
+set cut [dict get $record cut]
 global_route -start_incremental
-puts "wires taken up: [take_up_wires $nets] of [llength $nets] nets"
+puts "wires taken up: [take_up_wires $cut] of [llength $cut] nets that lost a pin; [llength $nets] nets touched"
 global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
-detailed_route -output_drc $reports/8_2_route_drc.rpt -verbose 1
+
+# The detailed router holds to the change's top metal too; it would route anew every net with a wire above
+# it, so every net that the change does not touch is kept from it
+set touched_nets [dict create]
+foreach name $nets {
+  dict set touched_nets $name 1
+}
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+puts "nets kept from the router: [llength $kept]"
+detailed_route -output_drc $reports/8_2_route_drc.rpt -verbose 1 -top_routing_layer M$eco2_top_metal
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_connect
 drt::check_drc -output_file $reports/8_2_route_check.rpt
@@ -29,7 +51,7 @@ set antennas [check_antennas -report_file $reports/8_2_antenna.txt]
 set unrouted [llength [unwired_nets]]
 
 set report [open $reports/8_2_route.txt w]
-puts $report [format "nets routed anew %d, router violations %d, antenna violations %d, unwired nets %d" \
+puts $report [format "nets touched %d, router violations %d, antenna violations %d, unwired nets %d" \
   [llength $nets] $violations $antennas $unrouted]
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report

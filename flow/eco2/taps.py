@@ -61,7 +61,10 @@ def stimulus(netlist, rng):
     # each sum near the output range: bits 7 to 20 hold the scaled value
     for q in range(4):
         for part in range(2):
-            scaled = rng.integers(-200, 200, patterns)
+            # half near the range, half over the sum's full 14 bits, so that nets which see only some of
+            # the upper bits do not pass for the whole test
+            scaled = np.where(rng.random(patterns) < 0.5, rng.integers(-200, 200, patterns),
+                              rng.integers(-8192, 8192, patterns))
             for bit in range(7, 21):
                 name = f"u_sum.sum[{q}][{part}][{bit}]"
                 if name in state:

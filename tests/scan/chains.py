@@ -1,5 +1,6 @@
 """usage: chains.py NETLIST PLUSARGS"""
 
+import os
 import re
 import sys
 
@@ -123,7 +124,23 @@ def main():
     # the census by clock, apart from the chains, lets the bench check that the data pass every flop
     census_clocks = ("clk_core", "clk_cfg")
     census = {"clk_core": 0, "clk_cfg": 0}
-    for name in all_flops:
+    # spare flops that a metal-only change clocks and keeps off the chains (SCAN_USED: its resolved change)
+    used_off = set()
+    if os.environ.get("SCAN_USED"):
+        for line in open(os.environ["SCAN_USED"]):
+            words = line.split("#", 1)[0].split()
+            if len(words) >= 4 and words[0] == "gate" and words[2] == "SDFH":
+                used_off.add(words[3])
+        if not used_off:
+            print(f"FAIL structure coverage: {os.environ['SCAN_USED']} names no register")
+            return 1
+        missing = sorted(used_off - all_flops)
+        if missing:
+            print(f"FAIL structure coverage: the change's flops {missing[:3]} are not scan flops of the netlist")
+            return 1
+        used_off -= set(owner)
+        print(f"note: {len(used_off)} spare flops that the change uses lie on no chain: {sorted(used_off)}")
+    for name in all_flops - used_off:
         root = clock_root(cells[name][1].get("CLK", ""), cells, driver, aliases)
         census[root] = census.get(root, 0) + 1
     lines.append(f"+core_flops={census['clk_core']}")
@@ -133,7 +150,7 @@ def main():
                     and clock_root(cells[name][1].get("CLK", ""), cells, driver, aliases) not in census_clocks)
     if spares:
         print(f"note: {len(spares)} spare flops lie on no chain, with their clock tied (first: {spares[:3]})")
-    outside = sorted(all_flops - owner.keys() - set(spares))
+    outside = sorted(all_flops - owner.keys() - set(spares) - used_off)
     repeated = sorted(name for name, chains in owner.items() if len(chains) > 1)
     if outside or repeated or not all_flops:
         failed += 1
@@ -142,7 +159,9 @@ def main():
     else:
         passed += 1
         spared = f" apart from {len(spares)} spares" if spares else ""
-        print(f"PASS structure coverage: each of {len(all_flops) - len(spares)} scan flops{spared} lies on one chain")
+        spared += f" and {len(used_off)} that the change keeps off" if used_off else ""
+        print(f"PASS structure coverage: each of {len(all_flops) - len(spares) - len(used_off)} scan flops{spared} "
+              f"lies on one chain")
     open(plusargs, "w").write("\n".join(lines) + "\n")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
