@@ -280,12 +280,14 @@ HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(D
   $(notdir $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT))
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(DESIGN).gds $(DESIGN)_vt_mix.txt $(DESIGN)_leakage.txt
 
-# make handoff gathers release 2.0, the 1.25 GHz grade (grade.mk); make handoff-eco gathers release 1.1
-# (eco.mk), and make handoff-release release 1.0 from its own layout
-.PHONY: handoff-build handoff-release handoff-eco
+# make handoff gathers release 2.0, the 1.25 GHz grade (grade.mk); make handoff-eco2 gathers release 2.1
+# (eco2.mk), make handoff-eco release 1.1 (eco.mk), and make handoff-release release 1.0 from its own layout
+.PHONY: handoff-build handoff-release handoff-eco handoff-eco2
 handoff: grade-handoff
 
 handoff-eco: eco-handoff
+
+handoff-eco2: eco2-handoff
 
 handoff-release:
 	$(MAKE) --no-print-directory handoff-build

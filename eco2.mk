@@ -56,10 +56,20 @@ ECO2_CHANGE := eco/$(ECO2)/change.txt
 ECO2_TOP_METAL := 4
 ECO2_ENV = RESULTS_DIR=$(ECO2_BUILD) REPORTS_DIR=$(ECO2_REPORTS) ECO_PREFIX=$(ECO2) SDC=$(SDC) \
   CDE_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) SPARE_CELLS=1 FIXED_OUTLINE=1 GRADE_FLOW_SETTINGS=grade/$(GRADE)/flow_settings.tcl
-ECO2_COMMON := $(FLOW_COMMON) grade/$(GRADE)/flow_settings.tcl flow/eco/settings.tcl flow/eco/edits.tcl flow/eco2/settings.tcl
+# the flow's shared scripts and the grade's settings by name, the same whichever variables the call sets
+ECO2_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk grade/$(GRADE)/flow_settings.tcl flow/eco/settings.tcl \
+  flow/eco/edits.tcl flow/eco2/settings.tcl
 ECO2_LIBERTY := $(LIBERTY) $(MACRO_LIBERTY)
 
 .PHONY: eco2-start eco2-start-check eco2-assign eco2-check eco2-layout eco2-gds eco2-layout-reports
+
+# the change's stamps name the grade's period themselves, since make reaches these rules from calls with and
+# without the grade's variables
+define eco2_stamp
+	@mkdir -p $(@D) $(ECO2_REPORTS) $(ECO2_LOGS)
+	@{ echo '$(strip $(TOOL_VERSIONS) $(GRADE_PERIOD_PS) $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 # the start is release 2.0's final layout as grade.mk rebuilds it
 eco2-start:
@@ -76,7 +86,7 @@ $(ECO2_REPORTS)/taps.txt: $(ECO2_START).v flow/eco2/taps.py flow/eco2/netsim.py
 
 # spare cells for the change's gates, and every net resolved
 $(ECO2_BUILD)/eco2_assign.sha: FORCE
-	$(call stamp,$(ECO2_CHANGE) $(ECO2_START).def flow/eco2/assign.py,$(ECO2_TOP_METAL))
+	$(call eco2_stamp,$(ECO2_CHANGE) $(ECO2_START).def flow/eco2/assign.py,$(ECO2_TOP_METAL))
 
 $(ECO2_BUILD)/change_resolved.txt: $(ECO2_BUILD)/eco2_assign.sha
 	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
@@ -92,14 +102,14 @@ eco2-check: eco2-synth $(ECO2_BUILD)/change_resolved.txt
 
 # 8_1: the spares rewired; 8_2: the touched nets routed anew
 $(ECO2_BUILD)/eco2_change.sha: $(ECO2_BUILD)/change_resolved.txt FORCE
-	$(call stamp,$< $(ECO2_START).odb $(ECO2_COMMON) flow/eco/legalize.tcl flow/eco2/change.tcl)
+	$(call eco2_stamp,$< $(ECO2_START).odb $(ECO2_COMMON) flow/eco/legalize.tcl flow/eco2/change.tcl)
 
 $(ECO2_BUILD)/8_1_change.odb: $(ECO2_BUILD)/eco2_change.sha
 	DB=$(ECO2_START).odb CHANGE=$(ECO2_BUILD)/change_resolved.txt $(ECO2_ENV) $(PNR_CMD) flow/eco2/change.tcl \
 	  2>&1 | tee $(ECO2_LOGS)/8_1_change.log
 
 $(ECO2_BUILD)/eco2_route.sha: $(ECO2_BUILD)/8_1_change.odb FORCE
-	$(call stamp,$< $(ECO2_BUILD)/8_1_change.record $(ECO2_COMMON) flow/eco2/route.tcl)
+	$(call eco2_stamp,$< $(ECO2_BUILD)/8_1_change.record $(ECO2_COMMON) flow/eco2/route.tcl)
 
 $(ECO2_BUILD)/8_2_route.odb: $(ECO2_BUILD)/eco2_route.sha
 	DB=$(ECO2_BUILD)/8_1_change.odb RECORD=$(ECO2_BUILD)/8_1_change.record $(ECO2_ENV) $(PNR_CMD) flow/eco2/route.tcl \
@@ -107,7 +117,7 @@ $(ECO2_BUILD)/8_2_route.odb: $(ECO2_BUILD)/eco2_route.sha
 
 # the final database, netlist, DEF and SPEF, as release 1.1's ECO writes them
 $(ECO2_BUILD)/eco2_final.sha: $(ECO2_BUILD)/8_2_route.odb FORCE
-	$(call stamp,$< $(SDC) $(ECO2_COMMON) flow/eco/final.tcl flow/report_stage.tcl)
+	$(call eco2_stamp,$< $(SDC) $(ECO2_COMMON) flow/eco/final.tcl flow/report_stage.tcl)
 
 $(ECO2_SIGNED).odb: $(ECO2_BUILD)/eco2_final.sha
 	DB=$(ECO2_BUILD)/8_2_route.odb $(ECO2_ENV) $(PNR_CMD) flow/eco/final.tcl 2>&1 | tee $(ECO2_LOGS)/eco_final.log
@@ -163,11 +173,13 @@ eco2-views: eco2-synth $(ECO2_SIGNED).odb
 eco2-equiv-rtl: eco2-synth
 	$(MAKE) --no-print-directory $(ECO2_VARS) equiv NETLIST=$(ECO2_NETLIST)
 
-eco2-equiv-layout: eco2-synth
+# it proves the netlists as they are and builds none, so a planted fault can run it on a copy
+eco2-equiv-layout:
 	EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(LIBERTY) $(MACRO_LIBERTY)" EQUIV_THREADS=$(EQUIV_THREADS) \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv_netlists.sh $(ECO2_NETLIST) $(ECO2_SIGNED).v $(ECO2_BUILD)/verify/equiv_layout
 
-eco2-equiv: eco2-equiv-rtl eco2-equiv-layout
+eco2-equiv: eco2-equiv-rtl $(ECO2_SIGNED).odb
+	$(MAKE) --no-print-directory eco2-equiv-layout
 
 eco2-xcheck: eco2-synth
 	$(MAKE) --no-print-directory $(ECO2_VARS) xcheck

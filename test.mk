@@ -73,6 +73,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 signoff-release: $(SIGNED).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -1244,6 +1244,18 @@ change is drawn (estimates; the ECO's run record gives the figures):
   (the router's lower layers; the configuration's ``layers`` gives the
   layers of the drawn change).
 
+The drawn change (run record 16) against this plan: 64 gates and 7 flops,
+71 of the 480 spares (409 left), in 12 clusters, not about 45 gates in
+five; the flops on leaves 7.4 to 17.5 um away, not 10 um. The path into
+``pend_sat`` has 7 spare gates after the saturation logic, not five, and
+ends +5.8 ps from the period at SS on the flow's extraction (design review
+M-3), with ``pend_sat`` beside the OR tree. ``cfg_wdata[8]`` is read as
+``~rst & cfg_wdata[8]``, the next state of ``coef_word[8]``, behind the
+port's buffer; every use of it is under ``~rst``. The router moved three
+neighbouring nets and one touched net onto metal 5 to 7 at five places, so
+the masks that change are metal 1 to 7 and vias 1 to 6; metals 8 and 9,
+vias 7 and 8 and the base layers stay.
+
 Review findings
 ===============
 

@@ -600,6 +600,55 @@ The spares and their ties raise the cell count by 624 (1.2%), the RVT
 share by 0.15 points and leakage at TT by under 0.001 mW (estimate). Counted on release 1.0's
 48,010 placed cells they are 1%; of the grade's 52,765 they are 0.91%.
 
+Release 2.1: ERR_SAT in metal
+=============================
+
+Release 2.1 is release 2.0 with ``STATUS`` bit 8, ``ERR_SAT``, cleared by
+``ERR_CLEAR`` bit 8, and ``ID`` revision 2 (interface, Output saturation).
+It is a metal-only change on release 2.0's final layout: the cells, their
+places and the fill are those of release 2.0, so the masks below metal 1
+are reused. Its boundary (die, pins, pin order) and its timing models'
+ports are release 2.0's.
+
+Masks. The change's nets are routed on metal 2 to 4 with pin access on
+metal 1; the detailed router moved three neighbouring nets and one touched
+net onto metal 5 to 7 at five places (run record 16). The masks that change
+are metal 1 to 7 and vias 1 to 6 (``V1`` to ``V6``). Vias 7 and 8, metals 8
+and 9 (the supply straps) and every layer below metal 1 are release 2.0's.
+
+Spare cells used. 71 of the 480: 7 ``SDFHx1``, 14 ``AO22x1``, 17 to 19
+``NAND2x1``, 20 to 23 ``NOR2x1`` and 9 to 10 ``INVx2`` by the drawn change
+(``build/cde_slice_1g25_eco2/reports/assign.txt`` gives each gate's spare
+and cluster; ``checks/spares.py --used`` lists the used spares apart), and
+no ``BUFx2``. 409 remain for a later change. Tie cells that keep no load
+stay in place.
+
+Registers. ``u_sum.block_sat``, ``u_oro.pend_sat`` and ``u_oro.read_sat``
+and ``u_ctrl.core_err[2]`` on leaf nets of clk_core, and the two stages of
+``ERR_SAT``'s synchronizer and ``u_cfg.err_clr_mask[2]`` on leaf nets of
+clk_cfg, each the nearest leaf that clocks registers alone. The
+configuration's crossings name them by their spare instances.
+
+Scan. The 7 flops stay off every chain, with ``SE`` and ``SI`` on their
+tie cells; the chains, their lengths and inversions are release 2.0's
+(``checks/scan_chains.py --used``, the scan flush with ``SCAN_USED``). The
+scan test therefore neither loads nor observes them: stuck-at faults in the
+7 flops and in the 64 gates of the change (the saturation OR of
+``u_sum``, the flag's path in ``u_oro``, the sticky bit in ``u_ctrl``, the
+synchronizer, the ``STATUS`` and ``ID`` read terms and the clear logic in
+``u_cfg``) are reached only where they reach a scanned register: the
+``STATUS``, ``ID``, clear and acknowledge registers of ``u_cfg`` that the
+change rewired capture the read and clear terms, while the saturation OR,
+``block_sat``, ``pend_sat``, ``read_sat``, ``core_err[2]`` and the
+synchronizer are covered by the functional test alone (the patched bench's
+``err_sat`` run).
+
+Timing. The port budgets, clocks and constraints are release 2.0's. The
+change's longest path, a kept sample's over-range net through the
+saturation OR into ``pend_sat``, ends within a few ps of the period at SS
+(run record 16 gives the sign-off's figure); ``out_valid``'s output slack
+falls because the event reads the net that drives its port buffer.
+
 Not analysed
 ============
 

@@ -9,14 +9,15 @@ gds = "build/cde_slice_1g25_eco2/eco_final.gds"
 
 # A metal-only change: release 2.0's final layout keeps its cells, places and fill (base_layers), its
 # boundary, and every wire on the layers that the change does not name.
-# The change needs metal 1 to 4 and vias 1 to 3, the fewest that reach the cells' pins and cross the die:
-# a net that loses a pin is routed anew and had its wires there, a net that gains one keeps its wires and
-# gains a branch there (flow/eco2). [frozen] names what stays: the cells, places and fill (base_layers), the
-# boundary, and every wire, via and fill shape on metal 5 to 9 and vias 4 to 8.
+# The change routes its nets on metal 2 to 4 with pin access on metal 1 (flow/eco2): a net that loses a pin is
+# routed anew and had its wires there, a net that gains one keeps its wires and gains a branch there. The
+# detailed router still moved three neighbouring nets and one touched net onto metal 5 to 7 at five places
+# (run record 16), so the change needs metal 1 to 7 and vias 1 to 6. [frozen] names what stays: the cells,
+# places and fill (base_layers), the boundary, and every shape on vias 7 and 8 and metals 8 and 9.
 [frozen]
 start = "build/cde_slice_1g25/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "release 2.1 is a metal-only change on release 2.0: spare cells rewired, no cell added, removed, moved or resized"
 
 [[macro]]
@@ -79,8 +80,8 @@ reason = "the swap and error-clear requests of the four-phase handshakes, each t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.swap_ack", "u_ctrl.clear_prev", "u_ctrl.core_err", "spare_td1_19"]
-reason = "the swap and clear acknowledges (clear_prev drives err_clr_ack) and the three sticky error levels, each through a two-flop synchronizer in u_cfg; spare_td1_19 is core_err[2] (ERR_SAT), whose synchronizer is spare_fft7_19 and spare_fft7_18 (eco/eco2/change.txt, reports/assign.txt)"
+from = ["u_ctrl.swap_ack", "u_ctrl.clear_prev", "u_ctrl.core_err", "spare_td0_19"]
+reason = "the swap and clear acknowledges (clear_prev drives err_clr_ack) and the three sticky error levels, each through a two-flop synchronizer in u_cfg; spare_td0_19 is core_err[2] (ERR_SAT), whose synchronizer is spare_cmul0_18 and spare_cmul0_19 (eco/eco2/change.txt, reports/assign.txt)"
 
 [[crossing]]
 scheme = "qualified"
@@ -94,8 +95,8 @@ reason = "the tag of the core's new blocks (page, page-valid) crosses to u_cfg a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.err_clr_mask", "spare_fft5_18"]
-reason = "err_clr_mask is held by u_cfg while err_clr_req is high, and clk_core uses it only in the cycle of the synchronized request's rise; spare_fft5_18 is its third bit, err_clr_mask[2] (ERR_CLEAR bit 8)"
+from = ["u_cfg.err_clr_mask", "spare_cmul1_18"]
+reason = "err_clr_mask is held by u_cfg while err_clr_req is high, and clk_core uses it only in the cycle of the synchronized request's rise; spare_cmul1_18 is its third bit, err_clr_mask[2] (ERR_CLEAR bit 8)"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -131,3 +132,58 @@ sources.VSS = [
   ["M9", 158.76, 59.6], ["M9", 158.76, 66.8], ["M9", 158.76, 74.0],
 ]
 
+
+# Release 2.1's own checks, each planted with a fault that it must find, on release 2.1's layout.
+[[fault]]
+name = "eco2_start_not_released"
+build = "sed -i '1s/$/ /' build/cde_slice_1g25/6_final.def"
+command = "python3 checks/release_start.py eco/release_2.0.manifest build/cde_slice_1g25"
+says = "differ from the release"
+needs = ["build/cde_slice_1g25/6_final.v", "build/cde_slice_1g25/6_final.def", "build/cde_slice_1g25/6_final.spef"]
+
+[[fault]]
+name = "eco2_synth_unit_changed"
+build = '''sed -i '0,/^ *AND2x2_ASAP7_75t_R \\u_fft\./s//  OR2x2_ASAP7_75t_R \\u_fft./' build/cde_slice_1g25_eco2/1_synth.v'''
+command = "python3 checks/synth_units.py build/cde_slice_1g25/1_synth.v build/cde_slice_1g25_eco2/1_synth.v --changed u_sum,u_oro,u_ctrl,u_cfg --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+says = "expected identical"
+needs = ["build/cde_slice_1g25/1_synth.v", "build/cde_slice_1g25_eco2/1_synth.v"]
+
+[[fault]]
+name = "eco2_spare_used_drives_nothing"
+build = "cp build/cde_slice_1g25/6_final.def build/cde_slice_1g25_eco2/eco_final.def"
+command = "python3 checks/spares.py build/cde_slice_1g25_eco2/eco_final.def --used build/cde_slice_1g25_eco2/change_resolved.txt"
+says = "drives nothing"
+needs = ["build/cde_slice_1g25/6_final.def", "build/cde_slice_1g25_eco2/eco_final.def", "build/cde_slice_1g25_eco2/change_resolved.txt"]
+release = true
+
+[[fault]]
+name = "eco2_scan_chains_flop_not_named"
+build = "sed -i '/register=u_oro.read_sat/d' build/cde_slice_1g25_eco2/change_resolved.txt"
+command = "python3 checks/scan_chains.py build/cde_slice_1g25_eco2/eco_final.def --used build/cde_slice_1g25_eco2/change_resolved.txt"
+says = "flops are on no chain"
+needs = ["build/cde_slice_1g25_eco2/eco_final.def", "build/cde_slice_1g25_eco2/change_resolved.txt"]
+release = true
+
+[[fault]]
+name = "eco2_equivalence_one_gate"
+build = '''sed -i '0,/^ AND2x2_ASAP7_75t_\(R\|L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' build/cde_slice_1g25_eco2/eco_final.v'''
+command = "make eco2-equiv-layout"
+says = "FAIL: not equivalent"
+needs = ["build/cde_slice_1g25_eco2/eco_final.v", "build/cde_slice_1g25_eco2/1_synth.v"]
+release = true
+
+[[fault]]
+name = "eco2_clock_tree_slow_leaf"
+build = "python3 tests/faults/spef_fault.py build/cde_slice_1g25_eco2/eco_final.spef clknet_leaf_0_clk_core"
+command = "CDE_CORE_PERIOD_PS=800 CHECK_DEF=build/cde_slice_1g25_eco2/eco_final.def CHECK_SPEF=build/cde_slice_1g25_eco2/eco_final.spef openroad -no_init -exit checks/clock_tree.tcl"
+says = "fail: clk_core skew"
+needs = ["build/cde_slice_1g25_eco2/eco_final.def", "build/cde_slice_1g25_eco2/eco_final.spef"]
+release = true
+
+[[fault]]
+name = "eco2_floorplan_signal_on_m8"
+build = "python3 tests/faults/def_fault.py wire-m8 build/cde_slice_1g25_eco2/eco_final.def"
+command = "python3 checks/floorplan.py --floorplan build/cde_slice_1g25/2_floorplan.def --placed build/cde_slice_1g25_eco2/eco_final.def --settings flow/settings.tcl --utilization 53 62"
+says = "signal nets are routed above M7"
+needs = ["build/cde_slice_1g25/2_floorplan.def", "build/cde_slice_1g25_eco2/eco_final.def"]
+release = true

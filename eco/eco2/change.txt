@@ -10,17 +10,17 @@
 # ---- u_sum: a kept sample of the word saturates (word_sat), gathered over the block
 # lanes 0 and 3: kept and above 127, from the complement nets that the saturation already has
 gate s_o0    NAND2 A=u_sum._0207_ B=u_sum._0192_ Y=eco2_over_l0 at=sum0
-gate s_o3    NAND2 A=u_sum._0285_ B=u_sum._0271_ Y=eco2_over_l3 at=oro0
+gate s_o3    NAND2 A=u_sum._0285_ B=u_sum._0271_ Y=eco2_over_l3 at=td2
 # lanes 0 and 3: kept and below -128 = (kept and sign) and (a clear bit of 14 to 19, or not kept)
 gate s_u0    AO22  A1=u_sum._0218_ A2=u_sum._0209_ B1=u_sum._0203_ B2=u_sum._0194_ Y=eco2_under_l0 at=sum0
-gate s_u3    AO22  A1=u_sum._0296_ A2=u_sum._0287_ B1=u_sum._0282_ B2=u_sum._0273_ Y=eco2_under_l3 at=oro0
+gate s_u3    AO22  A1=u_sum._0296_ A2=u_sum._0287_ B1=u_sum._0282_ B2=u_sum._0273_ Y=eco2_under_l3 at=td2
 # lanes 1 and 2, always kept: above 127 from complement nets, below -128 as they are
 gate s_o1    NAND2 A=u_sum._0235_ B=u_sum._0223_ Y=eco2_over_l1 at=sum0
 gate s_o2    NAND2 A=u_sum._0259_ B=u_sum._0247_ Y=eco2_over_l2 at=sum0
 # the OR of the ten: pairs by NOR2, then NAND2, NOR2, NAND2. Lane 3's pair, whose over-range net comes
 # last (an AO331 with eight loads, south of the unit), enters at the last gate, beside the others
 gate s_n1    NOR2  A=eco2_over_l0 B=eco2_under_l0 Y=eco2_sat_n1 at=sum0
-gate s_n2    NOR2  A=eco2_over_l3 B=eco2_under_l3 Y=eco2_sat_n2 at=oro0
+gate s_n2    NOR2  A=eco2_over_l3 B=eco2_under_l3 Y=eco2_sat_n2 at=td2
 gate s_n3    NOR2  A=eco2_over_l1 B=eco2_over_l2 Y=eco2_sat_n3 at=sum0
 gate s_n4    NOR2  A=u_sum._0233_ B=u_sum._0221_ Y=eco2_sat_n4 at=sum0
 gate s_n5    NOR2  A=u_sum._0257_ B=u_sum._0245_ Y=eco2_sat_n5 at=ifft2,td2
@@ -31,7 +31,7 @@ gate s_ws    NAND2 A=eco2_sat_nab B=eco2_sat_n2 Y=eco2_word_sat at=ifft2,td2,sum
 # block_sat <= word_sat | (block_sat & ~add_first); u_sum._0184_ is ~add_first
 gate f_block SDFH   D=eco2_block_d CLK=@clk_core QN=eco2_block_qn register=u_sum.block_sat at=sum0
 gate s_bq    INV    A=eco2_block_qn Y=eco2_block at=sum0
-gate s_bd    AO22   A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=u_sum._0184_ Y=eco2_block_d at=ifft2,sum0
+gate s_bd    AO22   A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=u_sum._0184_ Y=eco2_block_d at=ifft2
 # o_block_sat = word_sat | block_sat
 gate s_bo    AO22   A1=eco2_word_sat A2=eco2_word_sat B1=eco2_block B2=eco2_block Y=eco2_block_sat at=sum0
 
@@ -49,15 +49,15 @@ gate o_en    INV    A=u_oro._0525_ Y=eco2_take_flag at=sum0,td2
 gate f_pend  SDFH   D=eco2_pend_d CLK=@clk_core QN=eco2_pend_qn register=u_oro.pend_sat at=sum0
 gate o_pq    INV    A=eco2_pend_qn Y=eco2_pend at=sum0
 gate o_pd    AO22   A1=eco2_take_flag A2=eco2_block_sat B1=u_oro._0525_ B2=eco2_pend Y=eco2_pend_d at=sum0
-gate f_read  SDFH   D=eco2_read_d CLK=@clk_core QN=eco2_read_qn register=u_oro.read_sat at=oro0
-gate o_rq    INV   A=eco2_read_qn Y=eco2_read at=oro0
-gate o_ns    INV   A=eco2_start Y=eco2_no_start at=oro0,ifft4
-gate o_rd    AO22  A1=eco2_start A2=eco2_pend B1=eco2_no_start B2=eco2_read Y=eco2_read_d at=oro0
+gate f_read  SDFH   D=eco2_read_d CLK=@clk_core QN=eco2_read_qn register=u_oro.read_sat at=td2
+gate o_rq    INV   A=eco2_read_qn Y=eco2_read at=td2
+gate o_ns    INV   A=eco2_start Y=eco2_no_start at=td2
+gate o_rd    AO22  A1=eco2_start A2=eco2_pend B1=eco2_no_start B2=eco2_read Y=eco2_read_d at=td2
 # o_sat_event = out_valid & ~send & read_sat; send = landing_valid & ~landing_first. u_oro._0459_ is the QN
 # of landing_valid, u_oro._0534_ landing_first, net3711 out_valid (the out_valid register's QN net reaches M6;
 # net3711 drives the port's buffer, so the AND sits by it, which costs the port some of its output margin)
-gate o_send  NOR2  A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send at=oro0,ifft4
-gate o_nsr   NOR2  A=eco2_send B=eco2_read_qn Y=eco2_last_read at=oro0,ifft4
+gate o_send  NOR2  A=u_oro._0459_ B=u_oro._0534_ Y=eco2_send at=ifft4
+gate o_nsr   NOR2  A=eco2_send B=eco2_read_qn Y=eco2_last_read at=ifft4
 gate o_ev    AO22  A1=net3711 A2=eco2_last_read Y=eco2_sat_event at=ifft6,ifft4
 
 # ---- u_ctrl: core_err[2] <= ~rst & ((core_err[2] & ~(clear_rise & mask[2])) | event)

@@ -22,8 +22,20 @@ global_route -start_incremental
 puts "wires taken up: [take_up_wires $cut] of [llength $cut] nets that lost a pin; [llength $nets] nets touched"
 global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
 
-# The detailed router holds to the change's top metal too; it would route anew every net with a wire above
-# it, so every net that the change does not touch is kept from it
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the detailed router keeps the touched nets on metal 2 to the change's top metal too (metal 1 reaches the pins); with a lower top layer
+# for the whole design it would route anew every net that has a wire above it
+set held {}
+foreach name $nets {
+  set found [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $found] != 1} {
+    error "the timer finds [llength $found] nets named $name"
+  }
+  lappend held $found
+}
+set_net_routing -layers $eco2_layers $held
+# and the nets that the change does not touch are kept from it, so that none is moved aside onto other layers
 set touched_nets [dict create]
 foreach name $nets {
   dict set touched_nets $name 1
@@ -36,11 +48,10 @@ foreach net [$block getNets] {
   }
 }
 puts "nets kept from the router: [llength $kept]"
-detailed_route -output_drc $reports/8_2_route_drc.rpt -verbose 1 -top_routing_layer M$eco2_top_metal
+detailed_route -output_drc $reports/8_2_route_drc.rpt -verbose 1
 foreach net $kept {
   $net setDoNotTouch 0
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_connect
 drt::check_drc -output_file $reports/8_2_route_check.rpt
