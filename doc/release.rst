@@ -2,6 +2,50 @@
 cde_slice releases
 ==================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0, the 1.25 GHz grade, with an output saturation
+flag: ``STATUS`` bit 8, ``ERR_SAT``, set by an output block that the slice
+drives with a saturated sample, cleared by ``ERR_CLEAR`` bit 8 under the
+rules of ``ERR_ABORT`` and ``ERR_STRAY``; ``ID`` reads revision 2. Data,
+latency, throughput and every other register are release 2.0's. The
+1.125 GHz releases do not take it.
+
+It is a change in metal on release 2.0's final layout: 71 spare cells
+rewired and 7 flop pins moved, no cell added, removed, moved or resized.
+Metals 1 to 7 and vias 1 to 6 change; vias 7 and 8, metals 8 and 9 and every
+layer below metal 1 are release 2.0's, so release 2.0's base masks serve
+it. Die, pins, pin order and the register files' places are release 2.0's.
+
+Sign-off
+--------
+
+``signoff/cde_slice_1g25_eco2.toml`` includes the grade's locked limits and
+holds the change to release 2.0's final layout with ``[frozen]`` (base
+layers, ports, pins, pin order, outline, and the shapes on vias 7 and 8 and
+metals 8 and 9). Its verdicts and figures are in the README (Release 2.1)
+and run record 16.
+
+Contents
+--------
+
+``make handoff-eco2`` gathers release 2.1's views in
+``build/cde_slice_1g25_eco2/handoff`` with its ``MANIFEST``: GDS, LEF,
+netlist, Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt mix,
+the leakage of release 2.0's and 2.1's layouts, and the change's lists:
+``change_resolved.txt`` (each gate, its spare and its nets),
+``changed_cells.txt`` and ``compare.txt`` (cells and nets changed against
+release 2.0).
+
+What differs from release 2.0:
+
+- ``STATUS`` bit 8 and ``ERR_CLEAR`` bit 8 (``ERR_SAT``), ``ID`` revision 2;
+- 7 spare flops clocked and 64 spare gates in use, off the scan chains
+  (integration notes, Release 2.1);
+- the change's path into ``pend_sat`` is now the worst setup path at SS,
+  and ``out_valid``'s output margin is smaller (README).
+
 Release 2.0
 ===========
 

@@ -37,6 +37,25 @@ cde_slice_1g25,synth_cells,44686
 cde_slice_1g25,throughput_vs_taps,48
 cde_slice_1g25,timed_endpoints,40106
 cde_slice_1g25,wire_length_um,224878
+cde_slice_1g25_eco2,bench_edge_taps,4
+cde_slice_1g25_eco2,bench_latency_cycles,115
+cde_slice_1g25_eco2,bench_samples_per_block,44
+cde_slice_1g25_eco2,bench_traffic_end_ns,1742
+cde_slice_1g25_eco2,bench_traffic_start_ns,1231
+cde_slice_1g25_eco2,cell_area_um2,8193.33
+cde_slice_1g25_eco2,core_area_um2,15808.2
+cde_slice_1g25_eco2,die_area_um2,16998.7
+cde_slice_1g25_eco2,excepted_endpoints,336
+cde_slice_1g25_eco2,exceptions,14
+cde_slice_1g25_eco2,hold_slack_ns,0.007955
+cde_slice_1g25_eco2,max_delays_ns,0.8
+cde_slice_1g25_eco2,period_ns,0.8
+cde_slice_1g25_eco2,power_mw,88.1234
+cde_slice_1g25_eco2,setup_slack_ns,0.013123
+cde_slice_1g25_eco2,synth_cells,44706
+cde_slice_1g25_eco2,throughput_vs_taps,48
+cde_slice_1g25_eco2,timed_endpoints,40120
+cde_slice_1g25_eco2,wire_length_um,226948
 cde_slice_eco1,bench_edge_taps,4
 cde_slice_eco1,bench_latency_cycles,115
 cde_slice_eco1,bench_samples_per_block,44

@@ -10,7 +10,8 @@ slice is hardened flat on ASAP7 at 1.125 GHz with five two-port register
 files.
 
 A second speed grade, release 2.0, runs clk_core at 1.25 GHz in the same
-outline and pins.
+outline and pins. Release 2.1 adds an output saturation flag to it
+(`STATUS` bit 8, `ERR_SAT`) as a metal-only change with its spare cells.
 
 ![cde_slice at 1.25 GHz, routed](doc/img/cde_slice_1g25_final.png)
 
@@ -19,6 +20,78 @@ stand in a row above the south port strip, and the coefficient file sits on
 the north edge between the FFT (west half) and the IFFT (east half), as in
 release 1.0. Releases 1.0 and 1.1's layouts, their placement and the
 congestion maps are in `doc/img/`.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with `ERR_SAT`: `STATUS` bit 8, set by an output
+block that the slice drives with a saturated sample (its rounded sum above
+127 or below -128), cleared by `ERR_CLEAR` bit 8 under the rules of
+`ERR_ABORT` and `ERR_STRAY`, and `ID` revision 2 (interface, Output
+saturation). Data, latency (115 cycles), throughput and every other
+register stay as in release 2.0. The 1.125 GHz releases do not take it.
+
+It is a change in metal on release 2.0's final layout: 71 of the 480 spare
+cells rewired and 7 flop pins moved; no cell added, removed, moved or
+resized, fill included, so the masks below metal 1 are reused. `eco2.mk`
+makes it: release 1.1's patches and `eco/eco2/rtl.patch` and `tb.patch`
+applied to a copy; the copy synthesized by units with release 2.0's port
+times, in which every unit but `u_sum`, `u_oro`, `u_ctrl` and `u_cfg` comes
+out cell for cell as in release 2.0; the change of `eco/eco2/change.txt`
+drawn on release 2.0's database, which `make eco2-start-check` holds to
+`eco/release_2.0.manifest` (`flow/eco2`: spare assignment, rewiring,
+routing of the touched nets, extraction). Run record 16 has the attempts
+and the figures.
+
+{SIGNOFF_PARAGRAPH}
+
+| figure | release 2.0 | release 2.1 | source |
+|---|---|---|---|
+{FIGURE_ROWS}
+
+Masks. The change's own wires lie on metal 1 to 4, but the detailed router
+moved three neighbouring nets and one touched net onto metal 5 to 7 at five
+places, so metals 1 to 7 and vias 1 to 6 change; vias 7 and 8, metals 8 and
+9 and the base layers are release 2.0's (`[frozen]` in
+`signoff/cde_slice_1g25_eco2.toml`). The integration notes give them.
+
+Closed for release 2.1:
+- the function and its bench: the model gives each block's saturation; the
+  patched bench judges every `STATUS` read's bit 8 against the events, with
+  a run `err_sat` (blocks that saturate and blocks that do not, saturation
+  in discarded samples only, the clear in the event's own cycle, clears in
+  traffic, a reset of each clock alone with the flag set, `ID` 0xCE24);
+  the sign-off's bench, coverage (lines 100%, branches 99.5%) and mutants
+  pass; `make test-eco2-mutants` kills 50 of the 51 mutants of the new
+  lines, the 51st argued equivalent (a dropped block's record loading
+  `pend_sat`, which no read uses);
+- the review M-1 to M-14 in `doc/design_review.rst`, each with its fix and
+  run;
+- equivalence: the sign-off's `equiv` decides every register of the ECO's
+  netlist against the synthesis by units of the patched RTL; eqcheck proves
+  the synthesis equal to the RTL and the layout's netlist equal to the
+  synthesis register by register (`make eco2-equiv`);
+- the metal-only rule and the boundary, by the sign-off's `[frozen]` check
+  started at release 2.0's final layout;
+- the crossing of `core_err[2]` through a two-flop synchronizer and the
+  third clear-mask bit in the qualified crossing, named by their spare
+  instances in the configuration.
+
+Open for release 2.1:
+{OPEN_LIST}
+
+Known weaknesses of release 2.1, none of them a failing check:
+- setup at SS on the change's path into `pend_sat` ends +5.8 ps from the
+  period on the flow's extraction: 7 spare gates after the saturation
+  logic, and that flop's leaf arrives 38 ps before the launch's;
+- `out_valid`'s output slack falls, since the event reads the net that
+  drives its port buffer (its register's own output net reaches metal 6);
+- the 7 spare flops stay off every scan chain, so the scan test reaches no
+  fault in them or in the saturation OR behind them (integration notes);
+- the taps were found by random simulation (`flow/eco2/taps.py`) and the
+  change screened the same way before layout; the proofs are the
+  equivalence checks of the finished layout;
+- the pend flag can be loaded from a dropped block's record, which no read
+  then uses (the one surviving mutant).
 
 ## Release 2.0
 
@@ -129,6 +202,8 @@ Known weaknesses of release 2.0, none of them a failing check:
 - `checks/synth_units.py` compares units by cell names and connections; a
   renumbering of the top's nets alone would make it fail where the units
   are the same. `synth_borders.txt` is written but no run reads it back.
+  (Release 2.1 mends both: the check names the top's unnamed nets by their
+  drivers with `--lef`, and release 2.1's synthesis reads the borders.)
 
 The bench, coverage and mutants of the grade's RTL and bench are those of
 release 1.1: `make test-signoff-eco` runs them in CI on the same patched
@@ -458,8 +533,13 @@ sign-off's lock and design checks on its configuration, its flow through
 global placement with the floorplan and scan checks, the equivalence proof
 of that netlist and `--early` on its placed layout. The grade's RTL and
 bench are release 1.1's patched copy, whose bench, coverage and mutants
-the ECO's step already runs, so CI does not run them twice. CI took 17
-minutes 33 seconds on a clean clone of 58a3f62 (run record 15).
+the ECO's step already runs, so CI does not run them twice; for the same
+reason the grade's lock and design run is left out, since release 1.1's
+configuration runs them with its bench, coverage and mutants on the same
+RTL and bench. For release 2.1 it adds the sign-off's lock and design
+checks on its configuration (`make test-signoff-eco2`) and its patched
+bench with the mutants of the new lines (`make test-eco2`: the vectors
+against their generator, every bench run, then each mutant). {CI_FIGURE}
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
@@ -471,8 +551,12 @@ the sign-off of `signoff/cde_slice_eco1.toml` and the own scripts on the
 ECO's layout (`make eco-own-checks`). Last it builds the 1.25 GHz grade
 from its patched copy to GDS (about 6 minutes) and its views, signs off
 `signoff/cde_slice_1g25.toml` and runs the own scripts and the spare-cell
-check on its layout (`make grade-signoff`; `make signoff-release` and
-`make eco-signoff` do the other two alone).
+check on its layout (`make grade-signoff`). Last, release 2.1: the start
+held to release 2.0's checksums, the patched copy and its synthesis, the
+change in metal on release 2.0's database (about 3 minutes), its GDS and
+views, the sign-off of `signoff/cde_slice_1g25_eco2.toml` and the own
+scripts on its layout (`make eco2-signoff`; `make signoff-release`, `make
+eco-signoff` and `make grade-signoff` do the others alone).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars instead. `make handoff`
 writes the grade's views, runs their two checks and gathers the hand-off
@@ -487,7 +571,14 @@ grade-leakage`, `make grade-picture`, `make grade-synth-trial`, `make
 grade-units-slack`, `make test-meta-grade`. ECO targets: `make eco-src`, `make eco-synth`,
 `make eco-start-check`, `make eco-layout`, `make eco-gds`, `make
 eco-views`, `make eco-equiv`, `make eco-own-checks`, `make eco-signoff`,
-`make eco-picture`.
+`make eco-picture`. Release 2.1 targets: `make eco2-src`, `make
+eco2-synth`, `make eco2-synth-units`, `make eco2-start-check`, `make
+eco2-assign`, `make eco2-check`, `make eco2-layout`, `make eco2-gds`, `make
+eco2-views`, `make eco2-equiv`, `make eco2-own-checks`, `make
+eco2-signoff`, `make eco2-leakage`, `make eco2-picture`, `make
+handoff-eco2`, `make test-eco2`, `make test-eco2-bench`, `make
+test-eco2-bench-edge2`, `make test-eco2-meta`, `make test-eco2-mutants`,
+`make test-eco2-mutants-weak` (seen to fail).
 Other targets: `make synth`, `make place`, `make gds`, `make views`, `make
 views-qa`, `make handoff-sdc-qa`, `make leakage`, `make margin`, `make
 picture`, `make test-gating`, `make test-meta`, `make
@@ -507,17 +598,17 @@ and Python 3.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register files' pins |
 | `tb/` | the top-level bench |
-| `tests/` | vector generator, vectors (`tests/cases/`, generated), unit benches, scan, reset and clock-gating checks, the metastable synchronizer models (`tests/meta/`), the faults planted in the sign-off (`tests/faults/`) |
+| `tests/` | vector generators, vectors (`tests/cases/`, and release 2.1's `tests/cases_sat/`, generated), release 2.1's bench runner and mutation script (`tests/eco2/`), unit benches, scan, reset and clock-gating checks, the metastable synchronizer models (`tests/meta/`), the faults planted in the sign-off (`tests/faults/`) |
 | `model/` | the bit-exact reference model and its self-tests |
 | `constraints/` | one SDC per mode |
-| `flow/` | the layout's Tcl library; `flow/eco/` the ECO stage |
+| `flow/` | the layout's Tcl library; `flow/eco/` release 1.1's ECO stage; `flow/eco2/` release 2.1's change in metal (taps, spare assignment, screen, rewiring, routing) |
 | `tools/` | the tool layer: commands, options, synthesis script |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 2.0 (the 1.25 GHz grade), locked limits, pending list |
-| `eco/` | release 1.1's patches, changed endpoints, design description and frozen exceptions; release 1.0's checksums |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0 (the 1.25 GHz grade) and 2.1, locked limits, pending list |
+| `eco/` | release 1.1's patches, changed endpoints, design description and frozen exceptions; release 2.1's patches, change in spare cells and design description (`eco/eco2/`); releases 1.0's and 2.0's checksums |
 | `grade/` | the 1.25 GHz grade's design description and flow settings (`grade.mk` builds it) |
 | `doc/` | specification, interface, integration notes, design review, release note, pictures |
 | `runs/` | run table, sign-off figures and run records |
 
 The pictures in `doc/img/` are made by `make picture` (`make eco-picture`
-for release 1.1's, `make grade-picture` for the grade's) and scaled to 900 pixels wide with ImageMagick.
+for release 1.1's, `make grade-picture` for the grade's, `make eco2-picture` for release 2.1's) and scaled to 900 pixels wide with ImageMagick.
