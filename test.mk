@@ -90,6 +90,6 @@ own-checks-layout: $(SIGNED).gds
 	python3 checks/utilization.py $(FLOORPLAN_DEF) $(UTILIZATION_ARGS)
 	python3 checks/vt_mix.py $(SIGNED).def
 	python3 checks/scan_chains.py $(SIGNED).def $(SCAN_CHAINS_ARGS)
-	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl $(FLOORPLAN_ARGS)
+	python3 checks/floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED).def --settings flow/settings.tcl $(FLOORPLAN_ARGS) $(SCAN_CHAINS_ARGS)
 	CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef openroad -no_init -exit checks/clock_tree.tcl
 	$(MAKE) views-qa

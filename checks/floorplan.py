@@ -282,6 +282,7 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         default=(utilization.TARGET_LOW, utilization.TARGET_HIGH), help="utilization window in percent")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cells and register files)")
+    parser.add_argument("--used", help="the resolved change of a metal-only ECO, whose spare flops stay off the chains")
     args = parser.parse_args()
 
     masters, sites = design_db.read_lef(args.lef or design_db.default_lef_files())
@@ -293,7 +294,7 @@ def main():
     boxes = check_macros(placed, masters, failures)
     check_keepouts(placed, masters, settings, boxes, failures)
     check_pins(placed, failures)
-    failures += scan_chains.evaluate(placed, masters)
+    failures += scan_chains.evaluate(placed, masters, scan_chains.read_used(args.used) if args.used else None)
     check_layers(placed, failures)
     design_db.finish("floorplan", failures)
 

@@ -206,6 +206,18 @@ def evaluate(design, masters, used=None):
     return failures
 
 
+def read_used(path):
+    """spare flop -> the change's register, from the resolved change of a metal-only ECO"""
+    used = {}
+    for line in open(path):
+        words = line.split("#", 1)[0].split()
+        if len(words) >= 4 and words[0] == "gate" and words[2] == "SDFH":
+            used[words[3]] = words[1]
+    if not used:
+        raise design_db.ParseError(f"{path}: no register in the change")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a stitched DEF, traced from scan_in to scan_out through buffers and inverters")
     parser.add_argument("def_file", help="a DEF after the chains are stitched")
@@ -215,16 +227,7 @@ def main():
 
     masters, _ = design_db.read_lef(args.lef or design_db.default_lef_files())
     design = design_db.read_def(args.def_file)
-    used = None
-    if args.used:
-        used = {}
-        for line in open(args.used):
-            words = line.split("#", 1)[0].split()
-            if len(words) >= 4 and words[0] == "gate" and words[2] == "SDFH":
-                used[words[3]] = words[1]
-        if not used:
-            raise design_db.ParseError(f"{args.used}: no register in the change")
-    design_db.finish("scan_chains", evaluate(design, masters, used))
+    design_db.finish("scan_chains", evaluate(design, masters, read_used(args.used) if args.used else None))
 
 
 if __name__ == "__main__":
