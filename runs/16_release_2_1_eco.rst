@@ -146,3 +146,67 @@ Equivalence
 patched RTL, and the layout's netlist equal to the patched synthesis
 register by register ("EQUIVALENT (exit 0) ... mode strict, register by
 register").
+
+Sign-off
+========
+
+``signoff run signoff/cde_slice_1g25_eco2.toml -j 6 --record`` in the
+working build (layout as drawn at ec34e9a, 37 min beside other runs):
+SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not
+applicable (the record's figures were written to ``runs/signoff.csv``).
+Excerpts::
+
+    PASS  frozen       9 of 9 items passed   base_layers, ports, pins, pin_order,
+                                             outline, V7, M8, V8, M9: 0 changes;
+                                             cells added 0, removed 0, resized 0,
+                                             moved 0, nets rerouted 173
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed setup/func/SS 0.013123 ns (u_td to u_sum),
+                                             output_setup/func/SS 0.076939 ns,
+                                             hold/func/FF 0.008 ns
+    PASS  clocks       16 of 16 items passed port_skew/func/SS/clk_cfg 0.010541 ns at
+                                             spare_cmul1_18/CLK (at most 0.25)
+    PASS  power        88.12 mW on the workload at TT (release 2.0 88.10 mW)
+    PASS  ir           drop 2.3434 % VDD, 2.2834 % VSS (at most 3)
+    PASS  drc          3 of 3 items, 28969 stock markers, 36 of 180 windows
+    PASS  bench        15 of 15 items;  coverage 3 of 3;  mutants 2 of 2
+    SIGNOFF PASS cde_slice_1g25_eco2: 30 passed
+
+The sign-off's worst setup at SS is an existing path (+13.1 ps, release 2.0
++13.6 ps), so on its extraction the change's path into ``pend_sat`` has more
+than that; on the flow's extraction it is the worst, +5.8 ps.
+
+Own checks
+==========
+
+``make eco2-own-checks`` on the same build: eqcheck, the patched synthesis
+equal to the patched RTL and the layout's netlist equal to the synthesis
+register by register; ``checks/synth_units.py`` (every unit but the four
+identical); the scan flush with the change's flops named (``SCAN_USED``);
+the four-state reset check on the patched RTL and the ECO's netlist (``ID``
+word 0xCE24 read); utilization; Vt mix (87.33 / 8.57 / 4.10%, no cell
+changed); scan chains and floorplan with ``--used`` (7 flops off the
+chains by the change, chains 1,366 to 1,367 and 199); the clock tree
+(clk_core 307.0 to 336.3 ps, spread 29.3 ps against 40.0 ps; clk_cfg
+registers 218.0 to 231.6 ps); the views; the hand-off SDCs against the
+project's constraints; spares with ``--used`` (71 used, 409 left).
+
+The new checks seen to fail: ``checks/spares.py --used`` on release 2.0's
+DEF ("spare_td2_8, used as c_in, drives nothing"; the resolution of that
+day), ``checks/scan_chains.py`` before ``--used`` ("7 flops are on no
+chain"), ``checks/synth_units.py`` and ``flow/eco2/check.py`` as above, and
+the configuration's seven planted faults (``eco2_*``).
+
+DRC windows
+===========
+
+Release 2.0's layout: ``signoff run signoff/cde_slice_1g25.toml --only drc
+--seed N`` for N = 1 to 36 and the draw without a seed, each passing (3 of
+3 items, 25,865 to 29,191 stock markers), covered 175 of the 180 windows
+(``tools/drc_windows.py``). The five never drawn, x10y1, x10y6, x10y7,
+x15y1 and x15y2, lie over register files; the last 20 draws added 5
+windows. Release 2.1's layout: the sign-off's draw (36 windows) and the
+draws of ``signoff run signoff/cde_slice_1g25_eco2.toml --only drc --seed
+N`` listed below.

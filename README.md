@@ -42,11 +42,35 @@ drawn on release 2.0's database, which `make eco2-start-check` holds to
 routing of the touched nets, extraction). Run record 16 has the attempts
 and the figures.
 
-{SIGNOFF_PARAGRAPH}
+Signed off in the working build at commit 4c08d1c (layout files as drawn
+at ec34e9a; run record 16): SIGNOFF PASS on
+`signoff/cde_slice_1g25_eco2.toml`, 30 checks, its figures recorded in
+`runs/signoff.csv`; `[frozen]` finds 0 changes to the base layers, ports,
+pins, pin order, outline and the shapes on vias 7 and 8 and metals 8 and 9;
+the sign-off's equiv decides every register against the synthesis by units
+of the patched RTL. The own scripts on its layout pass (`make
+eco2-own-checks`, run record 16). The clean-checkout run of `make signoff`
+and the release run are reported in run record 16 and below.
 
 | figure | release 2.0 | release 2.1 | source |
 |---|---|---|---|
-{FIGURE_ROWS}
+| setup at SS, TT, FF, functional | +13.6, +182.7, +238.9 ps | +13.1, +233.3, +281.0 ps | sign-off slack |
+| hold at FF, SS, TT, functional | +8.0, +29.0, +18.2 ps | +8.0, +28.2, +18.2 ps | sign-off slack |
+| setup at SS, scan shift (10 ns) | +318.0 ps | +318.0 ps | sign-off slack |
+| `out_*` setup at SS | +77.3 ps | +76.9 ps | sign-off slack |
+| the change's path into `pend_sat`, setup at SS | | +5.8 ps (flow extraction) | `reports/timing_after.txt` |
+| power on the workload at TT | 88.1 mW | 88.12 mW | sign-off power |
+| static drop, VDD and VSS | 2.34%, 2.28% | 2.34%, 2.28% | sign-off ir |
+| Vt mix final, RVT / LVT / SLVT | 87.33 / 8.57 / 4.10% | 87.33 / 8.57 / 4.10% (no cell changed) | `checks/vt_mix.py` |
+| leakage at TT, SS | 0.6764, 0.8928 mW | 0.6764, 0.8928 mW (the same cells; the report does not weigh input states) | `make eco2-leakage` |
+| wire length | 224,878 um | 226,948 um | sign-off record |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | sign-off frozen |
+| nets changed | | 173 rerouted (sign-off), 71 new | sign-off frozen, `reports/compare.txt` |
+| spare cells used, left | 0, 480 | 71 (7 SDFH, 14 AO22, 17 NAND2, 23 NOR2, 10 INV), 409 | `checks/spares.py --used` |
+| spare clusters used | | 12 of 24: sum0 14, fft7 13, fft5 9, td2 8, cmul0 7, ifft2 5, fft6 4, td0 4, ifft4 3, cmul1 2, fft2 1, td1 1 | `reports/assign.txt` |
+| masks that change | | metals 1 to 7, vias 1 to 6 | sign-off frozen |
+| clk_core spread over every sink at SS | 29.2 ps | 29.3 ps (limit 40.0 ps; insertion 307.0 to 336.3 ps) | `checks/clock_tree.tcl` |
+| DRC windows drawn | 175 of 180 (37 draws) | see run record 16 | `tools/drc_windows.py` |
 
 Masks. The change's own wires lie on metal 1 to 4, but the detailed router
 moved three neighbouring nets and one touched net onto metal 5 to 7 at five
@@ -77,7 +101,12 @@ Closed for release 2.1:
   instances in the configuration.
 
 Open for release 2.1:
-{OPEN_LIST}
+- DRC on every window: release 2.0's layout has had 175 of its 180 windows
+  drawn (37 draws, all passing; the 5 left lie over register files), and
+  release 2.1's fewer (run record 16); the drawing goes on;
+- the clean-checkout `make signoff` of all four releases, the release run
+  and the hand-off of release 2.1, as far as run record 16 reports them;
+- the pending list is empty: no item stands as a tool fault.
 
 Known weaknesses of release 2.1, none of them a failing check:
 - setup at SS on the change's path into `pend_sat` ends +5.8 ps from the
