@@ -210,3 +210,28 @@ x15y1 and x15y2, lie over register files; the last 20 draws added 5
 windows. Release 2.1's layout: the sign-off's draw (36 windows) and the
 draws of ``signoff run signoff/cde_slice_1g25_eco2.toml --only drc --seed
 N`` listed below.
+
+==========  =======  ===========  ==============  ===============
+draw        verdict  items        stock markers   windows covered
+==========  =======  ===========  ==============  ===============
+sign-off's  pass     3 of 3       28,969          36
+seed 1      pass     3 of 3       28,268          63
+seed 2      pass     3 of 3       28,991          84
+seed 3      pass     3 of 3       27,648          102
+seed 4      pass     3 of 3       28,376          112
+==========  =======  ===========  ==============  ===============
+
+The same seeds draw the same windows on both layouts (112 after seed 4 on
+each), so seeds 5 to 36 would bring release 2.1 to release 2.0's 175. They
+were not run here: 68 windows of release 2.1 are not yet drawn.
+
+Hand-off
+========
+
+``make handoff-eco2`` on the working build: views, their checks and the
+hand-off SDCs' check pass (shift FF setup within 2.9 ps of the sign-off's,
+hold within 1.5 ps), and ``build/cde_slice_1g25_eco2/handoff`` holds 16
+files with their ``MANIFEST``: the 13 of release 2.0's hand-off and the
+change's lists (``change_resolved.txt``, ``changed_cells.txt``,
+``compare.txt``). The manifest names commit 80f8375 with uncommitted
+changes (documents).

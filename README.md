@@ -70,7 +70,7 @@ and the release run are reported in run record 16 and below.
 | spare clusters used | | 12 of 24: sum0 14, fft7 13, fft5 9, td2 8, cmul0 7, ifft2 5, fft6 4, td0 4, ifft4 3, cmul1 2, fft2 1, td1 1 | `reports/assign.txt` |
 | masks that change | | metals 1 to 7, vias 1 to 6 | sign-off frozen |
 | clk_core spread over every sink at SS | 29.2 ps | 29.3 ps (limit 40.0 ps; insertion 307.0 to 336.3 ps) | `checks/clock_tree.tcl` |
-| DRC windows drawn | 175 of 180 (37 draws) | see run record 16 | `tools/drc_windows.py` |
+| DRC windows drawn | 175 of 180 (37 draws, all pass) | 112 of 180 (the sign-off's draw and seeds 1 to 4, all pass; the same seeds draw the same windows as on release 2.0) | `tools/drc_windows.py` |
 
 Masks. The change's own wires lie on metal 1 to 4, but the detailed router
 moved three neighbouring nets and one touched net onto metal 5 to 7 at five
@@ -103,7 +103,7 @@ Closed for release 2.1:
 Open for release 2.1:
 - DRC on every window: release 2.0's layout has had 175 of its 180 windows
   drawn (37 draws, all passing; the 5 left lie over register files), and
-  release 2.1's fewer (run record 16); the drawing goes on;
+  release 2.1's 112 (5 draws, all passing);
 - the clean-checkout `make signoff` of all four releases, the release run
   and the hand-off of release 2.1, as far as run record 16 reports them;
 - the pending list is empty: no item stands as a tool fault.
@@ -568,7 +568,12 @@ configuration runs them with its bench, coverage and mutants on the same
 RTL and bench. For release 2.1 it adds the sign-off's lock and design
 checks on its configuration (`make test-signoff-eco2`) and its patched
 bench with the mutants of the new lines (`make test-eco2`: the vectors
-against their generator, every bench run, then each mutant). {CI_FIGURE}
+against their generator, every bench run, then each mutant). On a clean clone of 4c08d1c with an empty HOME, beside a clean-checkout
+`make signoff` and a release run, CI ran every step green (run record 16);
+its time there is no guide. On release 2.0's clean run CI took 15 min 37 s
+(937 s); release 2.1 adds about 2 min 30 s (`make test-eco2`, measured
+alone) and 2 to 3 min of lock and design checks, and drops the grade's lock
+and design run (2 to 3 min).
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
