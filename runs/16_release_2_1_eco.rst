@@ -235,3 +235,22 @@ files with their ``MANIFEST``: the 13 of release 2.0's hand-off and the
 change's lists (``change_resolved.txt``, ``changed_cells.txt``,
 ``compare.txt``). The manifest names commit 80f8375 with uncommitted
 changes (documents).
+
+Runs not ended here
+===================
+
+- ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` on a clean clone
+  of ec34e9a with an empty build folder: release 1.0 rebuilt and SIGNOFF
+  PASS (28 passed); then still running release 1.1's sign-off. Not
+  recorded.
+- ``signoff run signoff/cde_slice_1g25_eco2.toml --release`` on the working
+  build: lock to drc passed (drc at 2,922 s); power, ir, faults and record
+  had not ended.
+
+CI
+==
+
+``.ci/run`` on a clean clone of 4c08d1c with an empty HOME, on the same
+machine as the two runs above and release 2.1's DRC draws: 19 passed, 0
+failed, 61 min wall, 113 min of CPU. ``make test-eco2`` alone took 2 min
+31 s when its runs were written.

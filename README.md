@@ -104,8 +104,13 @@ Open for release 2.1:
 - DRC on every window: release 2.0's layout has had 175 of its 180 windows
   drawn (37 draws, all passing; the 5 left lie over register files), and
   release 2.1's 112 (5 draws, all passing);
-- the clean-checkout `make signoff` of all four releases, the release run
-  and the hand-off of release 2.1, as far as run record 16 reports them;
+- the clean-checkout `make signoff` of all four releases: started on a clean
+  clone of ec34e9a (whose layout inputs are the release's), it had given
+  release 1.0 SIGNOFF PASS and was still on release 1.1 when this section
+  was written, so its result is not recorded;
+- `signoff run signoff/cde_slice_1g25_eco2.toml --release`: started on the
+  working build, it had passed every check up to drc when this section was
+  written, and had not ended;
 - the pending list is empty: no item stands as a tool fault.
 
 Known weaknesses of release 2.1, none of them a failing check:
@@ -569,8 +574,8 @@ RTL and bench. For release 2.1 it adds the sign-off's lock and design
 checks on its configuration (`make test-signoff-eco2`) and its patched
 bench with the mutants of the new lines (`make test-eco2`: the vectors
 against their generator, every bench run, then each mutant). On a clean clone of 4c08d1c with an empty HOME, beside a clean-checkout
-`make signoff` and a release run, CI ran every step green (run record 16);
-its time there is no guide. On release 2.0's clean run CI took 15 min 37 s
+`make signoff` and a release run on the same machine, CI passed 19 of 19
+steps in 61 min (113 min of CPU); that time is no guide. On release 2.0's clean run CI took 15 min 37 s
 (937 s); release 2.1 adds about 2 min 30 s (`make test-eco2`, measured
 alone) and 2 to 3 min of lock and design checks, and drops the grade's lock
 and design run (2 to 3 min).
