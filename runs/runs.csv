@@ -25,3 +25,6 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 15_1g25_grade first layout (flow; clock check 41.6 ps failed),final,10.0,0.0,10.2,0,0,,
 15_1g25_grade sink slew 30 ps (flow; clock check 29.2 ps),final,10.0,0.0,9.0,0,0,,52765
 15_1g25_grade clean run of 0f4760c (sign-off PASS),final,13.6,0.0,8.0,0,0,8193.3,52765
+16_release_2_1_eco first change (nearest spares; setup missed),final,-42.0,-42.0,9.1,0,0,8193.3,52765
+16_release_2_1_eco gates pinned by cluster (flow),final,8.5,0.0,9.1,0,0,8193.3,52765
+16_release_2_1_eco drawn change (flow; sign-off PASS at +13.1 ps),final,5.8,0.0,9.0,0,0,8193.3,52765
