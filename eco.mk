@@ -21,8 +21,9 @@ ECO_VARS = BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" SIGNED=$(ECO_SIGNED) FLOORPLAN_DE
 # the patched copy of the RTL and the bench, remade when a source or a patch changes
 $(ECO_SRC)/patched.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.sv tb/cde_slice_tb.sv $(ECO_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@# a temporary file of the shell's own, since CI's lanes may run this rule at the same time
+	@new=$@.new.$$$$; sha256sum rtl/*.sv tb/cde_slice_tb.sv $(ECO_PATCHES) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb

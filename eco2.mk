@@ -26,8 +26,9 @@ ECO2_VARS = BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" CDE_CORE_PERIOD_PS=$(GRADE_PER
 
 $(ECO2_SRC)/patched.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.sv tb/cde_slice_tb.sv $(ECO2_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@# a temporary file of the shell's own, since CI's lanes may run this rule at the same time
+	@new=$@.new.$$$$; sha256sum rtl/*.sv tb/cde_slice_tb.sv $(ECO2_PATCHES) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO2_SRC)/patched: $(ECO2_SRC)/patched.sha
 	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb

@@ -22,8 +22,9 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" CDE_CORE_PERIOD_PS=$(GRADE_
 # the patched copy of the RTL and the bench, remade when a source or a patch changes
 $(GRADE_SRC)/patched.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.sv tb/cde_slice_tb.sv $(GRADE_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@# a temporary file of the shell's own, since CI's lanes may run this rule at the same time
+	@new=$@.new.$$$$; sha256sum rtl/*.sv tb/cde_slice_tb.sv $(GRADE_PATCHES) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(GRADE_SRC)/patched: $(GRADE_SRC)/patched.sha
 	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb

@@ -2,18 +2,35 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-grade test-meta-release-reset early check-floorplan test-steps
+.PHONY: test test-model test-unit test-signoff test-bench-edge2 test-gating test-meta test-meta-release test-meta-eco test-meta-grade test-prep test-lanes test-meta-release-reset early check-floorplan test-steps
 
 # The grade's configuration (test-signoff-grade) is left out: its RTL and bench are release 1.1's, which
 # test-signoff-eco runs through lock, design, bench, coverage and mutants. Release 2.1 adds its lock and design
 # checks (test-signoff-eco2) and its patched bench with the mutants of its new lines (test-eco2).
-TEST_STEPS := test-model test-unit test-signoff test-signoff-eco test-bench-edge2 test-gating test-meta ci-place check-floorplan equiv scan-flush xcheck early \
-  grade-ci-place grade-check-floorplan grade-equiv grade-early test-signoff-eco2 test-eco2
+# CI (.ci/run) makes the patched copies first (TEST_PREP), then runs the lanes side by side, each lane's steps
+# one after another: steps that build the same files share a lane, and the longest steps lead their lanes.
+TEST_PREP := eco-src grade-src eco2-src
+TEST_LANE_1 := test-signoff-eco
+TEST_LANE_2 := test-signoff test-signoff-eco2
+TEST_LANE_3 := test-meta-release test-gating test-model
+TEST_LANE_4 := test-meta-eco test-bench-edge2
+TEST_LANE_5 := test-eco2 test-unit
+TEST_LANE_6 := ci-place check-floorplan equiv scan-flush xcheck early
+TEST_LANE_7 := grade-ci-place grade-check-floorplan grade-equiv grade-early
+TEST_LANES := 1 2 3 4 5 6 7
+TEST_STEPS := $(TEST_PREP) $(foreach lane,$(TEST_LANES),$(TEST_LANE_$(lane)))
 
 test: $(TEST_STEPS)
 
 test-steps:
 	@echo $(TEST_STEPS)
+
+test-prep:
+	@echo $(TEST_PREP)
+
+# one line a lane
+test-lanes:
+	@$(foreach lane,$(TEST_LANES),echo $(TEST_LANE_$(lane));)
 
 test-model:
 	python3 model/test_model.py
@@ -33,8 +50,13 @@ test-gating:
 
 # the bench with metastable synchronizers, which take two or three edges: release 1.0, and release 1.1's
 # patched copy with its reset synchronizers at two edges and then late as well
-test-meta: eco-src
+test-meta: test-meta-release test-meta-eco
+
+test-meta-release:
 	bash tests/meta/run.sh release
+
+# eco-reset runs the binary that eco builds
+test-meta-eco: eco-src
 	bash tests/meta/run.sh eco
 	bash tests/meta/run.sh eco-reset
 

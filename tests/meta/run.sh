@@ -49,6 +49,10 @@ seeds=(${META_SEEDS:-7 8 9})
 period_ns=${META_PERIOD_NS:-0.888889}
 build=${META_BUILD_DIR:-build/meta}/$target
 jobs=${META_JOBS:-4}
+# release and release-reset simulate the same sources, as do eco and eco-reset: one binary each, kept in a
+# folder named after the source and remade when the content of a file or the command changes
+case "$target" in release*) model=release ;; *) model=eco ;; esac
+obj=${META_BUILD_DIR:-build/meta}/obj-$model
 run_timeout=120
 total=$((${#seeds[@]} * ${#runs[@]}))
 
@@ -73,11 +77,20 @@ for file in "${files[@]}" "$source_dir/rtl/cde_sync2.sv" "$source_dir/rtl/cde_rs
   [ -f "$file" ] || fail_all "missing $file"
 done
 
-mkdir -p "$build"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique \
-    --top-module cde_slice_tb --Mdir "$build/obj" -j "$jobs" \
-    "${files[@]}" > "$build/build.log" 2>&1; then
-  fail_all "verilator failed, see $build/build.log"
+mkdir -p "$build" "$obj"
+# The C++ is compiled at -O0, which takes a third less time to build, and each run still ends in seconds.
+command=(verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique
+  --top-module cde_slice_tb --Mdir "$obj/obj" -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+  "${files[@]}")
+stamp=$({ echo "${command[*]}"; verilator --version; sha256sum "${files[@]}"; } | sha256sum)
+if [ -x "$obj/obj/Vcde_slice_tb" ] && [ "$(cat "$obj/stamp" 2>/dev/null)" = "$stamp" ]; then
+  echo "reusing $obj/obj/Vcde_slice_tb: same sources and command" > "$build/build.log"
+else
+  rm -f "$obj/stamp"
+  if ! "${command[@]}" > "$build/build.log" 2>&1; then
+    fail_all "verilator failed, see $build/build.log"
+  fi
+  echo "$stamp" > "$obj/stamp"
 fi
 
 passed=0
@@ -98,7 +111,7 @@ for seed in "${seeds[@]}"; do
   fi
   for run in "${runs[@]}"; do
     log=$build/${run}_$seed.log
-    timeout "$run_timeout" "$build/obj/Vcde_slice_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    timeout "$run_timeout" "$obj/obj/Vcde_slice_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
       +test="$run" +period_ns="$period_ns" +late_cycles="$late_cycles" "${plusargs[@]}" "${clock_plusargs[@]}" ${META_PLUSARGS:-} > "$log" 2>&1
     status=$?
 

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 edge_taps=${1:-2}
 seed=${2:-1}
-work=${CDE_SCRATCH:-/var/cache/cde_scratch/core}/smoke_e${edge_taps}_s${seed}
+work=${CDE_SCRATCH:-$root/build/unit}/smoke_e${edge_taps}_s${seed}
 mkdir -p "$work/vectors"
 
 # vectors from the model: three phases of blocks, gaps, dropped blocks and stray beats
