@@ -554,31 +554,43 @@ For release 1.0:
 
 ## Building and testing
 
-The test command is `make test`; CI (`.ci/run`) runs its steps one by one
-and counts them. It runs the model's self-tests, the unit benches, the
+The test command is `make test`; CI (`.ci/run`) runs its steps and counts
+them. It makes the three patched copies first, then runs seven lanes side by
+side (`make test-lanes` prints them, one line a lane), each lane's steps one
+after another; steps that build the same files share a lane, and every
+step's log is printed afterwards with its verdict and time. CI fails when the
+lanes and the preparation are not exactly the steps of `make test` (seen to
+fail with a step left out of the lanes), and when any step fails (seen with a
+step that does not exist). It runs the model's self-tests, the unit benches, the
 sign-off's lock, design, bench, coverage and mutants checks for release 1.0
 and for release 1.1's patched copy, the project's
 own bench at two edge taps, the clock-gating run at both edge-tap counts,
-the benches with metastable synchronizers (`make test-meta`),
-the flow through global placement with its checks, the equivalence proof of
-that netlist, the scan flush, the four-state reset check and `signoff run
---early` on the placed layout. For the 1.25 GHz grade it adds the
-sign-off's lock and design checks on its configuration, its flow through
-global placement with the floorplan and scan checks, the equivalence proof
-of that netlist and `--early` on its placed layout. The grade's RTL and
-bench are release 1.1's patched copy, whose bench, coverage and mutants
-the ECO's step already runs, so CI does not run them twice; for the same
-reason the grade's lock and design run is left out, since release 1.1's
-configuration runs them with its bench, coverage and mutants on the same
-RTL and bench. For release 2.1 it adds the sign-off's lock and design
-checks on its configuration (`make test-signoff-eco2`) and its patched
-bench with the mutants of the new lines (`make test-eco2`: the vectors
-against their generator, every bench run, then each mutant). On a clean clone of 4c08d1c with an empty HOME, beside a clean-checkout
-`make signoff` and a release run on the same machine, CI passed 19 of 19
-steps in 61 min (113 min of CPU); that time is no guide. On release 2.0's clean run CI took 15 min 37 s
-(937 s); release 2.1 adds about 2 min 30 s (`make test-eco2`, measured
-alone) and 2 to 3 min of lock and design checks, and drops the grade's lock
-and design run (2 to 3 min).
+the benches with metastable synchronizers (`make test-meta-release`, `make
+test-meta-eco`), the flow through global placement with its checks, the
+equivalence proof of that netlist, the scan flush, the four-state reset
+check and `signoff run --early` on the placed layout. For the 1.25 GHz grade
+it adds its flow through global placement with the floorplan and scan
+checks, the equivalence proof of that netlist and `--early` on its placed
+layout. The grade's RTL and bench are release 1.1's patched copy, whose
+bench, coverage and mutants the ECO's step already runs, so CI does not run
+them twice; for the same reason the grade's lock and design run (`make
+test-signoff-grade`) is left out, since release 1.1's configuration runs them
+with its bench, coverage and mutants on the same RTL and bench. For release
+2.1 it adds the sign-off's lock and design checks on its configuration
+(`make test-signoff-eco2`) and its patched bench with the mutants of the new
+lines (`make test-eco2`: the vectors against their generator, every bench
+run, then each mutant).
+
+CI's time: run one step after another, CI took 1952 s on f913e9b (over
+the 20 minutes that release 2.1 allows), and 2462 s
+here on a clean clone of f913e9b beside a clean-checkout `make signoff`
+(the metastable benches alone 640 s, three C++ builds). In lanes, with the
+metastable and edge-tap benches built at -O0 and eco-reset reusing eco's
+binary, `.ci/run` on a clean clone of b535e22 with an empty HOME passed 23
+of 23 steps in 792 s (13 min 12 s; 97 min of CPU), beside the same clean
+`make signoff` and DRC window probes; its longest lanes were release 1.1's
+sign-off bench and mutants (783 s) and release 2.1's mutants with the unit
+benches (790 s).
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
