@@ -666,7 +666,8 @@ The sign-off and the project's own checks leave these out:
   its 180 windows a run. Twenty-seven draws on that layout passed and
   covered 168 windows together, so 12 were never checked. Release 1.1's
   layout, the one handed off, passed in all 180 windows over 81 draws
-  (run record 14);
+  (run record 14). Release 2.0's layout passed in all 180 over 40 draws,
+  and release 2.1's in all 180 over 18 draws (run record 16);
 - metal fill and density, and timing with fill;
 - stuck-at test coverage, since no ATPG was run. Only the chains' shift
   is simulated;

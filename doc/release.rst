@@ -25,7 +25,13 @@ Sign-off
 holds the change to release 2.0's final layout with ``[frozen]`` (base
 layers, ports, pins, pin order, outline, and the shapes on vias 7 and 8 and
 metals 8 and 9). Its verdicts and figures are in the README (Release 2.1)
-and run record 16.
+and run record 16. ``make signoff`` on a clean checkout of f913e9b rebuilt
+releases 1.0, 1.1, 2.0 and 2.1 and gave SIGNOFF PASS on release 2.1's
+configuration, with every own script passing on its layout. ``signoff run
+signoff/cde_slice_1g25_eco2.toml --release`` gave SIGNOFF PASS (31 checks
+passed, faults 7 of 7, record 21 of 21, nothing pending, 21 min 12 s at 12
+cores). Every one of the die's 180 DRC windows has been drawn on release
+2.0's and on release 2.1's layouts, each draw passing.
 
 Contents
 --------

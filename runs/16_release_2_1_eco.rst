@@ -207,23 +207,65 @@ Release 2.0's layout: ``signoff run signoff/cde_slice_1g25.toml --only drc
 3 items, 25,865 to 29,191 stock markers), covered 175 of the 180 windows
 (``tools/drc_windows.py``). The five never drawn, x10y1, x10y6, x10y7,
 x15y1 and x15y2, lie over register files; the last 20 draws added 5
-windows. Release 2.1's layout: the sign-off's draw (36 windows) and the
-draws of ``signoff run signoff/cde_slice_1g25_eco2.toml --only drc --seed
-N`` listed below.
+windows. The same seeds draw the same windows on both layouts (112 after seed 4 on
+each). The drc check picks its 36 windows by the seed and not evenly: over
+release 2.0's 37 draws, windows were drawn 0 to 20 times, and those over
+the register files least. Which windows a seed draws shows in the clipped
+copies (``drc/window*.gds``) that the check writes before its deck runs:
+a draw of ``--seed N`` was started on release 2.1's layout, stopped once
+its 36 copies were written (about 2.5 minutes), and the copies placed by
+``tools/drc_windows.py``'s reader, for seeds 40 to 156. Of these, seeds 66
+(x10y1, x10y7), 69 (x10y6, x15y2) and 134 (x15y1) draw release 2.0's five
+windows left. Release 2.1's further seeds were chosen from release 2.0's
+draws and the stopped ones to cover its windows left, fewest draws first.
+Every draw below ran in full and passed (3 of 3 items).
 
-==========  =======  ===========  ==============  ===============
-draw        verdict  items        stock markers   windows covered
-==========  =======  ===========  ==============  ===============
-sign-off's  pass     3 of 3       28,969          36
-seed 1      pass     3 of 3       28,268          63
-seed 2      pass     3 of 3       28,991          84
-seed 3      pass     3 of 3       27,648          102
-seed 4      pass     3 of 3       28,376          112
-==========  =======  ===========  ==============  ===============
+Release 2.0, ``signoff run signoff/cde_slice_1g25.toml --only drc --seed
+N`` (folders ``build/signoff_drc_grade_N``):
 
-The same seeds draw the same windows on both layouts (112 after seed 4 on
-each), so seeds 5 to 36 would bring release 2.1 to release 2.0's 175. They
-were not run here: 68 windows of release 2.1 are not yet drawn.
+The draw without a seed and seeds 1 to 36, all passing with 25,865 to 29,191 stock markers, covered
+175 windows, as above. Then:
+
+========  =======  =============  ===========  =======
+draw      verdict  stock markers  new windows  covered
+========  =======  =============  ===========  =======
+seed 66   pass     28,044         2            177
+seed 69   pass     28,226         2            179
+seed 134  pass     26,504         1            180
+========  =======  =============  ===========  =======
+
+``tools/drc_windows.py`` on the 40 folders: covered 180 of 180 windows (20 x 9)
+in 40 draws; never drawn: none.
+
+Release 2.1, ``signoff run signoff/cde_slice_1g25_eco2.toml --only drc
+--seed N`` (folders ``build/signoff_drc_eco2_N``; the sign-off's own draw
+first):
+
+==========  =======  =============  ===========  =======
+draw        verdict  stock markers  new windows  covered
+==========  =======  =============  ===========  =======
+sign-off's  pass     28,969         36           36
+seed 1      pass     28,268         27           63
+seed 2      pass     28,991         21           84
+seed 3      pass     27,648         18           102
+seed 4      pass     28,376         10           112
+seed 5      pass     28,069         11           123
+seed 6      pass     25,912         13           136
+seed 66     pass     28,045         8            144
+seed 69     pass     28,226         6            150
+seed 113    pass     25,830         8            158
+seed 134    pass     26,505         3            161
+seed 102    pass     27,811         4            165
+seed 73     pass     29,205         4            169
+seed 35     pass     27,868         3            172
+seed 29     pass     27,719         3            175
+seed 28     pass     27,669         2            177
+seed 62     pass     27,428         2            179
+seed 17     pass     26,123         1            180
+==========  =======  =============  ===========  =======
+
+``tools/drc_windows.py`` on the 18 folders: covered 180 of 180 windows (20 x
+9) in 18 draws; never drawn: none.
 
 Hand-off
 ========
@@ -236,21 +278,133 @@ change's lists (``change_resolved.txt``, ``changed_cells.txt``,
 ``compare.txt``). The manifest names commit 80f8375 with uncommitted
 changes (documents).
 
-Runs not ended here
-===================
+``make handoff-eco2`` on the clean clone of f913e9b after its ``make
+signoff``: 16 files, views and hand-off SDC checks passing; its
+``MANIFEST`` is committed as ``runs/16_handoff_release_2_1.manifest``. It
+equals the working build's but for the GDS's checksum (record dates).
 
-- ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` on a clean clone
-  of ec34e9a with an empty build folder: release 1.0 rebuilt and SIGNOFF
-  PASS (28 passed); then still running release 1.1's sign-off. Not
-  recorded.
-- ``signoff run signoff/cde_slice_1g25_eco2.toml --release`` on the working
-  build: lock to drc passed (drc at 2,922 s); power, ir, faults and record
-  had not ended.
+The clean run
+=============
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` on a clean clone of
+f913e9b with an empty build folder, beside CI runs and DRC draws on the
+same machine: 188 min 31 s wall, 865 min of CPU, exit status 0.
+
+- Release 1.0: rebuilt to GDS, SIGNOFF PASS on ``signoff/cde_slice.toml``
+  (28 passed, faults 7 of 7); its own scripts pass.
+- Release 1.1: ``make eco-start-check`` finds release 1.0's three files
+  equal to ``eco/release_1.0.manifest``; SIGNOFF OPEN on
+  ``signoff/cde_slice_eco1.toml`` as before (28 passed; equiv leaves 149 of
+  9,719 registers undecided in 1,058 s, the pending row that starts with
+  'tool:', tried again here with signoff 1.6d); the project's two-step
+  equivalence and the other own scripts pass.
+- Release 2.0: rebuilt to GDS, SIGNOFF PASS on
+  ``signoff/cde_slice_1g25.toml`` (29 passed, faults 5 of 5); its own
+  scripts and the spare-cell check pass.
+- Release 2.1: ``make eco2-start-check`` finds the rebuilt release 2.0's
+  ``6_final.v``, ``.def`` and ``.spef`` equal to ``eco/release_2.0.manifest``;
+  the change drawn again; SIGNOFF PASS on
+  ``signoff/cde_slice_1g25_eco2.toml`` (29 passed; lock is not applicable
+  in a clean clone); ``make eco2-own-checks`` passes (both equivalence
+  steps, every unit but u_cfg, u_ctrl, u_oro and u_sum identical, 8 chains
+  flushed over 9,763 flops, the four-state check, Vt mix, utilization,
+  floorplan, scan chains, clock tree, views, hand-off SDCs, spares).
+- ``runs/signoff.csv`` as recorded by the four runs is byte for byte the
+  committed file.
+
+``make handoff`` on the same clone then built release 2.0's hand-off (13
+files, commit f913e9b): its ``cde_slice.v`` and ``cde_slice_FF.spef`` have
+the SHA-256 and size of ``6_final.v`` and ``6_final.spef`` in
+``eco/release_2.0.manifest``, as that file says. Its hand-off SDC check
+passes (shift FF setup within 2.9 ps of the sign-off's, hold within 1.5
+ps).
+
+The release run
+===============
+
+``signoff run signoff/cde_slice_1g25_eco2.toml -j 8 --release --out
+build/signoff_release_eco2`` on the working build (the layout as drawn at
+ec34e9a, whose files the clean run rebuilt to the same figures):
+
+- first run, 827c5c1: every check up to ``record`` passed, and ``faults``
+  ended in an error on all 7 items: the disk was full ("No space left on
+  device" while copying the project), filled by the clipped windows of the
+  stopped DRC draws above, which were then removed;
+- second run, 827c5c1 (31 min 55 s): 30 checks passed and ``faults`` failed 2
+  of 7. ``eco2_floorplan_signal_on_m8`` called ``checks/floorplan.py``
+  without ``--used``, so since b9927e6 the unchanged copy failed on the 7
+  spare flops that the change keeps off the chains; its command now passes
+  the change's list, which its ``needs`` adds. ``eco2_equivalence_one_gate``
+  turned u_ifft's first AND2 into OR2, and eqcheck gave no answer (exit 2:
+  "data differs, with registers that no name pairs") where the fault
+  expected "not equivalent". Turning the change's own NOR2 (spare_sum0_10)
+  into OR2 gave the same answer on the working tree, at u_sum.block_sat.
+  The script fails either way; the fault now plants the second and expects
+  "equiv: FAIL:". Why eqcheck's pairing falls back on these netlists, where
+  the unchanged pair is proved register by register, is not analysed;
+- third run, with the two faults mended: SIGNOFF PASS (31 checks passed,
+  faults 7 of 7, record 21 of 21, nothing pending, 21 min 12 s at 12
+  cores).
+
+The third run's verdicts, in the order printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  size         2 of 2 items passed, 86 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  structure    6 of 6 items passed, 106 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  crossings    8 of 8 items passed, 227 s
+    PASS  macros       11 of 11 items passed, 244 s
+    PASS  bench        15 of 15 items passed, 251 s
+    PASS  parasitics   3 of 3 items passed, 252 s
+    PASS  electrical   13 of 13 items passed, 254 s
+    PASS  slack        36 of 36 items passed, 266 s
+    PASS  corners      11 of 11 items passed, 278 s
+    PASS  frozen       9 of 9 items passed, 288 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  coverage     3 of 3 items passed, 320 s
+    PASS  lvs          7 of 7 items passed, 439 s
+    PASS  exceptions   3 of 3 items passed, 654 s
+    PASS  constrained  19 of 19 items passed, 655 s
+    PASS  clocks       16 of 16 items passed, 655 s
+    PASS  sdc          21 of 21 items passed, 656 s
+    PASS  routing      6 of 6 items passed, 702 s
+    PASS  drc          3 of 3 items passed, 884 s
+    PASS  gatesim      22 of 22 items passed, 906 s
+    PASS  mutants      2 of 2 items passed, 906 s
+    PASS  power        4 of 4 items passed, 907 s
+    PASS  ir           2 of 2 items passed, 1019 s
+    PASS  rtl          7 of 7 items passed, 1100 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 158 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cde_slice_1g25_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
 CI
 ==
 
-``.ci/run`` on a clean clone of 4c08d1c with an empty HOME, on the same
-machine as the two runs above and release 2.1's DRC draws: 19 passed, 0
-failed, 61 min wall, 113 min of CPU. ``make test-eco2`` alone took 2 min
-31 s when its runs were written.
+``.ci/run`` one step after another took 1952 s on f913e9b, over the 20
+minutes that release 2.1 allows. On a clean clone of f913e9b here, beside
+the clean run above, the steps took 2462 s one after another; the benches
+with metastable synchronizers took 640 s, nearly all of it in three C++
+builds of the bench, and release 1.1's sign-off bench and mutants 412 s.
+
+``.ci/run`` now makes the patched copies first and then runs seven lanes
+side by side (``make test-lanes``), each step's log printed afterwards
+with its verdict and time; the metastable and edge-tap benches build at
+-O0, and eco-reset runs the binary that eco builds (a stamp of the
+sources and the command). On a clean clone of b535e22 with an empty HOME,
+beside the clean run and the DRC draws: 23 passed, 0 failed, 792 s wall
+(13 min 12 s), 97 min of CPU. The longest lanes: release 2.1's mutants
+and the unit benches (790 s), release 1.1's sign-off bench and mutants
+(783 s), release 1.0's flow to placement with its checks and ``--early``
+(759 s). On a clean clone of 827c5c1, beside the release run: 23 passed,
+0 failed, 511 s wall (8 min 31 s), 83 min of CPU; the longest lane was
+release 1.1's sign-off bench and mutants (504 s). The runner fails when the
+lanes are not make test's steps (seen
+with a step left out of the lanes) and when a step fails (seen with a step
+that does not exist).

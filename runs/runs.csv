@@ -28,3 +28,4 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 16_release_2_1_eco first change (nearest spares; setup missed),final,-42.0,-42.0,9.1,0,0,8193.3,52765
 16_release_2_1_eco gates pinned by cluster (flow),final,8.5,0.0,9.1,0,0,8193.3,52765
 16_release_2_1_eco drawn change (flow; sign-off PASS at +13.1 ps),final,5.8,0.0,9.0,0,0,8193.3,52765
+16_release_2_1_eco clean run of f913e9b (sign-off PASS),final,13.1,0.0,8.0,0,0,8193.3,52765

@@ -42,15 +42,24 @@ drawn on release 2.0's database, which `make eco2-start-check` holds to
 routing of the touched nets, extraction). Run record 16 has the attempts
 and the figures.
 
-Signed off in the working build at commit 4c08d1c (layout files as drawn
-at ec34e9a; run record 16): SIGNOFF PASS on
-`signoff/cde_slice_1g25_eco2.toml`, 30 checks, its figures recorded in
-`runs/signoff.csv`; `[frozen]` finds 0 changes to the base layers, ports,
-pins, pin order, outline and the shapes on vias 7 and 8 and metals 8 and 9;
-the sign-off's equiv decides every register against the synthesis by units
-of the patched RTL. The own scripts on its layout pass (`make
-eco2-own-checks`, run record 16). The clean-checkout run of `make signoff`
-and the release run are reported in run record 16 and below.
+Signed off on a clean checkout of f913e9b with an empty build folder (run
+record 16, The clean run): `make signoff SIGNOFF_ARGS=--record` rebuilt all
+four releases and gave SIGNOFF PASS on `signoff/cde_slice.toml`,
+`signoff/cde_slice_1g25.toml` and `signoff/cde_slice_1g25_eco2.toml` (29
+checks; lock is not applicable in a clean clone), release 1.1's
+configuration OPEN as before on its pending equivalence row, and every own
+script passed on all four layouts; `make eco-start-check` and `make
+eco2-start-check` found releases 1.0 and 2.0 rebuilt equal to their
+manifests, and the recorded `runs/signoff.csv` is byte for byte the
+committed one. `[frozen]` finds 0 changes to the base layers, ports, pins,
+pin order, outline and the shapes on vias 7 and 8 and metals 8 and 9; the
+sign-off's equiv decides every register against the synthesis by units of
+the patched RTL. `signoff run signoff/cde_slice_1g25_eco2.toml --release` on
+the working build with this tree's configuration (two planted faults mended,
+run record 16, The release run) gave SIGNOFF PASS (31 checks passed, faults
+7 of 7, record 21 of 21, nothing pending, 21 min 12 s at 12 cores). `make
+handoff-eco2` on the clean clone built release 2.1's hand-off, 16 files and
+its manifest (`runs/16_handoff_release_2_1.manifest`).
 
 | figure | release 2.0 | release 2.1 | source |
 |---|---|---|---|
@@ -70,7 +79,7 @@ and the release run are reported in run record 16 and below.
 | spare clusters used | | 12 of 24: sum0 14, fft7 13, fft5 9, td2 8, cmul0 7, ifft2 5, fft6 4, td0 4, ifft4 3, cmul1 2, fft2 1, td1 1 | `reports/assign.txt` |
 | masks that change | | metals 1 to 7, vias 1 to 6 | sign-off frozen |
 | clk_core spread over every sink at SS | 29.2 ps | 29.3 ps (limit 40.0 ps; insertion 307.0 to 336.3 ps) | `checks/clock_tree.tcl` |
-| DRC windows drawn | 175 of 180 (37 draws, all pass) | 112 of 180 (the sign-off's draw and seeds 1 to 4, all pass; the same seeds draw the same windows as on release 2.0) | `tools/drc_windows.py` |
+| DRC windows drawn | 180 of 180 (40 draws, all pass) | 180 of 180 (18 draws, all pass; seeds chosen by the windows they draw) | `tools/drc_windows.py`, run record 16 |
 
 Masks. The change's own wires lie on metal 1 to 4, but the detailed router
 moved three neighbouring nets and one touched net onto metal 5 to 7 at five
@@ -98,20 +107,21 @@ Closed for release 2.1:
   started at release 2.0's final layout;
 - the crossing of `core_err[2]` through a two-flop synchronizer and the
   third clear-mask bit in the qualified crossing, named by their spare
-  instances in the configuration.
+  instances in the configuration;
+- DRC on every window of both grade layouts: release 2.0's 180 of 180 in
+  40 draws, release 2.1's 180 of 180 in 18 draws, every draw passing (run record
+  16, DRC windows);
+- the clean-checkout `make signoff` of all four releases, the hand-off of
+  release 2.0 (`make handoff`, whose netlist and fast SPEF are the files
+  that `eco/release_2.0.manifest` holds), release 2.1's hand-off and its
+  release run, and CI within 20 minutes in lanes (792 s and 511 s, Building
+  and testing).
 
 Open for release 2.1:
-- DRC on every window: release 2.0's layout has had 175 of its 180 windows
-  drawn (37 draws, all passing; the 5 left lie over register files), and
-  release 2.1's 112 (5 draws, all passing);
-- the clean-checkout `make signoff` of all four releases: started on a clean
-  clone of ec34e9a (whose layout inputs are the release's), it had given
-  release 1.0 SIGNOFF PASS and was still on release 1.1 when this section
-  was written, so its result is not recorded;
-- `signoff run signoff/cde_slice_1g25_eco2.toml --release`: started on the
-  working build, it had passed every check up to drc when this section was
-  written, and had not ended;
-- the pending list is empty: no item stands as a tool fault.
+- nothing that a check judges; the weaknesses below stand;
+- the pending list holds no row of release 2.1's configuration: no item of
+  it stands as a tool fault. Release 1.1's equivalence row stays (tried
+  again with signoff 1.6d in the clean run: 149 registers undecided).
 
 Known weaknesses of release 2.1, none of them a failing check:
 - setup at SS on the change's path into `pend_sat` ends +5.8 ps from the
@@ -126,6 +136,12 @@ Known weaknesses of release 2.1, none of them a failing check:
   equivalence checks of the finished layout;
 - the pend flag can be loaded from a dropped block's record, which no read
   then uses (the one surviving mutant).
+- a changed gate in release 2.1's layout netlist (the change's own NOR2
+  turned OR2, or u_ifft's first AND2) makes eqcheck give no answer ("data
+  differs, with registers that no name pairs") rather than "not
+  equivalent"; `make eco2-equiv-layout` fails on it either way, and the
+  unchanged netlist is proved register by register. Why the pairing falls
+  back is not analysed (run record 16, The release run).
 
 ## Release 2.0
 
@@ -590,7 +606,8 @@ binary, `.ci/run` on a clean clone of b535e22 with an empty HOME passed 23
 of 23 steps in 792 s (13 min 12 s; 97 min of CPU), beside the same clean
 `make signoff` and DRC window probes; its longest lanes were release 1.1's
 sign-off bench and mutants (783 s) and release 2.1's mutants with the unit
-benches (790 s).
+benches (790 s). On a clean clone of 827c5c1, beside release 2.1's release
+run, it passed 23 of 23 in 511 s (8 min 31 s; 83 min of CPU).
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
