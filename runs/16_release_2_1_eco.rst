@@ -404,7 +404,9 @@ and the unit benches (790 s), release 1.1's sign-off bench and mutants
 (783 s), release 1.0's flow to placement with its checks and ``--early``
 (759 s). On a clean clone of 827c5c1, beside the release run: 23 passed,
 0 failed, 511 s wall (8 min 31 s), 83 min of CPU; the longest lane was
-release 1.1's sign-off bench and mutants (504 s). The runner fails when the
+release 1.1's sign-off bench and mutants (504 s). Alone, on a clean clone
+of fb380fe: 23 passed, 0 failed, 408 s wall (6 min 48 s), 90 min of CPU.
+The runner fails when the
 lanes are not make test's steps (seen
 with a step left out of the lanes) and when a step fails (seen with a step
 that does not exist).

@@ -607,7 +607,8 @@ of 23 steps in 792 s (13 min 12 s; 97 min of CPU), beside the same clean
 `make signoff` and DRC window probes; its longest lanes were release 1.1's
 sign-off bench and mutants (783 s) and release 2.1's mutants with the unit
 benches (790 s). On a clean clone of 827c5c1, beside release 2.1's release
-run, it passed 23 of 23 in 511 s (8 min 31 s; 83 min of CPU).
+run, it passed 23 of 23 in 511 s (8 min 31 s; 83 min of CPU), and alone on
+a clean clone of fb380fe in 408 s (6 min 48 s; 90 min of CPU).
 
 `make signoff` rebuilds release 1.0's layout from synthesis to GDS (about 6
 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
