@@ -1256,6 +1256,174 @@ neighbouring nets and one touched net onto metal 5 to 7 at five places, so
 the masks that change are metal 1 to 7 and vias 1 to 6; metals 8 and 9,
 vias 7 and 8 and the base layers stay.
 
+Power (release 2.2)
+===================
+
+Release 2.2 is release 2.1's function at 1.25 GHz, with every register
+file's clocks gated by its own access, ``ID`` revision 3, and a new layout
+in release 2.0's slot. The target: at most 81.0 mW on the workload at TT
+(the sign-off's ``[power]`` table: the bench's ``workload`` run between
+``traffic_start_ns`` and ``traffic_end_ns``), with the standard cells not
+above release 2.1's. Every register-file figure below rests on the
+register files' abstract Liberty models, so every figure of this section
+is an estimate.
+
+Where the power goes
+--------------------
+
+Release 2.1's sign-off (``signoff/cde_slice_1g25_eco2.toml``, run record
+16), read by ``tools/power_breakdown.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+     - why
+   * - total, ``power_mw``
+     - 88.12
+     -
+   * - standard cells: clock, sequential, combinational
+     - 7.90, 19.78, 15.55 (43.24)
+     - clock: the tree, 7.71 mW; sequential: 9,811 scan flops
+   * - register files, Liberty
+     - 31.56
+     - 30.81 of it on the ten clock pins
+   * - register files, drop-analysis power
+     - 13.33
+     - added by the sign-off for each file (``macro_mw``); fixed
+   * - leakage, in the above
+     - 0.68
+     -
+
+By unit (mW, sequential and combinational): ``u_fft`` 9.46, ``u_ifft``
+9.44, ``u_td`` 5.07, ``u_cmul`` 2.93, ``u_oro`` 1.09, ``u_iro`` 0.97,
+``u_sum`` 0.53, ``u_hist`` 0.50, ``u_in`` 0.42; top-level repair and port
+buffers 4.90; the clock tree 7.71.
+
+Each register-file clock pin is charged 1.345 pJ an edge, rising and
+falling alike, whether the port is accessed or not: 3.364 mW for a pin on
+clk_core at 1.25 GHz, 0.540 mW for ``u_coef_ram``'s write clock on clk_cfg
+at 200 MHz. The other pins (addresses, data, enables) take 0.74 mW
+together. The share of cycles in which each port is accessed on the
+workload (its enable's share of time high in the sign-off's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, port
+     - accessed
+     - pin now, mW
+     - gated, mW
+     - saving, mW
+   * - ``u_hist0_ram``, write and read
+     - 0.401, 0.401
+     - 3.364, 3.364
+     - 1.349, 1.349
+     - 4.030
+   * - ``u_hist1_ram``, write and read
+     - 0.401, 0.401
+     - 3.364, 3.364
+     - 1.349, 1.349
+     - 4.030
+   * - ``u_iro_ram``, write and read
+     - 0.802, 0.802
+     - 3.364, 3.364
+     - 2.698, 2.698
+     - 1.332
+   * - ``u_oro_ram``, write and read
+     - 0.802, 0.601
+     - 3.364, 3.364
+     - 2.698, 2.022
+     - 2.008
+   * - ``u_coef_ram``, write (clk_cfg) and read
+     - 0.000, 0.802
+     - 0.540, 3.364
+     - 0.000, 2.698
+     - 1.206
+   * - together
+     -
+     - 30.814
+     - 18.210
+     - 12.606
+
+Each history bank is written and read only in alternate blocks, and the
+traffic fills 80% of the workload's window, so each of its ports is
+accessed in 40% of the cycles. The output reorder is read in 11 of every
+16 cycles of a block. No configuration write falls in the window.
+
+The saving
+----------
+
+Gate each register-file port's clock by its own access. The enable of a
+port's gate is the port's own ``wen`` or ``ren``, which the owning unit
+sets in the cycle before the clock edge that samples it; the gate's latch
+takes it while the clock is low, so the register file sees an edge exactly
+in the cycles in which it writes or reads, and none in the others.
+
+- Saving: 12.61 mW on the register files' Liberty power, by the table
+  above; none on their drop-analysis power, which the sign-off fixes.
+- Cost in cells: 10 ``ICGx1`` gates behind ``cde_icg``, two in each
+  wrapper (``cde_rf64x64``, ``cde_rf128x64``). In the layout each gate
+  stands at its pin in the place of the buffer that a free pin has had
+  since release 1.0 (``flow/cts_gated.tcl``), so the pin's leaf is the
+  gate. An ICGx1 on the workload costs 2 to 5 uW (release 2.1's 21 gates),
+  about 0.03 mW for the ten; the tree and the buffers that feed them run
+  as before.
+- Cost in timing: a new setup and hold check at each gate's enable.
+  Every enable is a register's output (``u_hist``, ``u_oro``, ``u_iro``'s
+  read, ``u_cfg``), or ``u_in``'s output valid register (``u_iro``'s write)
+  or one AND of ``u_fft``'s output valid and the frame record's page-valid
+  (``u_coef_ram``'s read): clock-to-output and one gate, against 800 ps
+  less the gate's setup, with the gate clocked about one gate's delay
+  before its pin. Hold at FF: the enable changes a clock-to-output after
+  the registers' clock, later than the gate's clock.
+- Cost in test: the gates' ``SE`` is ``scan_en``, as for every other gate,
+  so shift passes every edge; capture gates by the enables that the scan
+  flops hold. The register files are on no chain, as before.
+- Expected total: 88.12 - 12.61 + 0.03 = 75.5 mW, 5.5 mW under the
+  target, if the new layout's standard cells come out at release 2.1's
+  43.24 mW. A new placement and tree move them by some tenths of a mW
+  (43.20 mW in release 2.0, 43.24 in release 2.1's change in metal).
+
+Further savings are not taken unless the layout's standard cells come out
+above release 2.1's: the turn registers of ``u_iro`` (open 32 cycles a
+block; ``u_iro`` takes 0.97 mW), the output reorder's registers (1.09 mW)
+and the clock tree (7.71 mW) are the candidates, in that order.
+
+Clocking of the register files
+------------------------------
+
+- Read data: ``rdata`` keeps the word of the last read in every cycle
+  without a read, in the register-file model (``sim/fakeregfile_*.sv``:
+  ``rdata_out`` loads only at a read clock edge with ``ren_in``), in its
+  Liberty (``rdata`` changes only after a read clock edge) and in the RTL,
+  whose units take it only in the cycle after their own read (the landing
+  registers). A gated read clock gives no edge in such a cycle, so the
+  word held is the same as with a free clock. The model in ``model/``
+  holds the block's function and has no register-file ports.
+- The register files keep ``wen_in`` and ``ren_in``: with a gate held
+  open they act as before, so their function does not rest on the gate.
+- The history read lands where it did: its enable and address leave
+  ``u_hist``'s registers in the same cycle as before, and the gate passes
+  the same edge, E + 5 cycles before the IFFT output.
+- Reset: the registers that drive the enables are reset to 0 (``u_in``'s
+  valid for ``u_iro``'s write), so every gate is closed from the first
+  cycle of a reset and opens first for the first access after it.
+- ``u_coef_ram``'s write gate runs on clk_cfg with ``coef_wen``, a clk_cfg
+  register; its read gate on clk_core. The two ports stay independent, as
+  the two clocks are.
+- Scan: ``SE = scan_en`` opens every gate in shift. In capture the gates
+  follow the enables from the scan flops.
+- The clock tree: the gates' clock inputs are fed from the ungated tree
+  net whose arrival at the register-file pin comes nearest the registers'
+  mean, as the free pins' buffers were; the spread over every sink, the
+  register-file pins behind their gates included, stays within 5% of the
+  period (40 ps, ``checks/clock_tree.tcl``).
+- ``make test-gating`` holds each new gate to this rule in every cycle of
+  the bench's runs: an edge at a register-file pin in a cycle exactly when
+  its port writes or reads, or in shift.
+
 Review findings
 ===============
 
