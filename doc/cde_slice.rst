@@ -1372,9 +1372,11 @@ in the cycles in which it writes or reads, and none in the others.
   as before.
 - Cost in timing: a new setup and hold check at each gate's enable.
   Every enable is a register's output (``u_hist``, ``u_oro``, ``u_iro``'s
-  read, ``u_cfg``), or ``u_in``'s output valid register (``u_iro``'s write)
-  or one AND of ``u_fft``'s output valid and the frame record's page-valid
-  (``u_coef_ram``'s read): clock-to-output and one gate, against 800 ps
+  read, ``u_cfg``), or ``u_in``'s output valid register (``u_iro``'s write),
+  or the AND of ``u_fft``'s output valid and the page-valid bit of the
+  block's tag, which a mux picks from the frame record or ``u_cmul``'s
+  held tag (``u_coef_ram``'s read): clock-to-output and at most two
+  gates, against 800 ps
   less the gate's setup, with the gate clocked about one gate's delay
   before its pin. Hold at FF: the enable changes a clock-to-output after
   the registers' clock, later than the gate's clock.
