@@ -1349,8 +1349,8 @@ workload (its enable's share of time high in the sign-off's activity):
 
 Each history bank is written and read only in alternate blocks, and the
 traffic fills 80% of the workload's window, so each of its ports is
-accessed in 40% of the cycles. The output reorder is read in 11 of every
-16 cycles of a block. No configuration write falls in the window.
+accessed in 40% of the cycles. The output reorder is read in 12 of every
+16 cycles of a block (``ORO_READS``). No configuration write falls in the window.
 
 The saving
 ----------
@@ -1365,21 +1365,26 @@ in the cycles in which it writes or reads, and none in the others.
   above; none on their drop-analysis power, which the sign-off fixes.
 - Cost in cells: 10 ``ICGx1`` gates behind ``cde_icg``, two in each
   wrapper (``cde_rf64x64``, ``cde_rf128x64``). In the layout each gate
-  stands at its pin in the place of the buffer that a free pin has had
-  since release 1.0 (``flow/cts_gated.tcl``), so the pin's leaf is the
-  gate. An ICGx1 on the workload costs 2 to 5 uW (release 2.1's 21 gates),
-  about 0.03 mW for the ten; the tree and the buffers that feed them run
-  as before.
+  stands beside the buffer that a free pin has had since release 1.0
+  (``flow/cts_gated.tcl``) and drives it, and the buffer drives the pin.
+  An ICGx1 on the 25 fF pin alone would take 194 ps at SS with 385 ps of
+  slew, over the kit's 320 ps. The gate and the buffer take 95 ps with
+  76 ps of slew (design review P-1). An ICGx1 on the workload costs 2 to
+  5 uW (release 2.1's 21 gates), about 0.03 mW for the ten. The tree runs
+  as before, and the pin buffers switch only on accesses.
 - Cost in timing: a new setup and hold check at each gate's enable.
   Every enable is a register's output (``u_hist``, ``u_oro``, ``u_iro``'s
   read, ``u_cfg``), or ``u_in``'s output valid register (``u_iro``'s write),
   or the AND of ``u_fft``'s output valid and the page-valid bit of the
   block's tag, which a mux picks from the frame record or ``u_cmul``'s
-  held tag (``u_coef_ram``'s read): clock-to-output and at most two
-  gates, against 800 ps
-  less the gate's setup, with the gate clocked about one gate's delay
-  before its pin. Hold at FF: the enable changes a clock-to-output after
-  the registers' clock, later than the gate's clock.
+  held tag (``u_coef_ram``'s read). That path has five gates and reached
+  the pin with +240.9 ps in release 2.1, and the others had +430.7 ps or
+  more. The gate is clocked about 95 ps before its pin at SS, and its
+  setup is 68 ps against the pin's 50 ps, which leaves about +128 ps on
+  ``coef_ren`` (estimate). Each gate takes its enable ahead of the pin's
+  hold buffers (design review P-2). Hold at FF: the enable changes a
+  clock-to-output after the registers' clock, later than the gate's
+  clock.
 - Cost in test: the gates' ``SE`` is ``scan_en``, as for every other gate,
   so shift passes every edge; capture gates by the enables that the scan
   flops hold. The register files are on no chain, as before.
@@ -1399,27 +1404,34 @@ Clocking of the register files
 - Read data: ``rdata`` keeps the word of the last read in every cycle
   without a read, in the register-file model (``sim/fakeregfile_*.sv``:
   ``rdata_out`` loads only at a read clock edge with ``ren_in``), in its
-  Liberty (``rdata`` changes only after a read clock edge) and in the RTL,
-  whose units take it only in the cycle after their own read (the landing
-  registers). A gated read clock gives no edge in such a cycle, so the
-  word held is the same as with a free clock. The model in ``model/``
-  holds the block's function and has no register-file ports.
+  Liberty (``rdata`` changes only after a read clock edge, with no
+  condition on ``ren_in``, so the held word rests on the model). The units
+  use it only in the cycle after their own read. Some landing registers
+  also load it in other cycles (``u_cmul``, ``u_iro``, ``u_oro``), and those
+  words are never used. A gated read clock only removes edges, so the word
+  held is the same as with a free clock (design review P-5). The model in
+  ``model/`` holds the block's function and has no register-file ports.
 - The register files keep ``wen_in`` and ``ren_in``: with a gate held
   open they act as before, so their function does not rest on the gate.
 - The history read lands where it did: its enable and address leave
   ``u_hist``'s registers in the same cycle as before, and the gate passes
   the same edge, E + 5 cycles before the IFFT output.
 - Reset: the registers that drive the enables are reset to 0 (``u_in``'s
-  valid for ``u_iro``'s write), so every gate is closed from the first
-  cycle of a reset and opens first for the first access after it.
+  valid for ``u_iro``'s write) by the first edge of a reset. The edge that
+  ends the first cycle of a reset still carries the last access, as with a
+  free clock. Every gate is closed from the second cycle of a reset and
+  opens first for the first access after it. These gates are the
+  exception to the rule that a gate's enable includes its domain's reset
+  (Reset), since the register files have no reset (design review P-6).
 - ``u_coef_ram``'s write gate runs on clk_cfg with ``coef_wen``, a clk_cfg
   register; its read gate on clk_core. The two ports stay independent, as
   the two clocks are.
 - Scan: ``SE = scan_en`` opens every gate in shift. In capture the gates
   follow the enables from the scan flops.
 - The clock tree: the gates' clock inputs are fed from the ungated tree
-  net whose arrival at the register-file pin comes nearest the registers'
-  mean, as the free pins' buffers were; the spread over every sink, the
+  net whose arrival at the register-file pin, through the gate and the
+  pin's buffer, comes nearest the registers' mean, as the free pins'
+  buffers were; the spread over every sink, the
   register-file pins behind their gates included, stays within 5% of the
   period (40 ps, ``checks/clock_tree.tcl``).
 - ``make test-gating`` holds each new gate to this rule in every cycle of

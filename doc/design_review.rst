@@ -770,3 +770,185 @@ point that was checked and holds.
        four units; hold on new flops at least +17.9 ps at FF
      - sign-off ``slack`` at FF, ``frozen``
      - holds
+
+Release 2.2 review
+==================
+
+The clock gating of the register files in release 2.2 (specification, Power
+(release 2.2)) was reviewed before its RTL was written. The review worked
+from the requirements, the interface, the specification's sections on the
+power, the memories, the pipeline, the reset, scan and clock gating, the
+clock trees and the 1.25 GHz grade, release 2.1's RTL, the register-file
+models and Liberty, and release 2.1's sign-off database. Four things were
+run. The first was release 2.1's RTL and bench with the plan's gates added
+in the two wrappers, outside the project. Each file was driven through its
+gates, and a second model on the free clocks was compared with it in every
+cycle. All seven bench runs were made at 0.8 ns, and one mutant was run. The
+second was a timed simulation of the ICG model. The third was a timing run
+of the gate at a file pin at SS and FF. The fourth was timing at SS on
+release 2.1's layout, with the sign-off's constraints and parasitics. The
+power breakdown was recomputed from that sign-off. The rest was reasoned,
+and the table says which findings were. Severity is as above, and "-"
+marks a point that was checked and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - P-1
+     - The plan puts the gate at the pin in place of the pin's buffer, so
+       an ICGx1 drives the file's 25 fF clock pin alone. At SS, RVT, it
+       takes 194 ps, and its output slew is 385 ps against the kit's
+       320 ps. Even SLVT takes 128 ps with 271 ps of slew, over the 227 ps
+       that the file's Liberty covers. That is not "one gate's delay". The
+       BUFx4f that drives the pin now takes 72 ps. (run: gate on a file
+       pin, SS and FF)
+     - A
+     - The gate stands beside the pin's BUFx4f and drives it. Gate and
+       buffer take 95 ps at SS with 76 ps of slew (45 ps and 33 ps at FF).
+       The specification's cost in cells and its clocking now say so.
+     - sign-off ``electrical`` (slew) and ``slack``;
+       ``checks/clock_tree.tcl``
+     - open; specification changed
+   * - P-2
+     - Enable setup at SS, 800 ps. On release 2.1's layout the enables
+       reach the file pins with +430.7 to +497.4 ps to spare. The
+       exception is ``coef_ren``, at +240.9 ps: its path runs from
+       ``u_fft.valid_pipe[26]`` through five gates and two of the pin's
+       hold buffers, not "at most two gates". The gate is clocked before
+       the pin by its own delay and the buffer's, and its setup is 68 ps
+       against the pin's 50 ps. With P-1 fixed, that leaves about
+       +128 ps on ``coef_ren`` (estimate). With the gate on the pin as
+       planned, it leaves about +29 ps. (run: timing on release 2.1's
+       layout; reasoned from it)
+     - C
+     - The gate's enable is taken ahead of the pin's hold buffers, since
+       the gate's hold is -32 ps and its clock comes early. The
+       specification gives the measured path and the budget.
+     - sign-off ``slack`` at SS (clock-gating checks on every new
+       ``ENA``)
+     - open; specification changed
+   * - P-3
+     - Hold at FF on the new enables.
+     - \-
+     - none. The gate is clocked about 45 ps before the pin at FF, its
+       hold is -20 ps, and the enable's register is clocked at the mean,
+       so about 90 ps is left before any wire (reasoned). The file pins
+       keep the arrival that their feed point is chosen for.
+     - sign-off ``slack`` at FF
+     - holds (reasoned); open until the sign-off at FF
+   * - P-4
+     - An access in the cycle after a gate closes and in the cycle it
+       opens again. The history read at E + 5 cycles before the IFFT
+       output. A ``u_coef_ram`` write on clk_cfg while the core reads.
+       Each reset alone and the first access after it.
+     - \-
+     - none. In all seven runs (workload, gaps, td_only, saturate, swap,
+       reset, errors) the bench passed bit-exact with the gates in
+       place. Every file's ``rdata`` equalled the free-clock model's in
+       every cycle, and every gated edge matched an access. A mutant
+       whose history read gate opens a cycle late failed td_only, with
+       10 ``rdata`` mismatches. (run)
+     - ``make test-gating`` extended to the ten gates: the edge rule in
+       every cycle, ``rdata`` against a free-clock model, and a mutant of
+       each enable killed
+     - holds (run outside the project); the test is open
+   * - P-5
+     - "``rdata`` holds without a read" is said of the Liberty and of
+       the RTL. The Liberty has one ``rclk`` arc and no condition on
+       ``ren_in``, so it says when ``rdata`` may change, not that it
+       holds. The RTL's landing registers also load ``rdata`` in cycles
+       without a read: ``u_cmul``'s coefficient register in every cycle
+       a word is in flight, ``u_iro``'s landing register in 32 cycles for
+       16 reads, and ``u_oro``'s for two cycles after the last read. Those
+       words are never used. Equivalence treats the files as black boxes
+       and cannot show that the gating leaves the function unchanged.
+     - C
+     - The specification now says that the held word rests on the model.
+       The loads outside a read are unused, and a gate only removes edges.
+       Simulation against a free-clock model covers the gating, not the
+       equivalence check.
+     - the ``rdata`` comparison of P-4 in ``make test-gating``; the
+       equivalence check for RTL against the netlist only
+     - open; specification changed
+   * - P-6
+     - The plan says that every gate is closed from the first cycle of a
+       reset. The first reset edge clears the enable registers, so the
+       edge that ends the first cycle of reset still carries the last
+       access, as with a free clock. The Reset section says that every
+       gate's enable includes its domain's reset (DR-5), and these
+       enables do not. Before the first reset the enables are unreset
+       scan flops, so the gates pass X. A four-state model then writes
+       nothing, while silicon may write a word that is never read. The
+       two-state runs saw one edge at time 0 on three of the ten gates.
+       (reasoned; the edge at time 0 was seen in the run)
+     - C
+     - The gates are closed from the second cycle of a reset. They are
+       the stated exception to DR-5, since the files have no reset and a
+       reset must not add accesses. ``make test-gating`` judges them
+       from the second reset cycle on, and from the first rising edge.
+     - ``make test-gating``, reset run; the four-state run: each new
+       ``GCLK`` is known from the second cycle of the first reset
+     - open; specification changed
+   * - P-7
+     - Scan shift and capture through the new gates.
+     - C
+     - In shift and capture, the files are clocked with the enables that
+       the chains hold, as in release 2.1 with free clocks. Function
+       holds. The new gates' own faults (``ENA``, the latch, ``GCLK``)
+       reach only a black box, so the scan test cannot detect them. The
+       integration notes list them, as for the spare flops (M-2).
+     - the scan flush on the 2.2 netlist; ``checks/scan_chains.py``
+     - open
+   * - P-8
+     - Glitches on the gated clock.
+     - \-
+     - none. Over 25,000 cycles and three seeds, with the enable and
+       ``scan_en`` changing at random instants in either phase, the ICG
+       model gave 56,214 pulses. None was clipped or late. A plain AND
+       clipped about 3,000 pulses a seed, so the check fails on a bad
+       input. The only other case is a change at the rising edge itself,
+       which the setup check of P-2 covers. (run)
+     - the timed ICG run; sign-off ``slack`` at SS and FF
+     - holds
+   * - P-9
+     - The tree's balance behind the gates. On release 2.1's layout the
+       pin buffers' inputs sit at 245 to 263 ps and the pins at 327 to
+       334 ps, at SS. A gate on the pin needs a feed point about 135 ps
+       before the pin's target. That is the depth of the tree's first
+       levels (132 to 184 ps on ``u_iro.ram_ren``'s clock path), not the
+       nearest nets, so the pins would land late against the 40 ps
+       spread. (run: arrivals; reasoned from them)
+     - C
+     - With P-1's gate and buffer, the feed point moves about 20 ps
+       upstream of today's buffer inputs, chosen among the 48 nearest
+       nets as before. Gate and buffer scale with the corner as the
+       tree's buffers do (45 ps at FF against 95 ps at SS).
+     - ``checks/clock_tree.tcl`` at SS and FF; sign-off ``clocks``
+     - open
+   * - P-10
+     - The saving against the breakdown. The table recomputes to
+       12.606 mW. The sign-off sets every pin's activity from the
+       netlist's simulation (none left unannotated), and release 2.1's
+       gated clocks are charged at their own rate, so each gated edge
+       is charged. The Liberty charges 1.345 pJ an edge with no
+       condition, flat over slew. The ten pin buffers now draw
+       0.164 mW. With P-1 they switch only on accesses, and ten ICGx1
+       add about 0.03 mW, so the standard cells fall by a few hundredths
+       of a mW (estimate). The output reorder is read 12 cycles a block
+       (``ORO_READS``), not 11, as its 0.601 share shows. The
+       standard-cell target of at most 43.24 mW has no margin, and a new
+       layout moves it by tenths. (run: breakdown; reasoned)
+     - C
+     - The specification says 12 reads. The standard-cell figure stays
+       unproven until the sign-off, and the fallback savings stand as
+       planned.
+     - the power figure of the sign-off run, read by
+       ``tools/power_breakdown.py``
+     - open; specification changed
