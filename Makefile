@@ -25,7 +25,10 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(GRADE_FLOW_SETT
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/scan_reset.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl flow/spares.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl flow/report_stage.tcl
+# a layout whose register files have clock gates of their own builds its tree with flow/cts_gated.tcl (lp.mk)
+CTS_MAIN ?= flow/cts.tcl
+CTS_EXTRA ?=
+CTS_SCRIPTS = $(CTS_MAIN) flow/macro_clocks.tcl flow/report_stage.tcl $(CTS_EXTRA)
 GRT_SCRIPTS := flow/global_route.tcl flow/report_stage.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 VT_SCRIPTS := flow/vt_recover.tcl flow/vt_swap.tcl flow/vt_twins.tcl flow/vt_timing.tcl
@@ -122,7 +125,7 @@ $(BUILD)/cts.sha: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(FLOW_COMMON) $(CTS_SCRIPTS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
-	DB=$(BUILD)/3_place.odb SDC=$(SDC) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LOGS_DIR)/4_cts.log
+	DB=$(BUILD)/3_place.odb SDC=$(SDC) $(PNR_CMD) $(CTS_MAIN) 2>&1 | tee $(LOGS_DIR)/4_cts.log
 
 cts: $(BUILD)/4_cts.odb
 
@@ -340,3 +343,4 @@ include grade.mk
 include eco2.mk
 
 include eco2_test.mk
+include lp.mk
