@@ -344,3 +344,4 @@ include eco2.mk
 
 include eco2_test.mk
 include lp.mk
+include lp_test.mk

@@ -13,7 +13,10 @@ LP_CONFIG := signoff/$(DESIGN)_$(GRADE)_$(LP).toml
 LP_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)_$(LP)
 LP_VARS = BUILD=$(LP_BUILD) RTL="$(LP_RTL)" CDE_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   SYNTH_HIERARCHY=units SPARE_CELLS=1 FIXED_OUTLINE=1 UTILIZATION_WINDOW="$(GRADE_UTILIZATION)" \
-  GRADE_FLOW_SETTINGS=grade/$(GRADE)/flow_settings.tcl CTS_MAIN=flow/cts_gated.tcl CTS_EXTRA=flow/macro_clock_gates.tcl
+  GRADE_FLOW_SETTINGS=rev/2.2/flow_settings.tcl CTS_MAIN=flow/cts_gated.tcl CTS_EXTRA=flow/macro_clock_gates.tcl \
+  FLOW_COMMON="$(LP_FLOW_COMMON)"
+# every stage's stamp names the release's settings and the grade's, which they read
+LP_FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk rev/2.2/flow_settings.tcl grade/$(GRADE)/flow_settings.tcl
 
 .PHONY: lp-src lp-synth lp-stage lp-place lp-layout lp-gds lp-views lp-picture lp-leakage lp-margin lp-equiv \
   lp-xcheck lp-scan-flush lp-ci-place lp-check-floorplan lp-early lp-signoff lp-own-checks lp-handoff \

@@ -6,18 +6,24 @@ SIGNOFF_CORES ?= 8
 
 # The grade's configuration (test-signoff-grade) is left out: its RTL and bench are release 1.1's, which
 # test-signoff-eco runs through lock, design, bench, coverage and mutants. Release 2.1 adds its lock and design
-# checks (test-signoff-eco2) and its patched bench with the mutants of its new lines (test-eco2).
+# checks (test-signoff-eco2) and its patched bench with the mutants of its new lines (test-eco2). Release 2.2 adds
+# its lock and design checks (test-signoff-lp), its clock-gating checker on every gate (test-gating-lp), the
+# mutants of its new gates' enables, whose first step runs every run of its bench on the unmutated design
+# (test-lp-mutants), and its flow through global placement with its floorplan check, equivalence proof and
+# early sign-off (lane 8). No run of an earlier release is dropped for it: each runs a different RTL or bench.
 # CI (.ci/run) makes the patched copies first (TEST_PREP), then runs the lanes side by side, each lane's steps
 # one after another: steps that build the same files share a lane, and the longest steps lead their lanes.
-TEST_PREP := eco-src grade-src eco2-src
+TEST_PREP := eco-src grade-src eco2-src lp-src
 TEST_LANE_1 := test-signoff-eco
-TEST_LANE_2 := test-signoff test-signoff-eco2
+TEST_LANE_2 := test-signoff test-signoff-eco2 test-signoff-lp
 TEST_LANE_3 := test-meta-release test-gating test-model
 TEST_LANE_4 := test-meta-eco test-bench-edge2
 TEST_LANE_5 := test-eco2 test-unit
 TEST_LANE_6 := ci-place check-floorplan equiv scan-flush xcheck early
 TEST_LANE_7 := grade-ci-place grade-check-floorplan grade-equiv grade-early
-TEST_LANES := 1 2 3 4 5 6 7
+TEST_LANE_8 := lp-ci-place lp-check-floorplan lp-equiv lp-early
+TEST_LANE_9 := test-gating-lp test-lp-mutants
+TEST_LANES := 1 2 3 4 5 6 7 8 9
 TEST_STEPS := $(TEST_PREP) $(foreach lane,$(TEST_LANES),$(TEST_LANE_$(lane)))
 
 test: $(TEST_STEPS)
@@ -90,12 +96,34 @@ check-floorplan: $(BUILD)/3_1_gpl.odb
 
 # SIGNOFF_ARGS takes --record to renew runs/signoff.csv, or --release for the release bars (not both).
 # Release 1.0 comes first, since the ECO of release 1.1 starts from its final database and the
-# 1.25 GHz grade holds its boundary to it.
+# 1.25 GHz grade (release 2.0) holds its boundary to it; release 2.0 comes before the change in metal of
+# release 2.1, which starts from its final database, and before release 2.2, which holds its boundary to it.
+# SIGNOFF_JOBS releases build and sign off side by side where that order allows: with 2, releases 1.1 and
+# 2.0 run together, then releases 2.1 and 2.2. Each release has its own build folder, sign-off folder and
+# own-check outputs, so none writes another's files; within a release, make runs one job at a time (-j1),
+# since its layout, views and GDS share one build folder.
+SIGNOFF_JOBS ?= 2
+.PHONY: signoff-steps signoff-step-release signoff-step-eco signoff-step-grade signoff-step-eco2 signoff-step-lp
+
 signoff:
-	$(MAKE) --no-print-directory signoff-release
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
+
+signoff-steps: signoff-step-eco signoff-step-eco2 signoff-step-lp
+
+signoff-step-release:
+	$(MAKE) --no-print-directory -j1 signoff-release
+
+signoff-step-eco: signoff-step-release
+	$(MAKE) --no-print-directory -j1 eco-signoff
+
+signoff-step-grade: signoff-step-release
+	$(MAKE) --no-print-directory -j1 grade-signoff
+
+signoff-step-eco2: signoff-step-grade
+	$(MAKE) --no-print-directory -j1 eco2-signoff
+
+signoff-step-lp: signoff-step-grade
+	$(MAKE) --no-print-directory -j1 lp-signoff
 
 signoff-release: $(SIGNED).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -1398,6 +1398,18 @@ above release 2.1's: the turn registers of ``u_iro`` (open 32 cycles a
 block; ``u_iro`` takes 0.97 mW), the output reorder's registers (1.09 mW)
 and the clock tree (7.71 mW) are the candidates, in that order.
 
+The layout's standard cells did come out above release 2.1's: 43.50 and
+43.58 mW in the first two layouts (run record 17). The breakdown put the
+excess in the top's combinational cells (+0.74 mW), which the repair had
+rebuilt: 7,240 cells of rebuilt logic, against release 2.0's 5,027, after
+the placement's repair took the worst setup slack from +6.4 to +33.7 ps for
+3.4% more area. None of the candidates above reaches that: on the
+workload's back-to-back blocks the turn gate of ``u_iro`` is open 82.7% of
+the time against 80% of traffic, and the output reorder's gates follow the
+traffic as well. So release 2.2's repair sizes and buffers but rebuilds no
+cone of logic (``rev/2.2/flow_settings.tcl``): 50,267 cells placed and
+routed, setup met at the flow's margin, and 42.94 mW in the standard cells.
+
 Clocking of the register files
 ------------------------------
 
@@ -1434,7 +1446,7 @@ Clocking of the register files
   buffers were; the spread over every sink, the
   register-file pins behind their gates included, stays within 5% of the
   period (40 ps, ``checks/clock_tree.tcl``).
-- ``make test-gating`` holds each new gate to this rule in every cycle of
+- ``make test-gating-lp`` holds each new gate to this rule in every cycle of
   the bench's runs: an edge at a register-file pin in a cycle exactly when
   its port writes or reads, or in shift.
 

@@ -2,6 +2,8 @@
 # usage: tests/eco2/run_bench.sh [EDGE_TAPS]
 # Release 2.1's bench on its RTL, both as make eco2-src patches them, with every run that eco/eco2/design.json
 # gives the sign-off, at the 1.25 GHz grade's clk_core of 800 ps. EDGE_TAPS defaults to the package's 4.
+# ECO2_SRC and BENCH_DESIGN name another release's patched copy and design.json (release 2.2: make lp-src,
+# rev/2.2/design.json), whose bench and runs are taken in the same way.
 # BENCH_META=1 puts in the synchronizer models of tests/meta, which take two or three edges, and runs each
 # run on three seeds with clk_cfg up to 0.5% fast and at another phase, as tests/meta/run.sh eco does.
 # The C++ is compiled at -O0: the bench's runs inline into one large function, which takes minutes at the
@@ -16,6 +18,8 @@ case "$taps" in
 esac
 
 source_dir=${ECO2_SRC:-build/cde_slice_1g25_eco2/src}
+design=${BENCH_DESIGN:-eco/eco2/design.json}
+copy_target=${BENCH_COPY_TARGET:-eco2-src}
 period_ns=${BENCH_PERIOD_NS:-0.8}
 build=${BENCH_BUILD_DIR:-build/bench_eco2}/e${taps:-4}
 jobs=${BENCH_JOBS:-4}
@@ -30,9 +34,9 @@ fail_all() {
 }
 
 mapfile -t runs < <(python3 -c 'import json, sys
-for entry in json.load(open("eco/eco2/design.json"))["bench"]["plusargs"]:
-    print(entry)') || fail_all "eco/eco2/design.json unreadable"
-[ "${#runs[@]}" -gt 0 ] || fail_all "no runs in eco/eco2/design.json"
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(entry)' "$design") || fail_all "$design unreadable"
+[ "${#runs[@]}" -gt 0 ] || fail_all "no runs in $design"
 if [ "$meta" = 1 ]; then
   # clk_cfg's half period 0 to 12 ps short of 2.5 ns and its first edge 0 to 5 ns late, fixed by the seed
   seeded=()
@@ -57,7 +61,7 @@ done
 [ "$meta" = 1 ] && files+=(tests/meta/cde_sync2.sv tests/meta/cde_rst_sync.sv)
 files+=(sim/fakeregfile_*.sv tests/models/ICGx1_ASAP7_75t_R.sv "$source_dir/tb/cde_slice_tb.sv")
 for file in "${files[@]}"; do
-  [ -f "$file" ] || fail_all "missing $file (make eco2-src builds the patched copy)"
+  [ -f "$file" ] || fail_all "missing $file (make $copy_target builds the patched copy)"
 done
 defines=()
 [ -n "$taps" ] && defines=(-DCDE_EDGE_TAPS="$taps")

@@ -2,7 +2,15 @@ package cde_gating;
 
   import cde_pkg::*;
 
+`ifdef CDE_GATING_RF
+  // release 2.2: two gates in each register file's wrapper, held to an exact rule at the macro's pins
+  localparam int GATES = 31;
+  localparam int RF_GATE = 21;
+  localparam int RF_FILES = 5;
+  localparam int RF_PINS = 2 * RF_FILES;
+`else
   localparam int GATES = 21;
+`endif
   localparam int MAX_MESSAGES = 20;
 
   // the synchronized reset ends two cycles after the last cycle with rst_n low
@@ -86,6 +94,19 @@ package cde_gating;
       18: return event_gate("u_cfg.g_tap_page[0].u_tap_icg", 1'b1, 1'b0, 1'b0, WRITE_TAP);
       19: return event_gate("u_cfg.g_tap_page[1].u_tap_icg", 1'b1, 1'b0, 1'b0, WRITE_TAP);
       20: return event_gate("u_cfg.u_coef_icg", 1'b1, 1'b0, 1'b0, WRITE_BIN);
+`ifdef CDE_GATING_RF
+      // judged at the register file's pins by cde_rf_check, not by a window
+      21: return event_gate("u_iro_ram.u_wclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      22: return event_gate("u_iro_ram.u_rclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      23: return event_gate("u_coef_ram.u_wclk_icg", 1'b1, 1'b0, 1'b0, 0);
+      24: return event_gate("u_coef_ram.u_rclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      25: return event_gate("u_hist0_ram.u_wclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      26: return event_gate("u_hist0_ram.u_rclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      27: return event_gate("u_hist1_ram.u_wclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      28: return event_gate("u_hist1_ram.u_rclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      29: return event_gate("u_oro_ram.u_wclk_icg", 1'b0, 1'b0, 1'b0, 0);
+      30: return event_gate("u_oro_ram.u_rclk_icg", 1'b0, 1'b0, 1'b0, 0);
+`endif
       default: return event_gate("", 1'b0, 1'b0, 1'b0, 0);
     endcase
   endfunction
@@ -124,6 +145,8 @@ package cde_gating;
   int checkers[GATES] = '{default: 0};
   int judged[GATES] = '{default: 0};
   int violations[GATES] = '{default: 0};
+  int gate_cycles[GATES] = '{default: 0};
+  int gate_edges[GATES] = '{default: 0};
   int read_frames = 0;
   int strangers = 0;
   int messages = 0;
@@ -275,18 +298,25 @@ package cde_gating;
       return;
     end
     g = gate(index);
+    if (g.config_clock ? !cfg_armed : !core_armed) begin
+      return;
+    end
+    gate_cycles[index]++;
+    if (gated_clock === 1'b1) begin
+      gate_edges[index]++;
+    end
+`ifdef CDE_GATING_RF
+    // a register file's gate has its own rule, judged at the macro's pins (rf_judge)
+    if (index >= RF_GATE) begin
+      return;
+    end
+`endif
     if (g.config_clock) begin
-      if (!cfg_armed) begin
-        return;
-      end
       cycle = cfg_cycle;
       allowed = cfg_cycle - cfg_reset_last <= RESET_TAIL
              || (g.by_swap && cfg_swap)
              || (g.writes & host_writes) != 0;
     end else begin
-      if (!core_armed) begin
-        return;
-      end
       cycle = core_cycle;
       allowed = core_cycle - core_reset_last <= RESET_TAIL
              || (g.by_beat && beats_seen[1])
@@ -307,12 +337,208 @@ package cde_gating;
     end
   endfunction
 
+`ifdef CDE_GATING_RF
+  // The register files' gates (release 2.2): in every cycle of its port's clock, the macro's clock pin
+  // rises exactly when the port's enable at the macro (wen_in or ren_in) or scan_en is high at the
+  // clock's rising edge, and never at another time. A pin is 2 * file + port, port 0 the write side.
+  int rf_checkers[RF_FILES] = '{default: 0};
+  int pin_cycles[RF_PINS] = '{default: 0};
+  int pin_edges[RF_PINS] = '{default: 0};
+  int pin_access[RF_PINS] = '{default: 0};
+  int pin_shift[RF_PINS] = '{default: 0};
+  int pin_closed[RF_PINS] = '{default: 0};
+  int pin_missing[RF_PINS] = '{default: 0};
+  int pin_extra[RF_PINS] = '{default: 0};
+  int pin_glitches[RF_PINS] = '{default: 0};
+  // rdata: cycles without a read edge in which it must hold the last read's word, and every cycle
+  // after a read against the word that the port would hold with a free-running clock
+  int held_cycles[RF_FILES] = '{default: 0};
+  int held_changed[RF_FILES] = '{default: 0};
+  int free_cycles[RF_FILES] = '{default: 0};
+  int free_differ[RF_FILES] = '{default: 0};
+  // the shift window that cde_gating_ports opens in the first reset
+  int shift_core_cycles = 0;
+  int shift_cfg_cycles = 0;
+  int shift_problems = 0;
+
+  function automatic string rf_name(int file);
+    case (file)
+      0: return "u_iro_ram";
+      1: return "u_coef_ram";
+      2: return "u_hist0_ram";
+      3: return "u_hist1_ram";
+      4: return "u_oro_ram";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string pin_name(int pin);
+    return {rf_name(pin / 2), pin % 2 == 1 ? ".rclk" : ".wclk"};
+  endfunction
+
+  function automatic int rf_enlist(string path);
+    for (int file = 0; file < RF_FILES; file++) begin
+      if (path == {"cde_slice_tb.dut.", rf_name(file), ".u_rf_check"}) begin
+        rf_checkers[file]++;
+        return file;
+      end
+    end
+    strangers++;
+    $display("ERROR register file checker %s is not in the table", path);
+    return -1;
+  endfunction
+
+  function automatic void rf_error(string text);
+    messages++;
+    if (messages <= MAX_MESSAGES) begin
+      $display("ERROR %s", text);
+    end
+  endfunction
+
+  // one cycle of a port, judged after its clock's rising edge at edge_ns: the enable and scan_en
+  // before that edge, the pin's rises since the last cycle, how many of its rises and falls came
+  // at another time than the clock's own edge, and the pin's level now
+  function automatic void rf_judge(int file, int port, realtime edge_ns, bit enable, bit shift,
+                                   int rises, int stray, logic pin_now);
+    int pin;
+    bit wanted;
+    string where;
+    if (file < 0) begin
+      return;
+    end
+    pin = 2 * file + port;
+    wanted = enable | shift;
+    where = $sformatf("%s edge at %0.3f ns", pin_name(pin), edge_ns);
+    pin_cycles[pin]++;
+    pin_edges[pin] += rises;
+    if (stray > 0 || rises > 1 || (rises == 1 && pin_now !== 1'b1)) begin
+      pin_glitches[pin]++;
+      rf_error($sformatf("%s: glitch, %0d rises, %0d rises or falls off the clock's edges, pin %b after the edge",
+                         where, rises, stray, pin_now));
+    end
+    if (wanted && rises == 0) begin
+      pin_missing[pin]++;
+      if (enable) begin
+        rf_error($sformatf("%s: no edge at the pin with the enable high", where));
+      end else begin
+        rf_error($sformatf("%s: no edge at the pin with scan_en high", where));
+      end
+    end else if (!wanted && rises > 0) begin
+      pin_extra[pin]++;
+      rf_error($sformatf("%s: edge at the pin with the enable and scan_en low", where));
+    end else if (wanted && enable) begin
+      pin_access[pin]++;
+    end else if (wanted) begin
+      pin_shift[pin]++;
+    end else begin
+      pin_closed[pin]++;
+    end
+  endfunction
+
+  // rdata after a read clock cycle: read tells whether the pin had an edge in it
+  function automatic void rf_rdata(int file, realtime edge_ns, bit read, bit read_before, logic [63:0] rdata,
+                                   logic [63:0] last_read, logic [63:0] free_word, logic [63:0] free_known);
+    if (file < 0) begin
+      return;
+    end
+    if (!read && read_before) begin
+      held_cycles[file]++;
+      if (rdata !== last_read) begin
+        held_changed[file]++;
+        rf_error($sformatf("%s edge at %0.3f ns: rdata %016h without a read, the last read gave %016h",
+                           rf_name(file), edge_ns, rdata, last_read));
+      end
+    end
+    if (free_known != '0) begin
+      free_cycles[file]++;
+      if (((rdata ^ free_word) & free_known) != '0) begin
+        free_differ[file]++;
+        rf_error($sformatf("%s edge at %0.3f ns: rdata %016h, with a free clock %016h (known bits %016h)",
+                           rf_name(file), edge_ns, rdata, free_word, free_known));
+      end
+    end
+  endfunction
+
+  // per gate: cycles, edges and what the rule found; the register files' lines, then their summary
+  function automatic int rf_finish();
+    int problems = shift_problems;
+    int cycles = 0;
+    int edges = 0;
+    int access = 0;
+    int shift = 0;
+    int wrong = 0;
+    int files = 0;
+    int held = 0;
+    int changed = 0;
+    int compared = 0;
+    int differ = 0;
+    for (int index = 0; index < RF_GATE; index++) begin
+      $display("GATE %-32s cycles %0d edges %0d, closed by the rule in %0d, open in %0d of them",
+               gate(index).name, gate_cycles[index], gate_edges[index], judged[index], violations[index]);
+    end
+    for (int pin = 0; pin < RF_PINS; pin++) begin
+      int bad;
+      bad = pin_missing[pin] + pin_extra[pin] + pin_glitches[pin];
+      $display("GATE %-32s cycles %0d edges %0d at %s (%0d by access, %0d in shift), closed in %0d, %0d missing, %0d extra, %0d glitches",
+               gate(RF_GATE + pin).name, pin_cycles[pin], pin_edges[pin], pin_name(pin), pin_access[pin],
+               pin_shift[pin], pin_closed[pin], pin_missing[pin], pin_extra[pin], pin_glitches[pin]);
+      cycles += pin_cycles[pin];
+      edges += pin_edges[pin];
+      access += pin_access[pin];
+      shift += pin_shift[pin];
+      wrong += bad;
+      problems += bad;
+      if (rf_checkers[pin / 2] != 1) begin
+        // counted once a file, below
+      end else if (pin_cycles[pin] == 0 || pin_closed[pin] == 0 || pin_shift[pin] == 0) begin
+        problems++;
+        $display("ERROR %s: %0d cycles, %0d closed, %0d edges in shift; each must be above zero",
+                 pin_name(pin), pin_cycles[pin], pin_closed[pin], pin_shift[pin]);
+      end
+    end
+    for (int file = 0; file < RF_FILES; file++) begin
+      $display("RDATA %-12s %0d cycles without a read held the last read's word, %0d did not; %0d cycles against a free clock, %0d differ",
+               rf_name(file), held_cycles[file], held_changed[file], free_cycles[file], free_differ[file]);
+      files += rf_checkers[file];
+      held += held_cycles[file];
+      changed += held_changed[file];
+      compared += free_cycles[file];
+      differ += free_differ[file];
+      problems += held_changed[file] + free_differ[file];
+      if (rf_checkers[file] != 1) begin
+        problems++;
+        $display("ERROR register file %s has %0d checkers, expected 1", rf_name(file), rf_checkers[file]);
+      end else if (held_cycles[file] == 0 || free_cycles[file] == 0) begin
+        problems++;
+        $display("ERROR register file %s: no cycle held its rdata or none was compared", rf_name(file));
+      end
+    end
+    if (shift_core_cycles == 0 || shift_cfg_cycles == 0) begin
+      problems++;
+      $display("ERROR the shift window took %0d clk_core and %0d clk_cfg edges; it needs both", shift_core_cycles,
+               shift_cfg_cycles);
+    end
+    $display("RF GATES %0d of %0d register-file clock pins, %0d cycles, %0d edges (%0d by access, %0d in shift), %0d wrong; RDATA %0d of %0d files, %0d held cycles, %0d changed, %0d against a free clock, %0d differ; shift window %0d clk_core and %0d clk_cfg edges",
+             2 * files, RF_PINS, cycles, edges, access, shift, wrong, files, RF_FILES, held, changed, compared, differ,
+             shift_core_cycles, shift_cfg_cycles);
+    return problems;
+  endfunction
+`endif
+
   // every gate has one checker and is judged closed at least once
   function automatic int finish();
     int problems = strangers;
     int cells = 0;
     int closed = 0;
     int opened = 0;
+`ifdef CDE_GATING_RF
+    // a register file's gate counts the cycles in which its pin must stay low, and the edges in them
+    for (int pin = 0; pin < RF_PINS; pin++) begin
+      judged[RF_GATE + pin] = pin_closed[pin] + pin_extra[pin];
+      violations[RF_GATE + pin] = pin_extra[pin];
+    end
+    problems += rf_finish();
+`endif
     for (int index = 0; index < GATES; index++) begin
       cells += checkers[index];
       closed += judged[index];
@@ -374,16 +600,105 @@ module cde_gating_ports (
   input wire        cfg_req,
   input wire        cfg_we,
   input wire  [7:0] cfg_addr,
+`ifdef CDE_GATING_RF
+  input wire        scan_en,
+  input wire        rst_core,
+  input wire        rst_cfg,
+`endif
   input wire        swap_window
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
+`ifdef CDE_GATING_RF
+  // A request's rise that clk_core's synchronizer holds when clk_core stops for a reset of clk_cfg
+  // alone reaches u_ctrl within two edges after clk_core runs again, though u_cfg dropped the request.
+  localparam int RESTART_EDGES = 2;
+
+  realtime core_last_ns = -1.0;
+  realtime cfg_reset_ns = -1.0;
+  int restart_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (cfg_reset_ns > core_last_ns && core_last_ns >= 0.0) begin
+      restart_edges = RESTART_EDGES;
+    end else if (restart_edges > 0) begin
+      restart_edges--;
+    end
+    core_last_ns = $realtime;
+    cde_gating::core_edge(rst_n, in_valid, in_sob, swap_window || restart_edges > 0);
+  end
+`else
   always @(posedge clk_core) begin
     cde_gating::core_edge(rst_n, in_valid, in_sob, swap_window);
   end
+`endif
 
   always @(posedge clk_cfg) begin
     cde_gating::cfg_edge(rst_n, cfg_req, cfg_we, cfg_addr, swap_window);
+`ifdef CDE_GATING_RF
+    if (rst_n !== 1'b1) begin
+      cfg_reset_ns = $realtime;
+    end
+`endif
   end
+
+`ifdef CDE_GATING_RF
+  // Shift window: the bench holds scan_en low, so the checker raises it at the slice for up to
+  // SHIFT_CYCLES clk_core cycles of the first reset, while rst_n is low and both synchronized resets
+  // are high. Every other gate is open then by its reset, and a register file's port takes no access
+  // with its enable low, so the window changes nothing that the bench sees. It ends after
+  // SHIFT_CYCLES cycles, or at the first clk_core edge after rst_n rises, two edges of each clock
+  // before either reset falls.
+  localparam int SHIFT_CYCLES = 24;
+  localparam real SHIFT_OFFSET_NS = 0.1;
+
+  bit shift_on = 1'b0;
+  bit shift_done = 1'b0;
+  int shift_cycles = 0;
+  realtime shift_change_ns = -1.0;
+  realtime cfg_rise_ns = -1.0;
+
+  initial begin
+    force cde_slice_tb.dut.scan_en = scan_en | shift_on;
+  end
+
+  // scan_en changes inside clk_core's high phase, and never at a clk_cfg edge, so no latch takes it
+  // at the edge that closes it
+  always @(posedge clk_core) begin
+    #(SHIFT_OFFSET_NS);
+    if (shift_on) begin
+      cde_gating::shift_core_cycles++;
+    end
+    if (!shift_done && !shift_on && rst_n === 1'b0 && rst_core === 1'b1 && rst_cfg === 1'b1) begin
+      shift_on = 1'b1;
+      shift_change_ns = $realtime;
+    end else if (shift_on && (rst_n !== 1'b0 || shift_cycles >= SHIFT_CYCLES - 1
+                               || rst_core !== 1'b1 || rst_cfg !== 1'b1)) begin
+      shift_on = 1'b0;
+      shift_done = 1'b1;
+      shift_change_ns = $realtime;
+    end else if (shift_on) begin
+      shift_cycles++;
+    end
+    if (shift_change_ns == $realtime && cfg_rise_ns == $realtime) begin
+      cde_gating::shift_problems++;
+      $display("ERROR the shift window changed scan_en at a clk_cfg edge, %0.3f ns", $realtime);
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_rise_ns = $realtime;
+    if (shift_on) begin
+      cde_gating::shift_cfg_cycles++;
+    end
+    if (shift_change_ns == $realtime) begin
+      cde_gating::shift_problems++;
+      $display("ERROR the shift window changed scan_en at a clk_cfg edge, %0.3f ns", $realtime);
+    end
+  end
+`endif
 
   // the bench ends every run with $finish
   final begin
@@ -396,6 +711,156 @@ module cde_gating_ports (
 
 endmodule
 
+`ifdef CDE_GATING_RF
+// bound into each register file's wrapper: its own clocks and scan_en, and the macro's pins
+module cde_rf_check #(
+  parameter int ABITS = 6
+) (
+  input wire             wclk,
+  input wire             rclk,
+  input wire             scan_en,
+  input wire             pin_wclk,
+  input wire             pin_wen,
+  input wire [ABITS-1:0] pin_waddr,
+  input wire [63:0]      pin_wdata,
+  input wire [63:0]      pin_wmask,
+  input wire             pin_rclk,
+  input wire             pin_ren,
+  input wire [ABITS-1:0] pin_raddr,
+  input wire [63:0]      pin_rdata
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real SETTLE_NS = 0.05;
+  localparam int WORDS = 1 << ABITS;
+
+  int file;
+
+  // each clock's last edges, and the pin's rises and falls since the last judged cycle
+  realtime wclk_rise_ns = -1.0;
+  realtime wclk_fall_ns = -1.0;
+  realtime rclk_rise_ns = -1.0;
+  realtime rclk_fall_ns = -1.0;
+  realtime write_rises[$];
+  realtime write_falls[$];
+  realtime read_rises[$];
+  realtime read_falls[$];
+
+  // the port as a free-running clock would run it; bits that no write has set are unknown
+  logic [63:0] free_words[WORDS];
+  logic [63:0] free_known[WORDS];
+  logic [63:0] free_rdata;
+  logic [63:0] free_rdata_known;
+  logic [63:0] last_read;
+  bit          read_before;
+
+  initial begin
+    file = cde_gating::rf_enlist($sformatf("%m"));
+    for (int word = 0; word < WORDS; word++) begin
+      free_known[word] = '0;
+    end
+    free_rdata_known = '0;
+    read_before = 1'b0;
+  end
+
+  // at time zero the pins settle from their random start, before any clock edge
+  always @(posedge pin_wclk) begin
+    if ($realtime > 0.0) begin
+      write_rises.push_back($realtime);
+    end
+  end
+
+  always @(negedge pin_wclk) begin
+    if ($realtime > 0.0) begin
+      write_falls.push_back($realtime);
+    end
+  end
+
+  always @(posedge pin_rclk) begin
+    if ($realtime > 0.0) begin
+      read_rises.push_back($realtime);
+    end
+  end
+
+  always @(negedge pin_rclk) begin
+    if ($realtime > 0.0) begin
+      read_falls.push_back($realtime);
+    end
+  end
+
+  always @(negedge wclk) begin
+    wclk_fall_ns = $realtime;
+  end
+
+  always @(negedge rclk) begin
+    rclk_fall_ns = $realtime;
+  end
+
+  // a rise at the clock's rising edge of this cycle, and a fall at its last falling edge, are the gate's own
+  function automatic int stray_edges(realtime rises[$], realtime falls[$], realtime rise_ns, realtime fall_ns);
+    int count = 0;
+    foreach (rises[position]) begin
+      if (rises[position] != rise_ns) begin
+        count++;
+      end
+    end
+    foreach (falls[position]) begin
+      if (falls[position] != fall_ns) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // the values before the edge, as the macro and the gate's latch take them
+  always @(posedge wclk) begin
+    bit              enable;
+    bit              shift;
+    logic [ABITS-1:0] address;
+    enable = pin_wen === 1'b1;
+    shift = scan_en === 1'b1;
+    address = pin_waddr;
+    wclk_rise_ns = $realtime;
+    if (enable) begin
+      free_words[address] <= (free_words[address] & ~pin_wmask) | (pin_wdata & pin_wmask);
+      free_known[address] <= free_known[address] | pin_wmask;
+    end
+    #(SETTLE_NS);
+    cde_gating::rf_judge(file, 0, wclk_rise_ns, enable, shift, write_rises.size(),
+                         stray_edges(write_rises, write_falls, wclk_rise_ns, wclk_fall_ns), pin_wclk);
+    write_rises.delete();
+    write_falls.delete();
+  end
+
+  always @(posedge rclk) begin
+    bit enable;
+    bit shift;
+    bit read;
+    enable = pin_ren === 1'b1;
+    shift = scan_en === 1'b1;
+    rclk_rise_ns = $realtime;
+    if (enable) begin
+      free_rdata <= free_words[pin_raddr];
+      free_rdata_known <= free_known[pin_raddr];
+    end
+    #(SETTLE_NS);
+    read = read_rises.size() > 0;
+    cde_gating::rf_judge(file, 1, rclk_rise_ns, enable, shift, read_rises.size(),
+                         stray_edges(read_rises, read_falls, rclk_rise_ns, rclk_fall_ns), pin_rclk);
+    cde_gating::rf_rdata(file, rclk_rise_ns, read, read_before, pin_rdata, last_read, free_rdata, free_rdata_known);
+    if (read) begin
+      last_read = pin_rdata;
+      read_before = 1'b1;
+    end
+    read_rises.delete();
+    read_falls.delete();
+  end
+
+endmodule
+`endif
+
 bind ICGx1_ASAP7_75t_R cde_gate_check u_gate_check (.CLK(CLK), .GCLK(GCLK));
 
 bind cde_slice_tb cde_gating_ports u_gating_ports (
@@ -407,5 +872,47 @@ bind cde_slice_tb cde_gating_ports u_gating_ports (
   .cfg_req    (cfg_req),
   .cfg_we     (cfg_we),
   .cfg_addr   (cfg_addr),
+`ifdef CDE_GATING_RF
+  .scan_en    (scan_en),
+  .rst_core   (dut.rst_core),
+  .rst_cfg    (dut.rst_cfg),
+  // Since release 1.1 a restore sends the page again through the swap handshake, and the trials at an
+  // acknowledge send their swap without the bench's swap window, so the swap's gates open in a restore
+  // (or one that the bench holds unsure) and in a trial too.
+  .swap_window(swap_window || restore_window || restore_unsure || trial_on)
+`else
   .swap_window(swap_window)
+`endif
 );
+`ifdef CDE_GATING_RF
+
+bind cde_rf64x64 cde_rf_check #(.ABITS(6)) u_rf_check (
+  .wclk     (wclk),
+  .rclk     (rclk),
+  .scan_en  (scan_en),
+  .pin_wclk (u_mem.wclk),
+  .pin_wen  (u_mem.wen_in),
+  .pin_waddr(u_mem.waddr_in),
+  .pin_wdata(u_mem.wdata_in),
+  .pin_wmask(u_mem.wmask_in),
+  .pin_rclk (u_mem.rclk),
+  .pin_ren  (u_mem.ren_in),
+  .pin_raddr(u_mem.raddr_in),
+  .pin_rdata(u_mem.rdata_out)
+);
+
+bind cde_rf128x64 cde_rf_check #(.ABITS(7)) u_rf_check (
+  .wclk     (wclk),
+  .rclk     (rclk),
+  .scan_en  (scan_en),
+  .pin_wclk (u_mem.wclk),
+  .pin_wen  (u_mem.wen_in),
+  .pin_waddr(u_mem.waddr_in),
+  .pin_wdata(u_mem.wdata_in),
+  .pin_wmask(u_mem.wmask_in),
+  .pin_rclk (u_mem.rclk),
+  .pin_ren  (u_mem.ren_in),
+  .pin_raddr(u_mem.raddr_in),
+  .pin_rdata(u_mem.rdata_out)
+);
+`endif
