@@ -113,8 +113,7 @@ LP_POWER := $(LP_BUILD)/reports/power_breakdown.txt
 
 lp-power:
 	@mkdir -p $(LP_BUILD)/reports
-	python3 tools/power_breakdown.py --signoff $(LP_SIGNOFF) --activity $(LP_SIGNOFF)/activity/activity.tcl \
-	  --config $(LP_CONFIG) > $(LP_POWER).new
+	python3 tools/power_breakdown.py --signoff $(LP_SIGNOFF) > $(LP_POWER).new
 	mv $(LP_POWER).new $(LP_POWER)
 	cat $(LP_POWER)
 
