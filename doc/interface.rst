@@ -192,8 +192,8 @@ Registers
    * - 0x53
      - ``ID``
      - R
-     - [15:8] 0xCE, [7:4] revision (2 in release 2.1, 1 in releases 1.1
-       and 2.0), [3:0] ``EDGE_TAPS``
+     - [15:8] 0xCE, [7:4] revision (3 in release 2.2, 2 in release 2.1,
+       1 in releases 1.1 and 2.0), [3:0] ``EDGE_TAPS``
    * - others
      - none
      - RW
@@ -275,6 +275,11 @@ late, and the read register's.
 A block whose saturated sample was driven but whose last beat was cut by a
 reset of clk_core does not set ``ERR_SAT``; that reset clears the bit in
 any case.
+
+Release 2.2 (``ID`` revision 3) has release 2.1's ports, registers,
+function, latency and throughput, ``ERR_SAT`` included. It gates each
+register file's clocks by its own access, for power (cde_slice, Power),
+which no port or register shows.
 
 Requests that meet
 ------------------
