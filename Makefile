@@ -64,11 +64,12 @@ export REPORTS_DIR
 .PHONY: handoff all synth synth-edge2 floorplan place cts grt route vt final gds views picture ci-place clean FORCE leakage margin
 all: place
 
-# a stage is redone when the content of its inputs changes: the .sha file is rewritten only then
+# a stage is redone when the content of its inputs changes: the .sha file is rewritten only then, through a
+# file of the shell's own, since make signoff's releases run side by side and reach the same stamps
 define stamp
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS_DIR)
-	@{ echo '$(strip $(TOOL_VERSIONS) $(GRADE_SETTINGS) $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(strip $(TOOL_VERSIONS) $(GRADE_SETTINGS) $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis

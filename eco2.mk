@@ -68,8 +68,8 @@ ECO2_LIBERTY := $(LIBERTY) $(MACRO_LIBERTY)
 # without the grade's variables
 define eco2_stamp
 	@mkdir -p $(@D) $(ECO2_REPORTS) $(ECO2_LOGS)
-	@{ echo '$(strip $(TOOL_VERSIONS) $(GRADE_PERIOD_PS) $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(strip $(TOOL_VERSIONS) $(GRADE_PERIOD_PS) $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # the start is release 2.0's final layout as grade.mk rebuilds it
