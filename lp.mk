@@ -14,13 +14,13 @@ LP_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)_$(LP)
 LP_VARS = BUILD=$(LP_BUILD) RTL="$(LP_RTL)" CDE_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   SYNTH_HIERARCHY=units SPARE_CELLS=1 FIXED_OUTLINE=1 UTILIZATION_WINDOW="$(GRADE_UTILIZATION)" \
   GRADE_FLOW_SETTINGS=rev/2.2/flow_settings.tcl CTS_MAIN=flow/cts_gated.tcl CTS_EXTRA=flow/macro_clock_gates.tcl \
-  FLOW_COMMON="$(LP_FLOW_COMMON)"
+  FLOW_COMMON="$(LP_FLOW_COMMON)" XCHECK_RF=1
 # every stage's stamp names the release's settings and the grade's, which they read
 LP_FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk rev/2.2/flow_settings.tcl grade/$(GRADE)/flow_settings.tcl
 
 .PHONY: lp-src lp-synth lp-stage lp-place lp-layout lp-gds lp-views lp-picture lp-leakage lp-margin lp-equiv \
   lp-xcheck lp-scan-flush lp-ci-place lp-check-floorplan lp-early lp-signoff lp-own-checks lp-handoff \
-  lp-handoff-sdc-qa test-signoff-lp lp-power
+  lp-handoff-sdc-qa test-signoff-lp lp-power lp-gate-enables rf-gate-enables lp-xcheck-rf-selftest
 
 # the patched copy of the RTL and the bench, remade when a source or a patch changes
 $(LP_SRC)/patched.sha: FORCE
@@ -67,12 +67,28 @@ lp-leakage: lp-src
 lp-margin: lp-src
 	$(MAKE) --no-print-directory $(LP_VARS) margin
 
+# each register-file gate's enable on the final layout: the cells that drive it and the file's own enable pin,
+# and its setup at SS and hold at FF (a report; the sign-off's slack check judges them)
+LP_GATE_ENABLES := $(LP_BUILD)/reports/rf_gate_enables.txt
+lp-gate-enables: lp-src
+	$(MAKE) --no-print-directory $(LP_VARS) rf-gate-enables GATE_ENABLES_REPORT=$(LP_GATE_ENABLES)
+
+rf-gate-enables: $(BUILD)/6_final.odb tools/rf_gate_enables.tcl
+	DB=$(BUILD)/6_final.odb SDC=$(SDC) SPEF=$(BUILD)/6_final.spef $(PNR_CMD) tools/rf_gate_enables.tcl \
+	  > $(GATE_ENABLES_REPORT).log 2>&1 || { tail -5 $(GATE_ENABLES_REPORT).log; exit 1; }
+	grep -E '^u_|gates$$' $(GATE_ENABLES_REPORT).log > $(GATE_ENABLES_REPORT)
+	grep -q '^10 gates$$' $(GATE_ENABLES_REPORT) || { echo "rf-gate-enables: not 10 gates"; exit 1; }
+	cat $(GATE_ENABLES_REPORT)
+
 # equivalence of a netlist of release 2.2 with its RTL: the last one that CI builds, unless LP_NETLIST is given
 lp-equiv: lp-src
 	$(MAKE) --no-print-directory $(LP_VARS) equiv $(if $(LP_NETLIST),NETLIST=$(LP_NETLIST))
 
 lp-xcheck: lp-src
 	$(MAKE) --no-print-directory $(LP_VARS) xcheck
+
+lp-xcheck-rf-selftest: lp-src
+	$(MAKE) --no-print-directory $(LP_VARS) xcheck-rf-selftest
 
 lp-scan-flush: lp-src
 	$(MAKE) --no-print-directory $(LP_VARS) scan-flush $(if $(LP_NETLIST),NETLIST=$(LP_NETLIST))

@@ -10,7 +10,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
 VERIFY_SEED ?= 1
 
-.PHONY: equiv scan-flush xcheck verify equiv-selftest scan-flush-selftest xcheck-selftest verify-selftest
+.PHONY: equiv scan-flush xcheck verify equiv-selftest scan-flush-selftest xcheck-selftest xcheck-rf-selftest verify-selftest
 
 # the inner stages of a synthesis of the same RTL and settings guide the proof;
 # without them the search had no answer after 9 minutes
@@ -33,8 +33,10 @@ equiv: $(VERIFY)/stages/ladder.txt
 scan-flush:
 	tests/scan/run.sh $(NETLIST) $(VERIFY)/scan $(VERIFY_SEED)
 
+# XCHECK_RF=1 (release 2.2) adds the check of the gated register-file clock pins
+XCHECK_RF ?= 0
 xcheck:
-	XCHECK_RTL="$(RTL)" XCHECK_DEFINES="$(DEFINES)" \
+	XCHECK_RTL="$(RTL)" XCHECK_DEFINES="$(DEFINES)" XCHECK_RF=$(XCHECK_RF) \
 	  tests/xcheck/run.sh $(XCHECK_NETLIST) $(VERIFY)/xcheck $(VERIFY_SEED)
 
 verify: equiv scan-flush xcheck
@@ -76,5 +78,16 @@ xcheck-selftest:
 	  if [ $$status -ne 0 ] && grep -q '^FAIL rtl idle out_valid: x or z' $(SELFTEST)/xcheck.log; then \
 	    echo "xcheck-selftest: PASS: the missing reset shows as x"; \
 	  else echo "xcheck-selftest: FAIL: the missing reset was not found"; exit 1; fi
+
+# release 2.2: a read gate whose enable nothing drives must fail the register-file clock check in the RTL run
+xcheck-rf-selftest:
+	mkdir -p $(SELFTEST)
+	broken=$$(python3 tests/xcheck/break_rf_gate.py $(SELFTEST)/rtl_rf $(RTL)) || exit 1; \
+	  XCHECK_RTL="$$broken" XCHECK_DEFINES="$(DEFINES)" XCHECK_RF=1 \
+	  tests/xcheck/run.sh $(XCHECK_NETLIST) $(SELFTEST)/xcheck_rf $(VERIFY_SEED) > $(SELFTEST)/xcheck_rf.log 2>&1; \
+	  status=$$?; grep FAIL $(SELFTEST)/xcheck_rf.log; tail -n 1 $(SELFTEST)/xcheck_rf.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL rtl register-file clocks: 10 pins, x or z at [1-9]' $(SELFTEST)/xcheck_rf.log; then \
+	    echo "xcheck-rf-selftest: PASS: the undriven enable shows as x at a pin"; \
+	  else echo "xcheck-rf-selftest: FAIL: the undriven enable was not found"; exit 1; fi
 
 verify-selftest: equiv-selftest scan-flush-selftest xcheck-selftest

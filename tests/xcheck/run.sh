@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/xcheck/run.sh NETLIST WORK [SEED]
-# environment: XCHECK_RTL (the package first), XCHECK_DEFINES
+# environment: XCHECK_RTL (the package first), XCHECK_DEFINES; XCHECK_RF=1 adds release 2.2's check of the
+# gated register-file clock pins (xcheck_rf_clocks.sv)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,6 +23,11 @@ mkdir -p "$work"
 models=$(python3 "$root/tests/scan/cell_models.py" "$work/cells") || give_up "no cell models"
 
 defines=""
+rf_check=""
+if [[ ${XCHECK_RF:-0} == 1 ]]; then
+  defines+="+define+CDE_XCHECK_RF"$'\n'
+  rf_check="$root/tests/xcheck/xcheck_rf_clocks.sv"
+fi
 for define in ${XCHECK_DEFINES:-}; do
   defines+="+define+$define"$'\n'
 done
@@ -34,6 +40,7 @@ package=$(echo $rtl | tr ' ' '\n' | grep '/cde_pkg.sv$')
   echo "$models"
   ls "$root"/sim/fakeregfile_*.sv
   echo $rtl | tr ' ' '\n'
+  [[ -n $rf_check ]] && echo "$rf_check"
   echo "$root/tests/xcheck/xcheck_tb.sv"
 } > "$work/rtl.f"
 {
@@ -42,6 +49,7 @@ package=$(echo $rtl | tr ' ' '\n' | grep '/cde_pkg.sv$')
   ls "$root"/sim/fakeregfile_*.sv
   echo "$package"
   echo "$netlist"
+  [[ -n $rf_check ]] && echo "$rf_check"
   echo "$root/tests/xcheck/xcheck_tb.sv"
 } > "$work/netlist.f"
 

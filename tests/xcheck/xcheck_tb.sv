@@ -196,6 +196,13 @@ module xcheck_tb;
     check(write_done && read_done && id_word === ID_WORD,
       $sformatf("config: write %s, read %s, ID word %h, %h expected", write_done ? "acknowledged" : "timed out",
         read_done ? "acknowledged" : "timed out", id_word, ID_WORD));
+`ifdef CDE_XCHECK_RF
+    // release 2.2: the ten gated register-file clock pins from the second cycle of the first reset on
+    check(cde_xcheck_rf_pkg::pins == 10 && cde_xcheck_rf_pkg::samples > 0 && cde_xcheck_rf_pkg::unknown == 0,
+      $sformatf("register-file clocks: %0d pins, x or z at %0d of %0d samples%s", cde_xcheck_rf_pkg::pins,
+        cde_xcheck_rf_pkg::unknown, cde_xcheck_rf_pkg::samples,
+        cde_xcheck_rf_pkg::first_unknown == "" ? "" : {", first ", cde_xcheck_rf_pkg::first_unknown}));
+`endif
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("xcheck: %0d checks failed", failed);
