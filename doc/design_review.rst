@@ -815,7 +815,9 @@ marks a point that was checked and holds.
        The specification's cost in cells and its clocking now say so.
      - sign-off ``electrical`` (slew) and ``slack``;
        ``checks/clock_tree.tcl``
-     - open; specification changed
+     - pass (run record 17): layout A, the gate alone on the pin, failed
+       ``electrical`` with 383 ps of slew; B and C, gate then buffer,
+       pass it
    * - P-2
      - Enable setup at SS, 800 ps. On release 2.1's layout the enables
        reach the file pins with +430.7 to +497.4 ps to spare. The
@@ -833,7 +835,10 @@ marks a point that was checked and holds.
        specification gives the measured path and the budget.
      - sign-off ``slack`` at SS (clock-gating checks on every new
        ``ENA``)
-     - open; specification changed
+     - pass (run record 17): each ``ENA`` hangs on the enable's last
+       cell, ahead of the pin's buffers, with no hold buffer on these
+       nets; ``coef_ren`` at ``ENA`` +199.4 ps at SS, the others +315.8 ps
+       or more (``make lp-gate-enables``)
    * - P-3
      - Hold at FF on the new enables.
      - \-
@@ -842,7 +847,7 @@ marks a point that was checked and holds.
        so about 90 ps is left before any wire (reasoned). The file pins
        keep the arrival that their feed point is chosen for.
      - sign-off ``slack`` at FF
-     - holds (reasoned); open until the sign-off at FF
+     - pass (run record 17): hold at FF +10.0 ps
    * - P-4
      - An access in the cycle after a gate closes and in the cycle it
        opens again. The history read at E + 5 cycles before the IFFT
@@ -858,7 +863,8 @@ marks a point that was checked and holds.
      - ``make test-gating`` extended to the ten gates: the edge rule in
        every cycle, ``rdata`` against a free-clock model, and a mutant of
        each enable killed
-     - holds (run outside the project); the test is open
+     - pass (run record 17): ``make test-gating-lp`` and
+       ``make test-lp-mutants`` (40 of 40 killed)
    * - P-5
      - "``rdata`` holds without a read" is said of the Liberty and of
        the RTL. The Liberty has one ``rclk`` arc and no condition on
@@ -876,7 +882,8 @@ marks a point that was checked and holds.
        equivalence check.
      - the ``rdata`` comparison of P-4 in ``make test-gating``; the
        equivalence check for RTL against the netlist only
-     - open; specification changed
+     - done; the held word rests on the model (run record 17, Gating,
+       mutants and bench: a weakness of the check)
    * - P-6
      - The plan says that every gate is closed from the first cycle of a
        reset. The first reset edge clears the enable registers, so the
@@ -895,7 +902,12 @@ marks a point that was checked and holds.
        from the second reset cycle on, and from the first rising edge.
      - ``make test-gating``, reset run; the four-state run: each new
        ``GCLK`` is known from the second cycle of the first reset
-     - open; specification changed
+     - pass (run record 17): ``make test-gating-lp`` judges the gates
+       from the first rising edge and the second reset cycle, in the
+       reset run; ``make lp-xcheck`` finds every register-file clock pin
+       known from the second edge of its domain's reset on, in the RTL and
+       the layout's netlist, and fails on a planted undriven enable
+       (``make lp-xcheck-rf-selftest``)
    * - P-7
      - Scan shift and capture through the new gates.
      - C
@@ -905,7 +917,8 @@ marks a point that was checked and holds.
        reach only a black box, so the scan test cannot detect them. The
        integration notes list them, as for the spare flops (M-2).
      - the scan flush on the 2.2 netlist; ``checks/scan_chains.py``
-     - open
+     - open (integration notes, Release 2.2): the scan flush passes on
+       the layout's netlist; the gates' own faults stay untested
    * - P-8
      - Glitches on the gated clock.
      - \-
@@ -931,7 +944,11 @@ marks a point that was checked and holds.
        nets as before. Gate and buffer scale with the corner as the
        tree's buffers do (45 ps at FF against 95 ps at SS).
      - ``checks/clock_tree.tcl`` at SS and FF; sign-off ``clocks``
-     - open
+     - pass (run record 17): clk_core 17.8, 13.6 and 15.8 ps over every
+       sink at SS, TT and FF, the
+       ten file pins -1.1 to +7.3 ps from the registers' mean at the
+       tree's estimate; ``u_coef_ram``'s write pin on clk_cfg +69.7 ps,
+       within clk_cfg's 16.8 ps spread over every sink once routed
    * - P-10
      - The saving against the breakdown. The table recomputes to
        12.606 mW. The sign-off sets every pin's activity from the
@@ -951,4 +968,5 @@ marks a point that was checked and holds.
        planned.
      - the power figure of the sign-off run, read by
        ``tools/power_breakdown.py``
-     - open; specification changed
+     - pass (run record 17): 75.20 mW, standard cells 42.94 mW against
+       43.24; register files' Liberty 18.93 against 31.56 mW

@@ -649,6 +649,52 @@ saturation OR into ``pend_sat``, ends within a few ps of the period at SS
 (run record 16 gives the sign-off's figure); ``out_valid``'s output slack
 falls because the event reads the net that drives its port buffer.
 
+Release 2.2: gated register-file clocks
+=======================================
+
+Release 2.2 is release 2.1's function at 1.25 GHz, ``ERR_SAT`` included,
+with ``ID`` revision 3 (interface, Registers). Its ports, pin shapes, pin
+order, die and register-file places are release 2.0's, so it drops into
+the same slot as releases 2.0 and 2.1. Its layout is new: every mask
+changes.
+
+Clocks. Each register file's read and write clock passes its own
+``ICGx1`` (``cde_icg``) with the port's ``ren`` or ``wen`` as enable and
+``scan_en`` as ``SE``, and the gate drives the pin's buffer. A port that
+is not accessed sees no edge; in shift every gate is open. clk_core's
+spread over every sink, the ten register-file pins included, is 17.8 ps
+at SS (``checks/clock_tree.tcl``, run record 17); clk_core's insertion
+at SS is 305.1 to 322.9 ps, against release 2.1's 307.0 to 336.3 ps, so
+the chip's tree sees the slice's pin a few ps earlier. clk_cfg's
+insertion at SS is 165.7 to 182.5 ps, the latest at ``u_coef_ram``'s
+gated write pin, a spread of 16.8 ps. At TT and FF clk_core's
+insertion is 215.2 to 228.8 ps and 164.3 to 180.1 ps, clk_cfg's 113.3 to
+125.6 ps and 84.1 to 95.8 ps.
+
+Read data. A register file's ``rdata`` holds the last word read in every
+cycle without a read, in the memory model. The Liberty models do not state
+it (one arc from the read clock, no condition on ``ren_in``). No unit uses
+a word outside the cycle after its own read (specification, Power
+(release 2.2)).
+
+Power. 75.20 mW on the workload at TT, against release 2.1's 88.12 mW:
+standard cells 42.94 against 43.24, the register files' Liberty power
+18.93 against 31.56, the drop-analysis power 13.33 as before. Every figure
+is an estimate on the register files' abstract Liberty models (run record
+17).
+
+Scan. The chains, their lengths and inversions are made afresh for the
+new layout (``checks/scan_chains.py``). The new gates' own stuck-at faults
+(``ENA``, the latch, ``GCLK``, the pin buffer behind each) reach only a
+register file, which is on no chain, so the scan test cannot detect them
+(design review P-7). A gate stuck closed shows in the function: the
+register file's port then writes or reads nothing.
+
+Hand-off. ``make lp-handoff`` gathers the views in
+``build/cde_slice_1g25_lp/handoff`` with its ``MANIFEST``: GDS, LEF,
+netlist, Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt
+mix, the leakage, and the power report at TT by group and unit.
+
 Not analysed
 ============
 
@@ -667,7 +713,8 @@ The sign-off and the project's own checks leave these out:
   covered 168 windows together, so 12 were never checked. Release 1.1's
   layout, the one handed off, passed in all 180 windows over 81 draws
   (run record 14). Release 2.0's layout passed in all 180 over 40 draws,
-  and release 2.1's in all 180 over 18 draws (run record 16);
+  release 2.1's in all 180 over 18 draws (run record 16), and release
+  2.2's in all 180 over 19 draws (run record 17);
 - metal fill and density, and timing with fill;
 - stuck-at test coverage, since no ATPG was run. Only the chains' shift
   is simulated;

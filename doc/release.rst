@@ -2,6 +2,242 @@
 cde_slice releases
 ==================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's function at 1.25 GHz, ``ERR_SAT`` included,
+with each register file's read and write clock gated by its own access and
+``ID`` revision 3 (interface, Registers). Data, latency (115 cycles),
+throughput (44 samples a block at four edge taps) and every other register
+are release 2.1's. Ports, pin shapes, pin order, die and register-file
+places are release 2.0's (``[frozen]``); the layout is new.
+
+``lp.mk`` makes it. Release 1.1's, release 2.1's and ``rev/2.2``'s patches
+are applied to a copy; ``rev/2.2/rtl.patch`` puts two ``cde_icg`` gates in
+each register-file wrapper (enable ``wen`` or ``ren``, ``SE`` on
+``scan_en``) and sets ``ID`` revision 3, and ``rev/2.2/tb.patch`` changes
+the bench's expected ``ID`` alone. The copy is synthesized by units as the
+grade is and laid out with the grade's flow, the gates' tree stage
+(``flow/cts_gated.tcl``: each gate stands at its pin and drives the pin's
+buffer, fed from the tree net nearest the registers' mean) and release
+2.2's setting (``rev/2.2/flow_settings.tcl``: the repair sizes and buffers
+but rebuilds no logic). The specification's Power section gives the
+breakdown, each saving with its derivation and cost, and the register
+files' clocking; run record 17 has the attempts and the figures. Every
+power figure rests on the register files' abstract Liberty models and is
+an estimate.
+
+Sign-off
+--------
+
+``signoff/cde_slice_1g25_lp.toml`` includes the grade's locked limits, adds
+the goal of at most 81.0 mW on the workload at TT on release 2.1's
+``[power]`` table, and holds ports, pins, pin order and outline to release
+2.0's final layout (``[frozen]``).
+
+A clone of 96403c2 with an empty build folder gave, in one ``make signoff
+SIGNOFF_ARGS=--record`` (105 min 24 s), SIGNOFF PASS on
+``signoff/cde_slice.toml``, ``signoff/cde_slice_1g25.toml``,
+``signoff/cde_slice_1g25_eco2.toml`` and ``signoff/cde_slice_1g25_lp.toml``
+(29 checks passed; lock, antenna, rebuilt and levels not applicable in the
+clone, record written), release 1.1 open on its pending ``tool:`` row as
+before, and every own script passing on all five layouts. Releases 1.0's
+and 2.0's starts equal their manifests, and ``runs/signoff.csv``, recorded
+again, is unchanged. ``signoff run signoff/cde_slice_1g25_lp.toml --release`` on 96403c2
+then gave SIGNOFF PASS: 31 checks, lock 2 of 2, faults 11 of 11, record 21
+of 21, goals 7 of 7, the figures the recorded run's to the last digit (run record 17, The clean run and The release
+run).
+
+Contents
+--------
+
+``make lp-handoff`` gathers release 2.2's views in
+``build/cde_slice_1g25_lp/handoff`` with its ``MANIFEST``: GDS, LEF,
+netlist, Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt
+mix, the leakage before and after the return to RVT, and the power report
+at TT by group, unit, register file and clock pin
+(``reports/power_breakdown.txt``). Built on the clean clone of 96403c2
+after its ``make signoff``: 14 files, the views' check and the hand-off
+SDCs' check passing (92 items; shift setup within 7.8 ps of the sign-off's
+at SS and 3.4 ps at FF, hold within 0.9 ps); its ``MANIFEST`` is
+``runs/17_handoff_release_2_2.manifest``.
+
+What differs from release 2.1:
+
+- ``ID`` revision 3;
+- ten ``ICGx1`` clock gates, one at each register-file clock pin, 31 clock
+  gates in all; a port that is not accessed sees no clock edge;
+- a new layout in the same die and pins: 50,267 cells against 52,765;
+- power on the workload at TT 75.20 mW against 88.12 (estimates).
+
+Figures
+-------
+
+Release 2.2's figures come from its recorded sign-off on the working
+build (run record 17, The sign-off) unless the source names another;
+release 2.1's from run record 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+     - source
+   * - power on the workload at TT (goal at most 81.0 mW)
+     - 88.12 mW
+     - 75.20 mW
+     - sign-off power
+   * - standard cells: clock, sequential, combinational
+     - 7.90, 19.78, 15.55 (43.24) mW
+     - 8.42, 19.72, 14.79 (42.94) mW
+     - ``tools/power_breakdown.py``
+   * - register files: Liberty, drop-analysis power
+     - 31.56, 13.33 mW
+     - 18.93, 13.33 mW
+     - ``tools/power_breakdown.py``
+   * - the ten register-file clock pins
+     - 30.81 mW
+     - 18.19 mW
+     - ``tools/power_breakdown.py``
+   * - setup at SS, functional
+     - +13.1 ps
+     - +13.0 ps
+     - sign-off slack
+   * - setup at TT, FF, functional, every path but ``out_*``
+     - +233.3, +281.0 ps
+     - +232.2, +283.2 ps
+     - sign-off slack
+   * - ``out_*`` setup at SS
+     - +76.9 ps
+     - +108.2 ps
+     - sign-off slack
+   * - hold at FF, SS, TT, functional
+     - +8.0, +28.2, +18.2 ps
+     - +10.0, +26.7, +16.0 ps
+     - sign-off slack
+   * - scan shift, setup at SS, hold at FF
+     - +318.0, +8.0 ps
+     - +296.1, +10.0 ps
+     - sign-off slack
+   * - port registers from the mean clock, SS
+     - 8.8 ps
+     - 9.9 ps (at most 40)
+     - sign-off clocks
+   * - clk_core spread over every sink at SS
+     - 29.3 ps
+     - 17.8 ps (limit 40.0 ps; insertion 305.1 to 322.9 ps)
+     - ``checks/clock_tree.tcl``
+   * - clock gates
+     - 21
+     - 31
+     - final netlist
+   * - static drop, VDD and VSS
+     - 2.34%, 2.28%
+     - 2.06%, 1.46%
+     - sign-off ir
+   * - Vt mix final, RVT / LVT / SLVT
+     - 87.33 / 8.57 / 4.10%
+     - 82.89 / 11.08 / 6.03%
+     - ``checks/vt_mix.py``
+   * - leakage at TT, before / after the return to RVT
+     - 0.7064 / 0.6764 mW (release 2.0's cells)
+     - 0.6991 / 0.6815 mW
+     - ``make lp-leakage``
+   * - leakage at SS, before / after
+     - 1.0864 / 0.8928 mW
+     - 1.0371 / 0.9239 mW
+     - ``make lp-leakage``
+   * - cells synthesized, placed
+     - 44,706, 52,765
+     - 44,437, 50,267
+     - sign-off record
+   * - cell area
+     - 8,193.3 um2
+     - 7,911.5 um2
+     - sign-off record
+   * - utilization, floorplan / routed
+     - 54.2 / 60.3%
+     - 54.18 / 58.5%
+     - ``checks/utilization.py``, sign-off record
+   * - wire length
+     - 226,948 um
+     - 216,756 um
+     - sign-off record
+   * - DRC windows drawn
+     - 180 of 180 (18 draws, all pass)
+     - 180 of 180 (19 draws, all pass)
+     - ``tools/drc_windows.py``, run record 17
+
+Cells by unit and threshold, and power by unit, are in run record 17.
+
+Closed and open
+---------------
+
+Closed for release 2.2:
+
+- the power goal: 75.20 mW on the workload at TT against at most 81.0,
+  with the standard cells at 42.94 mW against release 2.1's 43.24
+  (estimates on the register files' Liberty);
+- the review P-1 to P-10 in ``doc/design_review.rst`` with their states;
+- the gating: ``make test-gating-lp`` holds all 31 gates to their rules in
+  every cycle of the 11 bench runs at both edge-tap counts, and ``make
+  test-lp-mutants`` kills 40 of the 40 mutants of the new enables; the
+  planted faults of ``make test-lp-mutants-weak`` fail as they must;
+- equivalence: the sign-off's ``equiv`` decides every register, and
+  ``make lp-equiv`` proves the layout's netlist equal to the patched RTL;
+- the register-file clock pins known from the second edge of their
+  domain's reset on, in the RTL and the layout's netlist (``make
+  lp-xcheck``, 40 of 40), the check seen to fail on a planted undriven
+  read enable (``make lp-xcheck-rf-selftest``);
+- each gate's enable taken ahead of the pin's buffers, with +199.4 ps of
+  setup at SS or more and +102.8 ps of hold at FF (``make
+  lp-gate-enables``);
+- the sign-off on a clean checkout and the release run, both SIGNOFF PASS,
+  every own script passing on all five layouts;
+- DRC drawn in all 180 windows of the layout, 19 draws, all passing;
+- the hand-off with its manifest; CI green (run record 17, CI).
+
+Open for release 2.2:
+
+- nothing that a check judges; the known weaknesses below stand;
+- the pending list holds no row of release 2.2's configuration.
+
+Known weaknesses
+----------------
+
+None of these is a failing check.
+
+- The power figures rest on the register files' abstract Liberty models,
+  which charge each clock edge alike; the saving on the register files
+  (12.62 mW) is an estimate, and the standard cells' 0.30 mW under release
+  2.1 comes from the repair that rebuilds no logic, not from the gating.
+- The gates' own stuck-at faults reach only a register file, which is on
+  no chain: the scan test cannot detect them (design review P-7).
+- Scan capture through the new gates is not simulated: the checker raises
+  ``scan_en`` itself for 24 clk_core cycles of the first reset, while every
+  gate is open anyway.
+- That ``rdata`` holds without a read rests on the memory model; the
+  Liberty does not state it, and the check compares with a free-clock
+  model that is the same model (design review P-5).
+- The simulations run without delays: glitches on the gated clocks are
+  left to static timing.
+- The repair keeps the synthesized logic through a Tcl trace on the
+  database's read (``rev/2.2/flow_settings.tcl``), since the flow has no
+  setting for it; a flow that reads the database by another command would
+  not get it.
+- At the tree's estimate, ``u_coef_ram``'s write pin on clk_cfg stood
+  +69.7 ps from clk_cfg's registers' mean; routed and extracted, clk_cfg's
+  spread over every sink is 16.8 ps.
+- The sign-off's mutants check leaves three survivors (29 of 30, 18 of 20
+  of control; numbers 9, 93 and 102 in release 2.2's draw): the faults of
+  release 1.0's survivors 8, 93 and 103 in code that release 2.2 does not
+  change, a twiddle rounding bit that cannot reach the result and
+  ``u_td``'s pipeline enable held open (run record 02, Release 1.0 above).
+- In release 2.2's gating check alone, the windows of ``u_ctrl``'s and
+  ``u_cfg``'s earlier swap gates are wider than release 1.0's check gave
+  them (run record 17, Gating, mutants and bench).
+
 Release 2.1
 ===========
 
@@ -1116,7 +1352,16 @@ them with its bench, coverage and mutants on the same RTL and bench. For
 release 2.1 it adds the sign-off's lock and design checks on its
 configuration (``make test-signoff-eco2``) and its patched bench with the
 mutants of the new lines (``make test-eco2``: the vectors against their
-generator, every bench run, then each mutant).
+generator, every bench run, then each mutant). For release 2.2 it makes
+the fourth patched copy (``lp-src``) and adds the sign-off's lock and
+design checks on its configuration (``make test-signoff-lp``), the
+clock-gating checker on all 31 gates in every run of its bench (``make
+test-gating-lp``), the 40 mutants of its ten new enables (``make
+test-lp-mutants``, whose first step runs every run of the bench on the
+unmutated design), and its flow through global placement with the
+floorplan check, the equivalence proof and ``--early`` (lane 8). No run of
+an earlier release is dropped for release 2.2: each runs a different RTL
+or bench. Nine lanes in all (``test.mk``).
 
 CI's time. Run one step after another, CI took 1952 s on f913e9b (over the
 20 minutes that release 2.1 allows), and 2462 s on a clean clone of f913e9b
@@ -1130,7 +1375,10 @@ mutants (783 s) and release 2.1's mutants with the unit benches (790 s). On
 a clean clone of 827c5c1, beside release 2.1's release run, it passed 23 of
 23 in 511 s (8 min 31 s; 83 min of CPU), and alone on a clean clone of
 fb380fe in 408 s (6 min 48 s; 90 min of CPU). All of these are in run
-record 16.
+record 16. With release 2.2's steps, ``.ci/run`` on a clean clone of
+f17a212 with an empty HOME passed 31 of 31 in 329 s (5 min 29 s; 58 min
+of CPU), beside release 1.0's sign-off of a clean ``make signoff`` (run
+record 17, CI).
 
 ``make signoff`` rebuilds release 1.0's layout from synthesis to GDS (about
 6 minutes) and the views, runs the whole sign-off (about 11 minutes at 10
@@ -1146,4 +1394,11 @@ check on its layout (``make grade-signoff``). Then release 2.1: the start
 held to release 2.0's checksums, the patched copy and its synthesis, the
 change in metal on release 2.0's database (about 3 minutes), its GDS and
 views, the sign-off of ``signoff/cde_slice_1g25_eco2.toml`` and the own
-scripts on its layout (``make eco2-signoff``).
+scripts on its layout (``make eco2-signoff``). Last, release 2.2: the
+start held to release 2.0's final layout, the patched copy, its synthesis
+by units and its layout to GDS in release 2.0's die, its views, the
+sign-off of ``signoff/cde_slice_1g25_lp.toml`` and the own scripts on its
+layout (``make lp-signoff``). With ``SIGNOFF_JOBS=2`` (the default),
+releases 1.1 and 2.0 run side by side once release 1.0 is signed off, and
+releases 2.1 and 2.2 once release 2.0 is; each release's steps run one
+after another in its own build folder.

@@ -19,7 +19,7 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 11_release commit 6ed6760 (sign-off PASS with --release),final,13.9,0.0,10.6,0,0,7655.6,48010
 12_release_1_1_eco commit 993baa1 (ECO; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7669.9,48169
 13_metastable_synchronizers commit 39cff3c (ECO again for E-10; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
-14_clock_drift commit 6cc1824 (clean rebuild, ECO layout equal to 13's; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
+14_clock_drift commit 6cc1824 (clean rebuild; ECO layout equal to 13's; sign-off OPEN: equiv a fault of the tool),final,13.9,0.0,10.6,0,0,7670.1,48173
 15_1g25_grade flat synthesis placed at 800 ps (trial; not routed),place,33.4,0.0,,,,7591.5,47356
 15_1g25_grade first placement at 800 ps (synthesis by units),place,24.1,0.0,,,,7543.0,47395
 15_1g25_grade first layout (flow; clock check 41.6 ps failed),final,10.0,0.0,10.2,0,0,,
@@ -29,3 +29,7 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 16_release_2_1_eco gates pinned by cluster (flow),final,8.5,0.0,9.1,0,0,8193.3,52765
 16_release_2_1_eco drawn change (flow; sign-off PASS at +13.1 ps),final,5.8,0.0,9.0,0,0,8193.3,52765
 16_release_2_1_eco clean run of f913e9b (sign-off PASS),final,13.1,0.0,8.0,0,0,8193.3,52765
+17_release_2_2_power A gate drives the pin alone (sign-off electrical FAIL; 383 ps of clock slew at SS),final,,,,0,0,,53672
+17_release_2_2_power B gate then the pin buffer (sign-off PASS; standard cells 0.34 mW over release 2.1),final,13.2,0.0,10.8,0,0,,53672
+17_release_2_2_power C repair keeps the logic (sign-off PASS; 75.20 mW),final,13.0,0.0,10.0,0,0,7911.5,50267
+17_release_2_2_power clean run of 96403c2 (sign-off PASS),final,13.0,0.0,10.0,0,0,7911.5,50267

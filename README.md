@@ -19,39 +19,39 @@ Release 2.2's routed layout at 1.25 GHz, in release 2.0's die, pins and register
 
 | target (limit) | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 |
 |---|---|---|---|---|---|
-| sign-off verdict | PASS, release bars (rr 11) | OPEN on equiv (rr 13, 16) | PASS, release bars (rr 15) | PASS, release bars (rr 16) | TBD |
-| clk_core period (888.9 ps at 1.125 GHz, 800 ps at 1.25 GHz) | 888.9 ps (rr 11) | 888.9 ps (rr 13) | 800 ps (rr 15) | 800 ps (rr 16) | TBD |
-| setup at SS, functional, ps (>= 0) | +13.9 (rr 11) | +13.9 (rr 13) | +13.6 (rr 15) | +13.1 (rr 16) | TBD |
-| setup at TT / FF, all but `out_*`, ps (>= 0) | +262.5 / +367.8 (rr 11) | n/r | +233.6 / +281.0 (rr 15) | +233.3 / +281.0 (rr 16) | TBD |
-| setup at TT / FF, worst path, ps (>= 0) | +249.3 / +318.7 (rr 09) | +249.0 / +318.5 (rr 13) | +182.7 / +238.9 (rr 15) | n/r | TBD |
-| `out_*` setup at SS, ps (>= 0) | +122.9 (rr 15) | n/r | +77.3 (rr 15) | +76.9 (rr 16) | TBD |
-| hold at FF, functional, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | +8.0 (rr 16) | TBD |
-| hold at SS / TT, functional, ps (>= 0) | +31.8 / +18.9 (rr 11) | +31.8 / +20.3 (rr 13) | +29.0 / +18.2 (rr 15) | +28.2 / +18.2 (rr 16) | TBD |
-| clk_cfg at 5 ns, 150 ps uncertainty | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | TBD |
-| scan shift at 10 ns, setup at SS, ps (>= 0) | +502.4 (rr 11) | +395.4 (rr 13) | +318.0 (rr 15) | +318.0 (rr 16) | TBD |
-| scan shift, hold at FF, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | met (rr 16) | TBD |
-| port budgets: in 355 ps, out 400 ps, config 2.5 ns; port registers from the mean clock | met, 30.8 ps (rr 11) | met (rr 13) | met, 8.9 ps (rr 15) | met (rr 16) | TBD |
-| latency, cycles (<= 130) | 115 (rr 11) | 115 (rr 13) | 115 (rr 15) | 115 (rr 16) | TBD |
-| new samples a 16-cycle block (>= 48 - 4) | 44 (rr 11) | 44 (rr 13) | 44 (rr 15) | 44 (rr 16) | TBD |
-| edge taps (2 to 4) | 4 (rr 11) | 4 (rr 13) | 4 (rr 15) | 4 (rr 16) | TBD |
-| cells, synthesized / placed (<= 84,000) | 41,981 / 48,010 (rr 11) | 42,232 / 48,173 (rr 13) | 44,686 / 52,765 (rr 15) | 44,706 / 52,765 (rr 16) | TBD |
-| die area, um2 (<= 17,000) | 16,998.7 (rr 11) | 16,998.7 (rr 13) | 16,998.7 (rr 15) | 16,998.7 (rr 16) | TBD |
-| outline (about 2.2:1, long edge south, fixed at RTL freeze) | core 186.5 x 84.8 um, 2.20:1 (rr 01) | held to 1.0 (rr 13) | 0 changes to 1.0 (rr 15) | 0 changes to 2.0 (rr 16) | TBD |
-| utilization, floorplan / routed (53%; 53 to 62% at 1.25 GHz) | 52.9 / 56.9% (rr 11) | as 1.0 (rr 13) | 54.2 / 60.3% (rr 15) | as 2.0 (rr 16) | TBD |
-| SLVT share of cells (<= 35%) | 3.46% (rr 11) | 3.45% (rr 13) | 4.10% (rr 15) | 4.10% (rr 16) | TBD |
-| RVT share of cells (>= 30%) | 89.31% (rr 11) | 89.34% (rr 13) | 87.33% (rr 15) | 87.33% (rr 16) | TBD |
-| leakage at TT, before / after the return to RVT, mW (on record) | 0.688 / 0.668 (rr 11) | - / 0.668 (rr 13) | 0.706 / 0.676 (rr 15) | - / 0.6764 (L) | TBD |
-| leakage at SS, before / after, mW (on record) | 0.965 / 0.838 (rr 11) | - / 0.838 (rr 13) | 1.086 / 0.893 (rr 15) | - / 0.8928 (L) | TBD |
-| power on the workload at TT, mW (2.2: <= 81.0) | 76.4 (rr 11) | 76.44 (rr 13) | 88.1 (rr 15) | 88.12 (rr 16) | TBD |
-| static drop, VDD / VSS (<= 3%), estimate | 2.08 / 2.03% (rr 11) | 2.08 / 2.03% (rr 13) | 2.34 / 2.28% (rr 15) | 2.34 / 2.28% (rr 16) | TBD |
-| clk_core spread over every sink at SS, ps (44.4 at 888.9 ps, 40.0 at 800 ps) | 39.9 (rr 11) | 40.0 (rr 13) | 29.2 (rr 15) | 29.3 (rr 16) | TBD |
-| layers: signals M1 to M7, power M8 and M9 | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | TBD |
-| DRC and LVS (no class beyond a stock block's) | pass (rr 11) | pass (rr 13) | pass (rr 15) | pass (rr 16) | TBD |
-| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | TBD |
-| equivalence, every register decided | pass (rr 11) | 149 undecided (rr 16) | pass (rr 15) | pass (rr 16) | TBD |
-| full scan: clk_core chains x flops, clk_cfg chain | 7 x 1,360, 191 (rr 11) | 7 x 1,360, 199 (rr 13) | 7 x 1,366 to 1,367, 199 (rr 15) | as 2.0 (rr 16) | TBD |
-| bench; coverage, lines / branches (>= 90%) | 7 runs; 99.7 / 99.0% (rr 13) | 10 runs; 99.7 / 99.0% (rr 13) | 14 of 14 items; pass (rr 15) | 15 of 15 items; 100 / 99.5% (rr 16) | TBD |
-| mutants killed, all / control logic | 29 of 30, 18 of 20 (rr 02) | 29 of 30, 18 of 20 (rr 13) | pass (rr 15) | pass (rr 16) | TBD |
+| sign-off verdict | PASS, release bars (rr 11) | OPEN on equiv (rr 13, 16) | PASS, release bars (rr 15) | PASS, release bars (rr 16) | PASS, release bars (rr 17) |
+| clk_core period (888.9 ps at 1.125 GHz, 800 ps at 1.25 GHz) | 888.9 ps (rr 11) | 888.9 ps (rr 13) | 800 ps (rr 15) | 800 ps (rr 16) | 800 ps (rr 17) |
+| setup at SS, functional, ps (>= 0) | +13.9 (rr 11) | +13.9 (rr 13) | +13.6 (rr 15) | +13.1 (rr 16) | +13.0 (rr 17) |
+| setup at TT / FF, all but `out_*`, ps (>= 0) | +262.5 / +367.8 (rr 11) | n/r | +233.6 / +281.0 (rr 15) | +233.3 / +281.0 (rr 16) | +232.2 / +283.2 (rr 17) |
+| setup at TT / FF, worst path, ps (>= 0) | +249.3 / +318.7 (rr 09) | +249.0 / +318.5 (rr 13) | +182.7 / +238.9 (rr 15) | n/r | +197.9 / +245.5 (rr 17) |
+| `out_*` setup at SS, ps (>= 0) | +122.9 (rr 15) | n/r | +77.3 (rr 15) | +76.9 (rr 16) | +108.2 (rr 17) |
+| hold at FF, functional, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | +8.0 (rr 16) | +10.0 (rr 17) |
+| hold at SS / TT, functional, ps (>= 0) | +31.8 / +18.9 (rr 11) | +31.8 / +20.3 (rr 13) | +29.0 / +18.2 (rr 15) | +28.2 / +18.2 (rr 16) | +26.7 / +16.0 (rr 17) |
+| clk_cfg at 5 ns, 150 ps uncertainty | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 17) |
+| scan shift at 10 ns, setup at SS, ps (>= 0) | +502.4 (rr 11) | +395.4 (rr 13) | +318.0 (rr 15) | +318.0 (rr 16) | +296.1 (rr 17) |
+| scan shift, hold at FF, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | met (rr 16) | +10.0 (rr 17) |
+| port budgets: in 355 ps, out 400 ps, config 2.5 ns; port registers from the mean clock | met, 30.8 ps (rr 11) | met (rr 13) | met, 8.9 ps (rr 15) | met (rr 16) | met, 9.9 ps (rr 17) |
+| latency, cycles (<= 130) | 115 (rr 11) | 115 (rr 13) | 115 (rr 15) | 115 (rr 16) | 115 (rr 17) |
+| new samples a 16-cycle block (>= 48 - 4) | 44 (rr 11) | 44 (rr 13) | 44 (rr 15) | 44 (rr 16) | 44 (rr 17) |
+| edge taps (2 to 4) | 4 (rr 11) | 4 (rr 13) | 4 (rr 15) | 4 (rr 16) | 4 (rr 17) |
+| cells, synthesized / placed (<= 84,000) | 41,981 / 48,010 (rr 11) | 42,232 / 48,173 (rr 13) | 44,686 / 52,765 (rr 15) | 44,706 / 52,765 (rr 16) | 44,437 / 50,267 (rr 17) |
+| die area, um2 (<= 17,000) | 16,998.7 (rr 11) | 16,998.7 (rr 13) | 16,998.7 (rr 15) | 16,998.7 (rr 16) | 16,998.7 (rr 17) |
+| outline (about 2.2:1, long edge south, fixed at RTL freeze) | core 186.5 x 84.8 um, 2.20:1 (rr 01) | held to 1.0 (rr 13) | 0 changes to 1.0 (rr 15) | 0 changes to 2.0 (rr 16) | 0 changes to 2.0 (rr 17) |
+| utilization, floorplan / routed (53%; 53 to 62% at 1.25 GHz) | 52.9 / 56.9% (rr 11) | as 1.0 (rr 13) | 54.2 / 60.3% (rr 15) | as 2.0 (rr 16) | 54.2 / 58.5% (rr 17) |
+| SLVT share of cells (<= 35%) | 3.46% (rr 11) | 3.45% (rr 13) | 4.10% (rr 15) | 4.10% (rr 16) | 6.03% (rr 17) |
+| RVT share of cells (>= 30%) | 89.31% (rr 11) | 89.34% (rr 13) | 87.33% (rr 15) | 87.33% (rr 16) | 82.89% (rr 17) |
+| leakage at TT, before / after the return to RVT, mW (on record) | 0.688 / 0.668 (rr 11) | - / 0.668 (rr 13) | 0.706 / 0.676 (rr 15) | - / 0.6764 (L) | 0.699 / 0.682 (rr 17) |
+| leakage at SS, before / after, mW (on record) | 0.965 / 0.838 (rr 11) | - / 0.838 (rr 13) | 1.086 / 0.893 (rr 15) | - / 0.8928 (L) | 1.037 / 0.924 (rr 17) |
+| power on the workload at TT, mW (2.2: <= 81.0) | 76.4 (rr 11) | 76.44 (rr 13) | 88.1 (rr 15) | 88.12 (rr 16) | 75.20 (rr 17) |
+| static drop, VDD / VSS (<= 3%), estimate | 2.08 / 2.03% (rr 11) | 2.08 / 2.03% (rr 13) | 2.34 / 2.28% (rr 15) | 2.34 / 2.28% (rr 16) | 2.06 / 1.46% (rr 17) |
+| clk_core spread over every sink at SS, ps (44.4 at 888.9 ps, 40.0 at 800 ps) | 39.9 (rr 11) | 40.0 (rr 13) | 29.2 (rr 15) | 29.3 (rr 16) | 17.8 (rr 17) |
+| layers: signals M1 to M7, power M8 and M9 | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 17) |
+| DRC and LVS (no class beyond a stock block's) | pass (rr 11) | pass (rr 13) | pass (rr 15) | pass (rr 16) | pass (rr 17) |
+| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | 180 in 19 draws (rr 17) |
+| equivalence, every register decided | pass (rr 11) | 149 undecided (rr 16) | pass (rr 15) | pass (rr 16) | pass (rr 17) |
+| full scan: clk_core chains x flops, clk_cfg chain | 7 x 1,360, 191 (rr 11) | 7 x 1,360, 199 (rr 13) | 7 x 1,366 to 1,367, 199 (rr 15) | as 2.0 (rr 16) | 7 x 1,366 to 1,367, 202 (rr 17) |
+| bench; coverage, lines / branches (>= 90%) | 7 runs; 99.7 / 99.0% (rr 13) | 10 runs; 99.7 / 99.0% (rr 13) | 14 of 14 items; pass (rr 15) | 15 of 15 items; 100 / 99.5% (rr 16) | 15 of 15 items; 100 / 99.5% (rr 17) |
+| mutants killed, all / control logic | 29 of 30, 18 of 20 (rr 02) | 29 of 30, 18 of 20 (rr 13) | pass (rr 15) | pass (rr 16) | 29 of 30, 18 of 20 (rr 17) |
 
 Keys:
 
@@ -68,18 +68,26 @@ Keys:
   GS/s at 1.25 GHz.
 - Figures that rest on the register files' typical-only views (their paths,
   the power and the drop) are estimates.
-- TBD: release 2.2 is in work, and its figures come from its sign-off.
 
-Release 1.1's and 2.1's further figures (cells added, nets rerouted, spare
-cells, masks) and the full tables of each release are in
-[`doc/release.rst`](doc/release.rst).
+Each release's full tables and further figures (cells added, nets rerouted,
+spares, masks) are in [`doc/release.rst`](doc/release.rst).
 
 ## Releases
 
-Release 2.2, in work: power recovery on the 1.25 GHz grade, each register
-file's clocks gated by its own access (`lp.mk`, `rev/2.2/`), at most 81.0 mW
-on the workload at TT (specification, Power (release 2.2)); its verdict,
-commit, run record and figures will be written here from its sign-off.
+Release 2.2 is release 2.1's function with each register file's read and
+write clock gated by its own access (`lp.mk`, `rev/2.2/`, `ID` revision
+3), in a new layout in release 2.0's die, pins and register-file places.
+It is signed off: a clean checkout of 96403c2 with an empty build folder
+gave SIGNOFF PASS on releases 1.0, 2.0, 2.1 and 2.2 in one `make signoff`,
+every own script passing on all five layouts, and the release run gave
+SIGNOFF PASS (31 checks, faults 11 of 11, record 21 of 21); its hand-off
+manifest is `runs/17_handoff_release_2_2.manifest` (run record 17). Power
+on the workload at TT is 75.20 mW against the goal of 81.0 and release
+2.1's 88.12, the standard cells 42.94 mW against 43.24: estimates on the
+register files' abstract Liberty. Open: nothing that a check judges, and
+no row of its own in `signoff/pending`. Its nine known weaknesses (among
+them the gates' own faults out of the scan test's reach and scan capture
+through the gates not simulated) are in `doc/release.rst` (Release 2.2).
 
 Release 2.1 adds `ERR_SAT` (`STATUS` bit 8, `ID` revision 2) to release 2.0
 as a change in metal with 71 of its 480 spare cells. It is signed off: a
@@ -138,18 +146,22 @@ fill, stuck-at coverage, timed gate-level simulation and more) is listed in
 
 `make test` is the test command. CI (`.ci/run`) runs its steps on a clean
 checkout: the patched copies first (`make test-prep`: `eco-src`,
-`grade-src`, `eco2-src`), then the seven lanes of `make test-lanes` side by
-side, each lane's steps one after another, and prints each step's log with
-its verdict and time. It fails when the preparation and the lanes are not
-exactly the steps of `make test` (`make test-steps`), and when any step
-fails. The steps are the model's self-tests, the unit benches, the
-sign-off's lock, design, bench, coverage and mutants checks of releases 1.0
-and 1.1, release 2.1's lock and design checks, patched bench and mutants of
-its new lines, the edge-tap, clock-gating and metastable benches, and the
-flow through global placement of releases 1.0 and 2.0 with their floorplan
-and scan checks, equivalence proof and `signoff run --early` (release 1.0
-also the scan flush and the four-state reset check). The steps by release
-and CI's times are in `doc/release.rst` (Continuous integration).
+`grade-src`, `eco2-src`, `lp-src`), then the nine lanes of `make
+test-lanes` side by side, each lane's steps one after another, and prints
+each step's log with its verdict and time. It fails when the preparation
+and the lanes are not exactly the steps of `make test` (`make test-steps`),
+and when any step fails. The steps are the model's self-tests, the unit
+benches, the sign-off's lock, design, bench, coverage and mutants checks of
+releases 1.0 and 1.1, the lock and design checks of releases 2.1 and 2.2,
+release 2.1's patched bench and mutants of its new lines, the edge-tap,
+clock-gating and metastable benches, release 2.2's clock-gating check on
+all 31 gates and the mutants of its ten new enables, and the flow through
+global placement of releases 1.0, 2.0 and 2.2 with their floorplan checks,
+equivalence proofs and `signoff run --early` (release 1.0 also the scan
+flush and the four-state reset check). One run is left out:
+release 2.0's sign-off checks of its RTL and bench (`test-signoff-grade`),
+which are release 1.1's and run in `test-signoff-eco`. The steps by
+release and CI's times are in `doc/release.rst` (Continuous integration).
 
 `make signoff` rebuilds every release from a clean checkout to GDS and its
 views, signs off each configuration and runs the project's own scripts on
@@ -188,8 +200,12 @@ link to a cache folder. Other targets:
   `test-eco2-bench-edge2`, `test-eco2-meta`, `test-eco2-mutants`,
   `test-eco2-mutants-weak` (seen to fail);
 - release 2.2: `lp-src`, `lp-synth`, `lp-place`, `lp-layout`, `lp-gds`,
-  `lp-views`, `lp-equiv`, `lp-own-checks`, `lp-power`, `lp-leakage`,
-  `lp-margin`, `lp-picture`, `test-signoff-lp`.
+  `lp-views`, `lp-equiv`, `lp-scan-flush`, `lp-xcheck`,
+  `lp-xcheck-rf-selftest` (seen to fail), `lp-gate-enables`,
+  `lp-own-checks`, `lp-power`, `lp-leakage`, `lp-margin`, `lp-picture`,
+  `test-signoff-lp`, `test-lp-bench`, `test-gating-lp`,
+  `test-gating-lp-edge2`, `test-lp-mutants`, `test-lp-mutants-weak` (seen
+  to fail).
 
 The pictures in `doc/img/` are made by `make picture` (`eco-picture`,
 `grade-picture`, `eco2-picture` and `lp-picture` for the later releases)
