@@ -1377,8 +1377,10 @@ a clean clone of 827c5c1, beside release 2.1's release run, it passed 23 of
 fb380fe in 408 s (6 min 48 s; 90 min of CPU). All of these are in run
 record 16. With release 2.2's steps, ``.ci/run`` on a clean clone of
 f17a212 with an empty HOME passed 31 of 31 in 329 s (5 min 29 s; 58 min
-of CPU), beside release 1.0's sign-off of a clean ``make signoff`` (run
-record 17, CI).
+of CPU), beside release 1.0's sign-off of a clean ``make signoff``; with
+the four-state check of the register-file clocks and its self-test in
+lane 8, on a clean clone of a7bad46 alone, 33 of 33 in 534 s (8 min 54 s;
+run record 17, CI).
 
 ``make signoff`` rebuilds release 1.0's layout from synthesis to GDS (about
 6 minutes) and the views, runs the whole sign-off (about 11 minutes at 10

@@ -420,6 +420,14 @@ as ``runs/17_handoff_release_2_2.manifest``.
 CI
 ==
 
-``.ci/run`` on a clean clone of f17a212 with an empty HOME passed 31 of 31
-steps in 329 s, beside release 1.0's sign-off of a clean ``make signoff``;
-lane 8 has since taken ``lp-xcheck`` and ``lp-xcheck-rf-selftest``.
+``.ci/run`` on a clean clone of a7bad46 with an empty HOME, alone on the
+machine, passed 33 of 33 steps in 534 s (8 min 54 s), within CI's 20
+minutes. Its longest steps: ``test-signoff-eco`` 476 s, ``test-signoff``
+345 s, ``test-gating-lp`` 330 s, ``grade-early`` 311 s, ``test-eco2`` 307 s.
+Release 2.2's steps: ``lp-src`` 0 s, ``test-signoff-lp`` 41 s,
+``lp-ci-place`` 54 s, ``lp-check-floorplan`` 7 s, ``lp-equiv`` 75 s,
+``lp-early`` 296 s, ``lp-xcheck`` 3 s, ``lp-xcheck-rf-selftest`` 4 s,
+``test-gating-lp`` 330 s, ``test-lp-mutants`` 204 s (40 of 40 killed).
+An earlier clone, of f17a212 before lane 8 took ``lp-xcheck`` and its
+self-test, passed 31 of 31 in 329 s beside release 1.0's sign-off of a
+clean ``make signoff``.

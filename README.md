@@ -75,19 +75,19 @@ spares, masks) are in [`doc/release.rst`](doc/release.rst).
 ## Releases
 
 Release 2.2 is release 2.1's function with each register file's read and
-write clock gated by its own access (`lp.mk`, `rev/2.2/`, `ID` revision
-3), in a new layout in release 2.0's die, pins and register-file places.
-It is signed off: a clean checkout of 96403c2 with an empty build folder
-gave SIGNOFF PASS on releases 1.0, 2.0, 2.1 and 2.2 in one `make signoff`,
-every own script passing on all five layouts, and the release run gave
-SIGNOFF PASS (31 checks, faults 11 of 11, record 21 of 21); its hand-off
-manifest is `runs/17_handoff_release_2_2.manifest` (run record 17). Power
-on the workload at TT is 75.20 mW against the goal of 81.0 and release
-2.1's 88.12, the standard cells 42.94 mW against 43.24: estimates on the
-register files' abstract Liberty. Open: nothing that a check judges, and
-no row of its own in `signoff/pending`. Its nine known weaknesses (among
-them the gates' own faults out of the scan test's reach and scan capture
-through the gates not simulated) are in `doc/release.rst` (Release 2.2).
+write clock gated by its own access (`lp.mk`, `rev/2.2/`, `ID` revision 3),
+in a new layout in release 2.0's die, pins and register-file places. It is
+signed off: a clean checkout of 96403c2 gave SIGNOFF PASS on releases 1.0,
+2.0, 2.1 and 2.2 in one `make signoff`, every own script passing on all five
+layouts, and the release run gave SIGNOFF PASS (31 checks, faults 11 of 11,
+record 21 of 21); its hand-off manifest is
+`runs/17_handoff_release_2_2.manifest` (run record 17, main at a7bad46; CI
+33 of 33). Power on the workload at TT is 75.20 mW against the goal of 81.0
+and release 2.1's 88.12, the standard cells 42.94 mW against 43.24:
+estimates on the register files' abstract Liberty. Open: nothing that a
+check judges, and no row of its own in `signoff/pending`. Its nine known
+weaknesses (among them the gates' own faults out of the scan test's reach)
+are in `doc/release.rst` (Release 2.2).
 
 Release 2.1 adds `ERR_SAT` (`STATUS` bit 8, `ID` revision 2) to release 2.0
 as a change in metal with 71 of its 480 spare cells. It is signed off: a
