@@ -83,6 +83,11 @@ from = ["u_ctrl.swap_ack", "u_ctrl.clear_prev", "u_ctrl.core_err"]
 reason = "the swap and clear acknowledges (clear_prev drives err_clr_ack) and the two sticky error levels, each through a two-flop synchronizer in u_cfg"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_swap_sync.q", "u_ctrl.u_clear_sync.q"]
+reason = "the core's synchronized swap and clear requests go back to u_cfg, each through a two-flop synchronizer, so that u_cfg starts a new request only once the core sees the previous one low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg.request_page", "u_cfg.request_made", "u_cfg.g_tap_page[*].taps"]
 reason = "swap_page, swap_valid and swap_taps are chosen a clk_cfg cycle before swap_req rises and held until the next request starts, and clk_core loads them on the rise of the synchronized request"

@@ -65,7 +65,10 @@
    "+test=restore",
    "+test=restore_meet",
    "+test=restore_flow",
-   "+test=err_sat"
+   "+test=err_sat",
+   "+test=cfg_reset_swap",
+   "+test=cfg_reset_restore",
+   "+test=cfg_reset_clear"
   ],
   "timescale": "1ns/1ps"
  },
