@@ -66,9 +66,7 @@
    "+test=restore_meet",
    "+test=restore_flow",
    "+test=err_sat",
-   "+test=cfg_reset_swap",
-   "+test=cfg_reset_restore",
-   "+test=cfg_reset_clear"
+   "+test=cfg_reset"
   ],
   "timescale": "1ns/1ps"
  },
