@@ -1,7 +1,8 @@
 # Release 2.2's tests on its patched copy (make lp-src): the clock-gating check with the register files'
 # gates, the mutants of those gates, and release 2.2's bench with every run of rev/2.2/design.json.
 
-.PHONY: test-gating-lp test-gating-lp-edge2 test-lp-mutants test-lp-mutants-weak test-lp-bench
+.PHONY: test-gating-lp test-gating-lp-edge2 test-lp-mutants test-lp-mutants-weak test-lp-bench test-handshake-lp \
+  test-handshake-lp-exact
 
 LP_DESIGN := rev/2.2/design.json
 # clk_core of the 1.25 GHz grade
@@ -42,3 +43,16 @@ test-lp-mutants-weak: lp-src
 test-lp-bench: lp-src
 	ECO2_SRC=$(LP_SRC) BENCH_DESIGN=$(LP_DESIGN) BENCH_COPY_TARGET=lp-src BENCH_BUILD_DIR=$(LP_BENCH_BUILD) \
 	  BENCH_PERIOD_NS=$(LP_TEST_PERIOD_NS) BENCH_JOBS=$(LP_TEST_JOBS) bash tests/eco2/run_bench.sh
+
+# the swap/restore and error-clear handshakes, eight directed cases that judge themselves, through a synchronizer
+# model with crossing delays of 0 to 790 ps and late first stages (tests/handshake/run.sh). It fails: a first
+# stage of the model can take a change late however early before the edge it came, and race and race_late then
+# complete a swap on the old drain (run record 18). CI runs the other seven cases with exact first stages.
+test-handshake-lp: lp-src
+	HANDSHAKE_JOBS=$(LP_TEST_JOBS) bash tests/handshake/run.sh $(LP_SRC)/rtl
+
+LP_HANDSHAKE_EXACT := normal_swap normal_clear race clearstale cfgreset_drain cfgreset_ack cfgreset_clear
+
+test-handshake-lp-exact: lp-src
+	HANDSHAKE_JOBS=$(LP_TEST_JOBS) HANDSHAKE_LATE_SEEDS= HANDSHAKE_CASES="$(LP_HANDSHAKE_EXACT)" \
+	  bash tests/handshake/run.sh $(LP_SRC)/rtl

@@ -9,7 +9,8 @@ SIGNOFF_CORES ?= 8
 # checks (test-signoff-eco2) and its patched bench with the mutants of its new lines (test-eco2). Release 2.2 adds
 # its lock and design checks (test-signoff-lp), its clock-gating checker on every gate (test-gating-lp), the
 # mutants of its new gates' enables, whose first step runs every run of its bench on the unmutated design
-# (test-lp-mutants), and its flow through global placement with its floorplan check, equivalence proof,
+# (test-lp-mutants), the directed check of its handshakes with exact synchronizers (test-handshake-lp-exact),
+# and its flow through global placement with its floorplan check, equivalence proof,
 # early sign-off, and the four-state check with its register-file clocks and their planted fault (lane 8). No run of an earlier release is dropped for it: each runs a different RTL or bench.
 # CI (.ci/run) makes the patched copies first (TEST_PREP), then runs the lanes side by side, each lane's steps
 # one after another: steps that build the same files share a lane, and the longest steps lead their lanes.
@@ -18,7 +19,7 @@ TEST_LANE_1 := test-signoff-eco
 TEST_LANE_2 := test-signoff test-signoff-eco2 test-signoff-lp
 TEST_LANE_3 := test-meta-release test-gating test-model
 TEST_LANE_4 := test-meta-eco test-bench-edge2
-TEST_LANE_5 := test-eco2 test-unit
+TEST_LANE_5 := test-eco2 test-unit test-handshake-lp-exact
 TEST_LANE_6 := ci-place check-floorplan equiv scan-flush xcheck early
 TEST_LANE_7 := grade-ci-place grade-check-floorplan grade-equiv grade-early
 TEST_LANE_8 := lp-ci-place lp-check-floorplan lp-equiv lp-early lp-xcheck lp-xcheck-rf-selftest
