@@ -71,7 +71,68 @@ proc detach_gated_macro_clocks {} {
   return $entries
 }
 
-# feeds a gate's clock pin as attach_macro_clocks feeds a buffer's input, and returns the report line
+# the latest arrival at a net's loads other than the given pins, in ps
+proc net_load_arrival {net_name skip} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    if {[get_full_name $pin] in $skip} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# hangs a gate's clock pin on a feed, straight or through a tap buffer at the feed's driver, which then
+# drives the wire to the gate; returns the tap, or NULL
+proc hang_gate {gate_clock feed driver tapped name} {
+  if {!$tapped} {
+    $gate_clock connect $feed
+    return NULL
+  }
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] "${name}_tap"]
+  lassign [$driver getLocation] driver_x driver_y
+  $tap setLocation $driver_x $driver_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${name}_tap_net"]
+  $tap_net setSigType CLOCK
+  foreach tap_pin [$tap getITerms] {
+    if {[$tap_pin isOutputSignal]} {
+      $tap_pin connect $tap_net
+    } elseif {[$tap_pin isInputSignal]} {
+      $tap_pin connect $feed
+    }
+  }
+  $gate_clock connect $tap_net
+  return $tap
+}
+
+proc unhang_gate {gate_clock tap} {
+  $gate_clock disconnect
+  if {$tap ne "NULL"} {
+    set tap_net ""
+    foreach tap_pin [$tap getITerms] {
+      if {[$tap_pin isOutputSignal]} {
+        set tap_net [$tap_pin getNet]
+      }
+      $tap_pin disconnect
+    }
+    odb::dbInst_destroy $tap
+    if {$tap_net ne "" && $tap_net ne "NULL"} {
+      odb::dbNet_destroy $tap_net
+    }
+  }
+}
+
+# feeds a gate's clock pin as attach_macro_clocks feeds a buffer's input, and returns the report line.
+# A feed is taken only if the gate delays the feed's own loads by at most macro_clock_feed_share of the
+# clock's period. Each feed is tried straight and through a tap buffer at its driver, which keeps a long
+# wire off the feed: straight, a gate hung 90 um from its feed's driver made that branch's 600 registers
+# 45 ps late, and clk_core spread over 52.9 ps at SS.
 proc attach_gated_macro_clock {iterm gate_clock clock} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::macro_clock_buffer]
@@ -85,20 +146,40 @@ proc attach_gated_macro_clock {iterm gate_clock clock} {
   foreach entry [tree_nets [$block findNet $clock]] {
     lassign $entry feed driver
     lassign [$driver getLocation] driver_x driver_y
-    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $feed]
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $feed $driver]
+  }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::macro_clock_feeds - 1}]]
+  set skip [list "[$gate getName]/$::clock_gate_clock_pin" "${name}_tap/A"]
+  set shift_limit [expr {$::macro_clock_feed_share * [get_property [get_clocks $clock] period]}]
+  estimate_parasitics -placement
+  set before {}
+  foreach entry $candidates {
+    set feed_name [[lindex $entry 1] getName]
+    dict set before $feed_name [net_load_arrival $feed_name $skip]
   }
   set best ""
-  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::macro_clock_feeds - 1}]] {
-    set feed [lindex $entry 1]
-    $gate_clock connect $feed
-    set miss [expr {[pin_arrival $iterm] - $target}]
-    if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
-      set best [list $miss $feed]
+  foreach entry $candidates {
+    lassign $entry distance feed driver
+    foreach tapped {0 1} {
+      set tap [hang_gate $gate_clock $feed $driver $tapped $name]
+      set miss [expr {[pin_arrival $iterm] - $target}]
+      set shift [expr {[net_load_arrival [$feed getName] $skip] - [dict get $before [$feed getName]]}]
+      if {$shift <= $shift_limit && ($best eq "" || abs($miss) < abs([lindex $best 0]))} {
+        set best [list $miss $feed $driver $tapped $shift]
+      }
+      unhang_gate $gate_clock $tap
     }
-    $gate_clock disconnect
   }
-  lassign $best miss feed
-  $gate_clock connect $feed
+  if {$best eq ""} {
+    error "[$inst getName]/[[$iterm getMTerm] getName]: no feed among the $::macro_clock_feeds nearest keeps its loads within $shift_limit ps"
+  }
+  lassign $best miss feed driver tapped shift
+  set tap [hang_gate $gate_clock $feed $driver $tapped $name]
+  set feed_text [$feed getName]
+  if {$tap ne "NULL"} {
+    set feed_text "$feed_text through a tap"
+    set feed [$gate_clock getNet]
+  }
 
   # an early pin gets buffers in front of its gate, one at a time, while each brings it nearer the mean
   set chain_input $gate_clock
@@ -135,8 +216,8 @@ proc attach_gated_macro_clock {iterm gate_clock clock} {
     set miss $delayed
     set chain_input $delay_input
   }
-  return [format "%s: gated by %s, fed from %s through %d more buffers, %+.1f ps from the registers' mean of %.1f ps" \
-    [$inst getName]/[[$iterm getMTerm] getName] [$gate getName] [$feed getName] $stages $miss $target]
+  return [format "%s: gated by %s, fed from %s (its loads %+.1f ps) through %d more buffers, %+.1f ps from the registers' mean of %.1f ps" \
+    [$inst getName]/[[$iterm getMTerm] getName] [$gate getName] $feed_text $shift $stages $miss $target]
 }
 
 proc attach_gated_macro_clocks {entries} {

@@ -14,3 +14,8 @@ proc keep_synthesized_logic {args} {
 }
 trace add execution read_db leave keep_synthesized_logic
 trace add execution link_design leave keep_synthesized_logic
+
+# A register-file gate may delay the other loads of the tree net that feeds it by at most this share of the
+# clock's period: 4 ps at 800 ps, under the tree builder's own skew of about 5 ps, so that the gates leave
+# the registers' spread as built; 25 ps on clk_cfg, whose registers may spread over 250 ps.
+set macro_clock_feed_share 0.005
