@@ -349,7 +349,8 @@ becomes one masked write of ``u_coef_ram`` at word page * 16 + c, lane k3,
 with c = 4 (k mod 4) + (k div 4) mod 4 and k3 = k div 16. Reads of
 ``STATUS`` and ``ID`` and writes to them follow the map: both are read-only,
 so a write to either is refused. A new swap or clear request waits until
-the acknowledge of the previous one has fallen.
+the acknowledge of the previous one has fallen, and in release 2.2 also
+until the core is seen to hold that request low (Pages and the swap).
 
 Pages and the swap
 ------------------
@@ -375,6 +376,29 @@ Writing ``CTRL`` bit 0:
   clears ``swap pending`` and the new inactive page's written bits, and
   drops ``swap_req``. The core drops ``swap_ack`` when it sees the request
   low.
+
+In release 2.2 the core also returns its synchronized request
+(``swap_seen``) to clk_cfg through a two-flop synchronizer. ``u_cfg``
+starts a request only when it sees both ``swap_ack`` and that level low, in
+samples taken at least one clk_cfg edge after the previous request fell,
+and so not before the second clk_cfg edge after it leaves reset. The core's
+view of a fall reaches ``u_cfg`` within five clk_core periods (the two
+crossings' budgets, two synchronizer flops and one edge of metastability),
+4.0 ns, which is less than the clk_cfg period, so such a sample shows the
+core's own view of the fall. Release 2.2 therefore needs clk_cfg's
+period above five clk_core periods. A low acknowledge alone does not show
+that the core has seen the previous request fall, because the core holds
+``swap_ack`` low for the whole drain while it still sees the request high.
+Two cases need the rule: a reset of clk_cfg alone with clk_core stopped
+inside a drain, and a core that takes the old request again as it leaves a
+reset of its own while ``u_cfg`` drops that request. With the rule the next
+request waits until the core sees the old one low, so the core sees the new
+one rise, loads its page and taps and drains in full. An acknowledge comes a
+whole drain after a rise, so none is left over for the new request. In
+normal operation the level falls one clk_core cycle before the acknowledge,
+so the rule lengthens no bound. In earlier releases the core could take the
+new request for the one that it held, load nothing and acknowledge it at the
+end of the old drain.
 
 While ``swap pending`` is set, writes to ``BIN``, ``TAP`` and ``CTRL`` are
 not performed; they are acknowledged and set ``ERR_WRITE``.
@@ -515,6 +539,21 @@ core drops ``err_clr_ack`` when it sees the request low. An error that
 arrives after the clear cycle stays set. The write's ``cfg_ack`` therefore
 waits for clk_core, which must be running.
 
+In release 2.2 the clear request starts on the swap's rule: ``u_cfg``
+raises ``err_clr_req`` only when it sees ``err_clr_ack`` and the core's
+synchronized request (``clear_seen``) low, in samples taken at least one
+clk_cfg edge after the previous request fell, and not before the second
+clk_cfg edge after it leaves reset. It takes the acknowledge only together
+with ``clear_seen`` high, both in samples taken at least one clk_cfg edge
+after the request rose. The core acknowledges two clk_core cycles after any
+rise of its synchronized request, also after a rise from a first stage that
+still held a request withdrawn by a reset of clk_cfg alone, and such an
+acknowledge is never taken for the new request. The acknowledge's
+synchronizer reads 0 for two clk_cfg cycles after a reset of clk_cfg,
+whatever the core holds. In earlier releases a clear taken in that time
+after a reset of clk_cfg alone completed on the acknowledge that the stopped
+core still held from the previous clear, with no bit cleared.
+
 Reset
 =====
 
@@ -541,9 +580,13 @@ A reset seen by clk_cfg alone (clk_core stopped) clears the pages, the taps,
 the written bits, the sticky clk_cfg errors, any pending swap and any pending
 restore, and ``swap_valid``. The core
 keeps its page copy and its copies of the taps, so blocks stay bit-exact
-with that page until the host writes it again, which ``u_cfg`` now allows
-because it takes that page as inactive. Output is defined again after the
-next swap.
+with that page until the host writes it again. The reset makes page 0
+active and page 1 inactive, so the host can write the core's page only when
+the core holds page 1. A core that holds page 0 keeps it until the next
+swap. Output is defined again after the next swap. In release 2.2 a request
+that the stopped core still sees high, or a clear that it still
+acknowledges, holds off the first swap or clear after the reset until
+clk_core runs and the core sees that request low.
 
 ``out_data`` is zero from the first clk_core edge of a reset, like
 ``out_valid``. In release 1.0, ``u_oro`` loaded one last beat into
@@ -551,9 +594,11 @@ next swap.
 cycle ``out_data`` was not zero while ``out_valid`` was low (design review
 E-8).
 
-``ID`` bits [7:4] hold the revision of the design: 2 for release 2.1, which
-adds ``ERR_SAT``; 1 for releases 1.1 and 2.0, which add the restore and the
-``out_data`` fix; and 0 for release 1.0.
+``ID`` bits [7:4] hold the revision of the design: 3 for release 2.2, which
+gates the register files' clocks and returns the core's synchronized
+requests to clk_cfg; 2 for release 2.1, which adds ``ERR_SAT``; 1 for
+releases 1.1 and 2.0, which add the restore and the ``out_data`` fix; and 0
+for release 1.0.
 
 While its domain is in reset, ``u_in`` ignores beats and ``u_cfg`` ignores
 ``cfg_req``. The interface document gives the edge from which each port
@@ -642,6 +687,13 @@ synchronized handshake:
      - synchronizer (levels), one for each bit; read only as the lost-page
        condition, which a mixture of old and new bits can only delay or
        repeat
+   * - ``swap_seen``, ``clear_seen`` (release 2.2): the core's synchronized
+       ``swap_req`` and ``err_clr_req``
+     - clk_core
+     - clk_cfg
+     - synchronizer (levels), read with the acknowledges: a new request
+       starts only when both read low, and a clear completes only with
+       ``clear_seen`` high
    * - ``swap_valid``
      - clk_cfg
      - clk_core
@@ -1443,7 +1495,9 @@ Clocking of the register files
 - The clock tree: the gates' clock inputs are fed from the ungated tree
   net whose arrival at the register-file pin, through the gate and the
   pin's buffer, comes nearest the registers' mean, as the free pins'
-  buffers were; the spread over every sink, the
+  buffers were, among the nets whose own loads the gate's wire delays by
+  at most 0.5% of the period (4 ps on clk_core, 25 ps on clk_cfg); the
+  spread over every sink, the
   register-file pins behind their gates included, stays within 5% of the
   period (40 ps, ``checks/clock_tree.tcl``).
 - ``make test-gating-lp`` holds each new gate to this rule in every cycle of

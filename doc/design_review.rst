@@ -970,3 +970,82 @@ marks a point that was checked and holds.
        ``tools/power_breakdown.py``
      - pass (run record 17): 75.20 mW, standard cells 42.94 mW against
        43.24; register files' Liberty 18.93 against 31.56 mW
+
+Release 2.2 handshake review
+============================
+
+The first version of release 2.2's handshake rule (specification, Pages and
+the swap, Sticky errors and their clear) was reviewed from the
+requirements, the interface, the specification and its RTL. The review
+counted edges through the RTL and ran a directed bench on a model of the
+synchronizers whose crossing path takes up to one clk_core period and whose
+first stage can take a change one edge late. It checked the netlist, the
+timing, ``EDGE_TAPS`` = 2 and clk_cfg periods other than 5 ns not at all.
+Severity is as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 26 22 12
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - state
+   * - H-1
+     - A swap queued behind a restore, a second reset of clk_core alone at
+       the restore's acknowledge, and clk_core stopped just after. The
+       core leaves reset as ``u_cfg`` drops the request, takes it again
+       through the path's delay, and stops with it high. ``u_cfg`` has
+       read the core's level low before that rise crossed, starts the
+       swap, and the old drain's acknowledge completes it with the core on
+       the restore's page. It needs the two crossings' delays to add to
+       more than one clk_core period. (run: directed bench at 0.45 and
+       0.6 ns)
+     - A
+     - ``u_cfg`` reads the core only on samples taken at least one clk_cfg
+       edge after its request fell (two-edge histories). The core's view
+       of a fall reaches ``u_cfg`` within five clk_core periods, 4.0 ns,
+       less than clk_cfg's period.
+     - ``make test-handshake-lp-exact``, case ``race`` at 0, 450, 600 and
+       790 ps
+     - pass with exact first stages (run record 18); fails in ``make
+       test-handshake-lp``, where a first stage can take late a change
+       that came 4 ns before its edge
+   * - H-2
+     - clk_core stopped with the clear synchronizer's first stage high, a
+       reset of clk_cfg alone, a new ``ERR_CLEAR``. On restart the first
+       stage gives the core a rise, which clears with the reset's mask
+       and acknowledges for one cycle; ``u_cfg`` takes that acknowledge
+       for the new request, and the bit stays set. Also with no delay.
+       (run: directed bench)
+     - A
+     - A clear completes only when its request has been high for two
+       clk_cfg edges and the core's synchronized request reads high with
+       the acknowledge.
+     - ``make test-handshake-lp-exact``, case ``clearstale``
+     - pass (run record 18)
+   * - H-3
+     - The interface's bounds counted from the ``CTRL`` or ``ERR_CLEAR``
+       write do not hold when clk_core stopped while the core still held
+       the previous request or acknowledge, or when a swap waits behind a
+       restore's request; the row of a reset of clk_core alone during a
+       pending swap does not hold in the second case; "no clear request
+       starts before the sixth edge" is false as a lower bound. (run:
+       directed bench)
+     - C
+     - The interface gives the request's edge, its exceptions with their
+       bounds, and the completion counted from it (Pages, Swap timing;
+       Sticky errors); the row names the restore.
+     - counted through the RTL
+     - documents; the new exceptions are counted, not simulated
+   * - H-4
+     - "The rule adds no time": a late first stage of the new
+       synchronizer can start the swap after a restore one clk_cfg edge
+       later than the acknowledge alone would.
+     - \-
+     - The specification says the rule lengthens no bound, which counts
+       one late edge on each crossing.
+     - ``make test-lp-bench`` and the metastable models
+     - pass (run record 18)

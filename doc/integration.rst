@@ -220,9 +220,13 @@ Configuration sequence
 After reset no page is valid, and every block's output is zero. To load a
 filter, write all 64 ``BIN`` registers and both ``TAP`` registers, then
 ``CTRL`` bit 0, and poll ``STATUS`` until bit 2 (swap pending) clears.
-``ID`` bits [7:4] give the revision: 1 for release 1.1, 0 for release 1.0. The
-slice needs clk_core running for a swap and for an ``ERR_CLEAR`` of the
-input errors; with clk_core stopped those requests are not acknowledged.
+``ID`` bits [7:4] give the revision: 3 for release 2.2, 2 for release 2.1,
+1 for releases 1.1 and 2.0, 0 for release 1.0. The slice needs clk_core
+running for a swap and for an ``ERR_CLEAR`` of the input errors; with
+clk_core stopped those requests are not acknowledged. In release 2.2 the
+first such request after a reset of clk_cfg alone also waits until clk_core
+runs whenever the stopped core still held the request before it (cde_slice
+interface, Requests that meet).
 
 Reset
 =====
@@ -238,7 +242,10 @@ anything. A reset of one domain alone is specified in the interface
 document (cde_slice interface, Reset).
 
 From release 1.1 a reset seen by clk_core alone (a pulse of two clk_core
-periods or more between two clk_cfg edges, or one with clk_cfg stopped)
+periods or more with no rising clk_cfg edge inside it or within the
+interface document's window of it: 117.0 ps for release 1.1, 137.0 ps for
+release 2.0, 137.1 ps for release 2.1 and 105.2 ps for release 2.2; or one
+with clk_cfg stopped)
 needs no host action: the slice restores the valid page to the core, and
 blocks whose ``in_sob`` comes at or after the 48th rising clk_core edge
 after ``rst_n`` rises are bit-exact. ``STATUS`` bit 3 shows the restore
@@ -653,7 +660,8 @@ Release 2.2: gated register-file clocks
 =======================================
 
 Release 2.2 is release 2.1's function at 1.25 GHz, ``ERR_SAT`` included,
-with ``ID`` revision 3 (interface, Registers). Its ports, pin shapes, pin
+with ``ID`` revision 3 (interface, Registers) and the handshake rule of
+its requests. Its ports, pin shapes, pin
 order, die and register-file places are release 2.0's, so it drops into
 the same slot as releases 2.0 and 2.1. Its layout is new: every mask
 changes.
@@ -662,14 +670,20 @@ Clocks. Each register file's read and write clock passes its own
 ``ICGx1`` (``cde_icg``) with the port's ``ren`` or ``wen`` as enable and
 ``scan_en`` as ``SE``, and the gate drives the pin's buffer. A port that
 is not accessed sees no edge; in shift every gate is open. clk_core's
-spread over every sink, the ten register-file pins included, is 17.8 ps
-at SS (``checks/clock_tree.tcl``, run record 17); clk_core's insertion
-at SS is 305.1 to 322.9 ps, against release 2.1's 307.0 to 336.3 ps, so
+spread over every sink, the ten register-file pins included, is 14.7 ps
+at SS (``checks/clock_tree.tcl``, run record 18); clk_core's insertion
+at SS is 304.0 to 318.7 ps, against release 2.1's 307.0 to 336.3 ps, so
 the chip's tree sees the slice's pin a few ps earlier. clk_cfg's
-insertion at SS is 165.7 to 182.5 ps, the latest at ``u_coef_ram``'s
-gated write pin, a spread of 16.8 ps. At TT and FF clk_core's
-insertion is 215.2 to 228.8 ps and 164.3 to 180.1 ps, clk_cfg's 113.3 to
-125.6 ps and 84.1 to 95.8 ps.
+insertion at SS is 176.1 to 187.4 ps, the latest at ``u_coef_ram``'s
+gated write pin, a spread of 11.3 ps. At TT and FF clk_core's
+insertion is 210.2 to 228.2 ps and 156.0 to 180.2 ps, clk_cfg's 122.4 to
+128.6 ps and 90.3 to 97.1 ps.
+
+Handshakes. The swap, restore and clear requests follow the rule of the
+specification (Pages and the swap), which needs clk_cfg's period above
+five clk_core periods (4.0 ns at 800 ps). The first swap or clear after a
+reset of clk_cfg alone waits for clk_core when the stopped core still held
+the request before it (interface, Requests that meet).
 
 Read data. A register file's ``rdata`` holds the last word read in every
 cycle without a read, in the memory model. The Liberty models do not state

@@ -16,11 +16,13 @@ Clocks and reset
    * - port
      - use
    * - ``clk_core``
-     - 888.889 ps (1.125 GHz); every ``in_*`` and ``out_*`` port is timed on
-       its rising edge
+     - 888.889 ps (1.125 GHz) in releases 1.0 and 1.1, 800 ps (1.25 GHz) in
+       releases 2.0, 2.1 and 2.2; every ``in_*`` and ``out_*`` port is timed
+       on its rising edge
    * - ``clk_cfg``
      - 5 ns (200 MHz), asynchronous to clk_core; every ``cfg_*`` port is
-       timed on its rising edge
+       timed on its rising edge. Release 2.2 needs its period above five
+       clk_core periods (4.0 ns)
    * - ``rst_n``
      - asynchronous, active low, at least 20 ns with both clocks running
 
@@ -63,9 +65,10 @@ back or after any number of idle cycles. There is no backpressure.
 
 A block whose 16 beats all arrive produces ``NBEAT`` output beats on
 consecutive cycles. The first leaves ``LATENCY`` cycles after the block's
-``in_sob`` beat: ``in_sob`` sampled at rising edge T gives ``out_valid`` at
-rising edge T + ``LATENCY``. Output beat t carries y[N0 + 4t + s] on lane s,
-and lanes beyond the block's last output sample are zero.
+``in_sob`` beat: ``in_sob`` sampled at rising edge T gives ``out_valid``
+high as sampled at rising edge T + ``LATENCY``. Output beat t carries
+y[N0 + 4t + s] on lane s, and lanes beyond the block's last output sample
+are zero.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +148,8 @@ Configuration port
    * - ``cfg_rdata``
      - out
      - 16
-     - read data while ``cfg_ack`` is high; zero otherwise
+     - read data while ``cfg_ack`` is high after a read; zero otherwise,
+       writes included
 
 A transfer is a four-phase handshake: the host raises ``cfg_req``; the
 slice performs the access and raises ``cfg_ack``; the host drops
@@ -176,7 +180,8 @@ Registers
    * - 0x50
      - ``CTRL``
      - W
-     - bit 0 set: swap the pages
+     - bit 0 set: swap the pages; a write with bit 0 clear does nothing;
+       reads return 0
    * - 0x51
      - ``STATUS``
      - R
@@ -184,11 +189,12 @@ Registers
        pending (a restore of the active page is under way, or the core is
        seen without that page while no swap is pending), [4] ``ERR_ABORT``,
        [5] ``ERR_STRAY``, [6] ``ERR_WRITE``, [7] ``ERR_SWAP``, [8] ``ERR_SAT``
-       (release 2.1; 0 in earlier releases)
+       (release 2.1; 0 in earlier releases); [15:9] read 0
    * - 0x52
      - ``ERR_CLEAR``
      - W
-     - a 1 in bits [8:4] clears that sticky error (bit 8 from release 2.1)
+     - a 1 in bits [8:4] clears that sticky error (bit 8 from release 2.1);
+       other bits are ignored; reads return 0
    * - 0x53
      - ``ID``
      - R
@@ -220,6 +226,22 @@ inactive. A swap makes the inactive page active:
    time-domain path, the swap completes: the new page is active and valid,
    swap pending clears, and the new inactive page has nothing written.
 
+Swap timing. The swap's request rises at clk_cfg edge S, the second edge
+after the one that takes the ``CTRL`` write, except in two cases:
+
+- a swap taken while a restore's request is up follows it: S comes by the
+  fourth rising clk_cfg edge after the one that takes the first ``STATUS``
+  read that shows bit 3 clear;
+- if clk_core has stopped while the core still saw the previous request
+  high (release 2.2: also across a reset of clk_cfg alone), S comes by the
+  fifth rising clk_cfg edge after the fourth rising clk_core edge after
+  clk_core runs again.
+
+Where both cases apply, S comes by the later bound. A ``STATUS`` read taken
+at or after the sixth rising clk_cfg edge after the 166th rising clk_core
+edge after the later of S and the last rise of ``rst_n`` of a reset seen by
+clk_core alone shows the swap complete.
+
 After reset no page is valid and every block's output samples are zero.
 
 Restore. If the core loses the active page while ``STATUS`` shows it valid
@@ -228,10 +250,12 @@ slice sends the page to the core again without any host access:
 
 - every block whose ``in_sob`` is sampled at or after the 48th rising
   clk_core edge after ``rst_n`` rises uses the active page and is
-  bit-exact. A block before that edge is either bit-exact or all zeros. With
-  clk_cfg stopped, the count starts at its first rising edge instead and is
-  six clk_cfg periods plus ten clk_core periods (38.9 ns at the nominal
-  clocks).
+  bit-exact. A block before that edge is either bit-exact or all zeros.
+  When clk_cfg stops or starts during the restore, the load comes by the
+  later of the 48th rising clk_core edge after ``rst_n`` rises and the
+  fifth rising clk_core edge after the sixth rising clk_cfg edge after the
+  fourth rising clk_core edge after it, and every block whose ``in_sob`` is
+  sampled after the load is bit-exact.
 - ``STATUS`` bit 3 (restore pending) is set in a read taken at or after the
   sixth rising clk_cfg edge after ``rst_n`` falls, and stays set until the
   core holds the page again. That is normally once the page has been loaded
@@ -250,11 +274,32 @@ Sticky errors
 ``ERR_ABORT`` and ``ERR_STRAY`` are set in clk_core by the input events
 above, and ``ERR_SAT`` (release 2.1) by an output block that saturated
 (Output saturation); ``ERR_WRITE`` and ``ERR_SWAP`` in clk_cfg by refused
-accesses. A bit stays set until the host writes a 1 to it in ``ERR_CLEAR``.
-The write's ``cfg_ack`` rises after the bits are clear in both domains, so a
-``STATUS`` read after it shows the cleared state, or a bit set again by an
-event that came after the clear. ``ERR_SAT`` follows every rule of
-``ERR_ABORT`` and ``ERR_STRAY`` here and under Reset.
+accesses. ``ERR_ABORT`` and ``ERR_STRAY`` are set at the second rising
+clk_core edge after the edge that samples the beat that causes them. A
+``STATUS`` read whose data is taken at the fourth rising clk_cfg edge after
+that, or later, shows them. A bit stays set until the host writes a 1 to it
+in ``ERR_CLEAR``. The write's ``cfg_ack`` rises after the bits are clear in
+both domains, so a ``STATUS`` read after it shows the cleared state, or a
+bit set again by an event that came after the clear. ``ERR_SAT`` follows
+every rule of ``ERR_ABORT`` and ``ERR_STRAY`` here and under Reset.
+
+A write of ``ERR_CLEAR`` with any of bits 8, 5 and 4 set waits for clk_core.
+Its clear request rises at clk_cfg edge R, the edge after the one that
+takes the write, except in two cases:
+
+- after a reset of clk_cfg (release 2.2), R can wait for the sixth rising
+  clk_cfg edge after ``rst_n`` rises;
+- if clk_core has stopped while the core still held the acknowledge of the
+  clear before (release 2.2: also across a reset of clk_cfg alone), R comes
+  by the fourth rising clk_cfg edge after the fourth rising clk_core edge
+  after clk_core runs again.
+
+Where both cases apply, R comes by the later bound. ``cfg_ack`` rises by
+the fourth rising clk_cfg edge after the fifth rising clk_core edge after
+R. A reset seen by clk_core alone during the handshake clears the bits in
+any case, and the core clears them again when it leaves reset: ``cfg_ack``
+then rises by the fourth rising clk_cfg edge after the later of that fifth
+clk_core edge and the seventh rising clk_core edge after ``rst_n`` rises.
 
 Output saturation
 -----------------
@@ -293,9 +338,14 @@ Requests that meet
      - not performed; acknowledged; ``ERR_WRITE`` set
    * - ``CTRL`` swap with an unwritten bin or tap
      - refused; acknowledged; ``ERR_SWAP`` set
-   * - a block's ``in_sob`` within a few cycles of a swap request
-     - the order is free: the block uses the old or the new page, and every
-       later block uses the new page
+   * - a block's ``in_sob`` near a swap request
+     - a block whose ``in_sob`` is sampled after the clk_cfg edge that takes
+       the ``CTRL`` write and before the sixth rising clk_core edge after the
+       clk_cfg edge that follows S (Pages, Swap timing; normally the third
+       clk_cfg edge after the write) uses the old or the new page; later
+       blocks use the new page. After a reset of clk_cfg alone, a block in
+       that window that carries the core's old page reads that page's bins
+       as the host has written them since the reset, with the old taps
    * - an input error in the same clk_core cycle as the clear of that bit
      - the error wins: the bit stays set (``ERR_SAT``: a saturated block's
        last beat in the clear cycle)
@@ -315,7 +365,11 @@ Requests that meet
        acknowledge makes the core take the request again, and no restore is
        made. A reset after the acknowledge, while ``u_cfg`` completes the
        swap, leaves the core without the new page, so a restore of it
-       follows, with bit 3 set, as for any loss of the active page
+       follows, with bit 3 set, as for any loss of the active page. Blocks
+       whose ``in_sob`` is sampled at or after the 48th rising clk_core edge
+       after ``rst_n`` rises use the new page, or the active page while the
+       swap still waits behind a restore's request; earlier ones use it or
+       are zero
    * - a reset seen by clk_core alone with no swap pending and a valid page
      - the page is restored (Pages); ``STATUS`` bit 3 is set meanwhile
    * - ``BIN`` or ``TAP`` write during a restore
@@ -327,7 +381,10 @@ Requests that meet
        set, and writes are refused from then on. If the restore's request
        has not started (up to two clk_cfg cycles after bit 3 is set), the
        swap is sent in its place and its completion clears bit 3; otherwise
-       it is sent after the restore's acknowledge
+       it is sent after the restore's acknowledge. A ``CTRL`` swap taken
+       before the sixth rising clk_cfg edge after ``rst_n`` falls may take
+       the restore's place before the loss is seen; bit 3 may then stay
+       clear
    * - ``STATUS`` read during a restore
      - bits 1 and 3 set; bit 0 the active page, which the restore does not
        change
@@ -350,6 +407,25 @@ Requests that meet
        until the host writes that page again; a request that the core sees
        only after the reset carries no valid page, and its blocks are zero.
        The output is bit-exact again after the next swap
+   * - a reset seen by clk_cfg alone while the stopped core holds a swap's
+       or a restore's request (in its drain, or acknowledged but not yet
+       taken), then a new swap written before clk_core runs
+     - release 2.2: the new swap's request waits until clk_core runs and
+       the core sees the earlier request low (Pages, Swap timing). The core then
+       loads the new page's tag and taps and drains in full, so the swap
+       completes after that drain, and every block after it is bit-exact
+       with the new page. Earlier releases took the new request for the
+       held one: the swap could complete at the end of the old drain with
+       the old taps loaded
+   * - a reset seen by clk_cfg alone after the stopped core has
+       acknowledged a clear of clk_core bits and before it sees the request
+       fall, then a new ``ERR_CLEAR`` of clk_core bits, held through the end
+       of the reset
+     - release 2.2: the write is taken after the reset, and its ``cfg_ack``
+       waits until clk_core runs, the core drops the earlier acknowledge and
+       clears the new bits (Sticky errors); a ``STATUS`` read after it shows
+       them clear. Earlier releases could acknowledge it with clk_core
+       stopped and clear nothing
    * - clk_core stopped during a restore
      - the restore waits for clk_core with bit 3 set; a swap taken meanwhile
        waits behind it
@@ -365,11 +441,45 @@ Reset
 ``rst_n`` pulses fall into three kinds:
 
 - 20 ns or more with both clocks running: a reset of both domains.
-- at least two clk_core periods long, with no rising clk_cfg edge within
-  50 ps of the pulse or inside it, or with clk_cfg stopped throughout: a
-  reset seen by clk_core alone.
+- at least two clk_core periods long, with no rising clk_cfg edge inside
+  the pulse or within the window below of it, or with clk_cfg stopped
+  throughout: a reset seen by clk_core alone.
 - any other pulse: each domain may or may not see it, so the outcome is one
   of the cases below, in either order. No bound of this page holds for it.
+
+The window is that of each layout's handed-off models: the most negative
+``rst_n`` setup to clk_cfg at the pins (a falling ``rst_n`` that far after
+an edge is still taken by it), plus the aperture of the flop that takes
+``rst_n`` (its setup and hold), the worst over SS and FF at 20 ps clock and
+data transitions (``checks/reset_window.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``rst_n`` setup to clk_cfg at SS, most negative
+     - aperture at SS
+     - window
+   * - 1.0
+     - -77.5 ps
+     - 39.0 ps
+     - 116.5 ps
+   * - 1.1
+     - -77.9 ps
+     - 39.0 ps
+     - 117.0 ps
+   * - 2.0
+     - -97.9 ps
+     - 39.0 ps
+     - 137.0 ps
+   * - 2.1
+     - -98.1 ps
+     - 39.0 ps
+     - 137.1 ps
+   * - 2.2
+     - -66.1 ps
+     - 39.0 ps
+     - 105.2 ps
 
 A reset of both domains drops every block in flight, makes no page valid, ends any pending swap and clears every
 sticky error. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``
@@ -377,8 +487,9 @@ are 0 and known before the minimum pulse of 20 ns ends, and stay 0 until a
 block or a request arrives. Each domain leaves
 reset two or three of its clock edges after ``rst_n`` rises: a beat or a
 request sampled at the fourth rising edge after ``rst_n`` rises, or later,
-is taken normally. A block whose ``in_sob`` came earlier is not seen, and
-its remaining beats set ``ERR_STRAY``.
+is taken normally. A block whose ``in_sob`` is sampled at the third rising
+edge may be taken normally or not seen. One sampled earlier is not seen. The
+remaining beats of a block that is not seen set ``ERR_STRAY``.
 
 A reset seen by clk_core alone drops every block in flight and clears
 ``ERR_ABORT``, ``ERR_STRAY`` and ``ERR_SAT``. A block that the reset cuts can raise any of
@@ -396,8 +507,9 @@ page it holds, if any, and a request that the core sees rise only after the
 reset makes no page valid (zero output).
 
 A reset seen by clk_cfg alone makes no page valid, clears the taps, the
-written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. ``ERR_ABORT``,
-``ERR_STRAY`` and ``ERR_SAT`` stay set in clk_core, but their synchronizers
+written bits, ``ERR_WRITE``, ``ERR_SWAP`` and any pending swap. It makes
+page 0 active (``STATUS`` bit 0 reads 0), so the host writes page 1.
+``ERR_ABORT``, ``ERR_STRAY`` and ``ERR_SAT`` stay set in clk_core, but their synchronizers
 are reset too: a ``STATUS`` read whose data is taken before the third rising
 clk_cfg edge after u_cfg leaves reset (the fourth if a first stage settles
 late) shows them clear. The output

@@ -6,24 +6,30 @@ Release 2.2
 ===========
 
 Release 2.2 is release 2.1's function at 1.25 GHz, ``ERR_SAT`` included,
-with each register file's read and write clock gated by its own access and
-``ID`` revision 3 (interface, Registers). Data, latency (115 cycles),
-throughput (44 samples a block at four edge taps) and every other register
-are release 2.1's. Ports, pin shapes, pin order, die and register-file
+with each register file's read and write clock gated by its own access,
+``ID`` revision 3 (interface, Registers), and the handshake rule of its
+swap, restore and clear requests (specification, Pages and the swap, Sticky
+errors and their clear). Data, latency (115 cycles), throughput (44 samples
+a block at four edge taps) and every other register are release 2.1's. Ports, pin shapes, pin order, die and register-file
 places are release 2.0's (``[frozen]``); the layout is new.
 
 ``lp.mk`` makes it. Release 1.1's, release 2.1's and ``rev/2.2``'s patches
 are applied to a copy; ``rev/2.2/rtl.patch`` puts two ``cde_icg`` gates in
 each register-file wrapper (enable ``wen`` or ``ren``, ``SE`` on
-``scan_en``) and sets ``ID`` revision 3, and ``rev/2.2/tb.patch`` changes
-the bench's expected ``ID`` alone. The copy is synthesized by units as the
+``scan_en``), returns ``u_ctrl``'s synchronized requests to ``u_cfg``,
+which starts and completes requests on the rule, and sets ``ID`` revision
+3. ``rev/2.2/tb.patch`` changes the bench's expected ``ID`` and adds run
+``cfg_reset``: three resets of clk_cfg alone with clk_core stopped in a
+handshake. The copy is synthesized by units as the
 grade is and laid out with the grade's flow, the gates' tree stage
 (``flow/cts_gated.tcl``: each gate stands at its pin and drives the pin's
-buffer, fed from the tree net nearest the registers' mean) and release
-2.2's setting (``rev/2.2/flow_settings.tcl``: the repair sizes and buffers
-but rebuilds no logic). The specification's Power section gives the
+buffer, fed from the tree net nearest the registers' mean among those
+whose own loads it delays by 0.5% of the period at most) and release 2.2's
+settings (``rev/2.2/flow_settings.tcl``: the repair sizes and buffers but
+rebuilds no logic, and that share). The specification's Power section gives the
 breakdown, each saving with its derivation and cost, and the register
-files' clocking; run record 17 has the attempts and the figures. Every
+files' clocking; run record 17 has the power attempts, and run record 18
+the handshake rule and the layout signed off. Every
 power figure rests on the register files' abstract Liberty models and is
 an estimate.
 
@@ -485,6 +491,14 @@ None of these is a failing check.
   the unchanged netlist is proved register by register. Why the pairing
   falls back is not analysed (run record 16, The release run).
 
+- After a reset of clk_cfg alone with clk_core stopped, ``u_cfg`` starts
+  its next request while the stopped core may still see the previous one
+  high. A swap written then can complete at the end of the core's old drain
+  with the new bins and the old edge taps, and an ``ERR_CLEAR`` of clk_core
+  bits held through that reset can be acknowledged with clk_core stopped
+  and clear nothing (interface, Requests that meet). Release 2.2 mends
+  both in a new layout; this release keeps its layout and the fault.
+
 Release 2.0
 ===========
 
@@ -750,6 +764,14 @@ None of these is a failing check.
   (Release 2.1 mends both: the check names the top's unnamed nets by their
   drivers with ``--lef``, and release 2.1's synthesis reads the borders.)
 
+- After a reset of clk_cfg alone with clk_core stopped, ``u_cfg`` starts
+  its next request while the stopped core may still see the previous one
+  high. A swap written then can complete at the end of the core's old drain
+  with the new bins and the old edge taps, and an ``ERR_CLEAR`` of clk_core
+  bits held through that reset can be acknowledged with clk_core stopped
+  and clear nothing (interface, Requests that meet). Release 2.2 mends
+  both in a new layout; this release keeps its layout and the fault.
+
 Limits of the release
 ---------------------
 
@@ -993,6 +1015,14 @@ None of these is a failing check.
   the 18 restore runs of ``make test-meta``, and in 24 of 144 on 24 seeds
   (run record 14). No run places the second reset at a chosen phase of the
   acknowledge.
+
+- After a reset of clk_cfg alone with clk_core stopped, ``u_cfg`` starts
+  its next request while the stopped core may still see the previous one
+  high. A swap written then can complete at the end of the core's old drain
+  with the new bins and the old edge taps, and an ``ERR_CLEAR`` of clk_core
+  bits held through that reset can be acknowledged with clk_core stopped
+  and clear nothing (interface, Requests that meet). Release 2.2 mends
+  both in a new layout; this release keeps its layout and the fault.
 
 Release 1.0
 ===========
@@ -1279,6 +1309,14 @@ None of these is a failing check.
 - The mutation and coverage checks run the RTL, the gate simulations the
   bench's seven runs without delays, and the clock-gating run the RTL with
   one seed.
+
+- After a reset of clk_cfg alone with clk_core stopped, ``u_cfg`` starts
+  its next request while the stopped core may still see the previous one
+  high. A swap written then can complete at the end of the core's old drain
+  with the new bins and the old edge taps, and an ``ERR_CLEAR`` of clk_core
+  bits held through that reset can be acknowledged with clk_core stopped
+  and clear nothing (interface, Requests that meet). Release 2.2 mends
+  both in a new layout; this release keeps its layout and the fault.
 
 Limits of the release
 ---------------------

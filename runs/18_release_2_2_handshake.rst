@@ -1,0 +1,210 @@
+=======================================================
+18: release 2.2, handshakes after a reset of clk_cfg alone
+=======================================================
+
+Release 2.2 as first handed off (run record 17, main at a7bad46) started a
+swap, restore or clear request after a reset of clk_cfg alone without
+knowing that the stopped core had seen the previous request fall. This
+record holds the two faults, the first mend, the two races that a directed
+check found in it, the mend that was laid out, and its sign-off. Releases
+1.0 to 2.1 keep their layouts and the fault (release note, Known
+weaknesses of each). Figures come from the working build of the commit that
+adds this record unless they name another run.
+
+The faults
+==========
+
+Both come from one cause. ``u_cfg``'s reset drops ``swap_req`` and
+``err_clr_req`` while clk_core is stopped, so the core never sees them
+fall, and ``u_cfg`` then started the next request on a low acknowledge
+alone.
+
+- Swap. With clk_core stopped 100 cycles into the drain of a swap of page
+  1, a reset of clk_cfg alone, a full page C written into page 1 and
+  ``CTRL``: ``swap_req`` rose again while the core still saw the old one
+  high, so the core loaded nothing and acknowledged at the end of the old
+  drain. ``STATUS`` read the swap complete 99.2 to 118.2 clk_core cycles
+  after clk_core restarted, and every later block carried C's bins with
+  the old page's edge taps. The same held when the stopped core held a
+  restore's request.
+- Clear. With clk_core stopped after the core had acknowledged an
+  ``ERR_CLEAR`` and before it saw the request fall, a reset of clk_cfg
+  alone, and the next ``ERR_CLEAR`` raised inside the pulse and held: its
+  synchronizer read 0 for two clk_cfg cycles after the reset, the request
+  rose, the stale acknowledge crossed, and ``cfg_ack`` rose 5 clk_cfg
+  cycles after ``rst_n`` rose with clk_core stopped. ``ERR_ABORT`` stayed
+  set.
+
+The bench's run ``cfg_reset`` holds the three cases, each from a reset of
+both domains (``rev/2.2/tb.patch``). It failed on the RTL before the mend:
+
+.. code-block:: text
+
+   ERROR cycle 4596: cfg_reset_swap: swap read complete 99.8 clk_core cycles after clk_core restarted, before the drain of 160 cycles that follows the core's load
+   ERROR cycle 8357: cfg_reset_restore: swap read complete 99.7 clk_core cycles after clk_core restarted, before the drain of 160 cycles that follows the core's load
+   ERROR cycle 10512: ERR_CLEAR 10 held through a reset of clk_cfg alone: cfg_ack rose 5 clk_cfg cycles after rst_n rose, with clk_core stopped
+
+The three cases were first three runs; the sign-off's design check failed
+on them (``fail bench/runs: 14 runs (at most 12)``), so they went into one.
+
+The first mend
+==============
+
+``u_ctrl`` returns its synchronized requests (``swap_seen``,
+``clear_seen``) to ``u_cfg`` through two-flop synchronizers, and ``u_cfg``
+started a request only when it read both the acknowledge and that level
+low, and not before two edges after its reset (commit 433105a). The bench
+passed 12 of 12, also with the metastable synchronizer models (36 of 36),
+and the layout met setup at +10.8 ps and hold at +9.5 ps in the sign-off's
+slack check.
+
+A directed check of the handshakes, with a model of the synchronizers that
+gives the crossing path a delay of up to one clk_core period and a first
+stage that can take a change one edge late, found two races in it:
+
+- a swap queued behind a restore, a second reset of clk_core alone at the
+  restore's acknowledge and clk_core stopped just after. The core left
+  reset as ``u_cfg`` dropped the restore's request, its first stage still
+  caught the request through the path's delay, and it took the request
+  again. ``u_cfg`` had already read the core's level low, before that rise
+  crossed, and started the swap: the swap completed at the end of the old
+  drain. It needs the two crossings' delays to add to more than one
+  clk_core period (seen at 0.45 and 0.6 ns each, not at 0.35).
+- clk_core stopped with the clear synchronizer's first stage high, a reset
+  of clk_cfg alone, and a new ``ERR_CLEAR``. On restart the first stage
+  gave the core a rise, which cleared with the reset's mask and raised
+  the acknowledge for one cycle. ``u_cfg`` caught it and acknowledged the
+  host's write, and ``ERR_STRAY`` was never cleared. This needs no delay.
+
+Both were faults of the RTL before any mend as well.
+
+The mend laid out
+=================
+
+``u_cfg`` keeps two-edge histories of its requests (``swap_low``,
+``clear_low``, ``clear_high``, commit 5195ccf). A request starts only after
+two edges with the request low, so every sample of the core that it reads
+was taken after the previous request fell; the core's view of a fall
+reaches ``u_cfg`` within five clk_core periods, 4.0 ns, which is less than
+clk_cfg's period. After reset the histories hold requests off for two
+edges, as the first mend did. A clear completes only when its request has
+been high for two edges and the core's level reads high with the
+acknowledge. Normal timing is unchanged: in the normal handshake the level
+falls before the acknowledge, and a real clear acknowledge first crosses at
+the sample after the request rose.
+
+The specification (Pages and the swap, Sticky errors and their clear,
+Reset, Synchronizers) gives the rule and the crossing; the interface gives
+both cases in Requests that meet and the swap's and clear's bounds with
+their exceptions (Pages, Swap timing; Sticky errors).
+
+.. code-block:: text
+
+   check                                   before    first mend   laid out
+   (the swap and clear figures over the plain and the metastable runs;
+   "stopped": acknowledged with clk_core stopped)
+   bench, 12 runs                          11 of 12  12 of 12     12 of 12
+   bench, metastable models, 36 runs       33 of 36  36 of 36     36 of 36
+   swap complete after restart (cycles)    99 - 118  211 - 231    211 - 231
+   held clear acknowledged (cycles)        stopped   38 - 56      38 - 57
+   race at the restore's acknowledge       fails     fails        passes
+   stale clear first stage                 fails     fails        passes
+
+The clock tree
+==============
+
+A clone of 5195ccf with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record SIGNOFF_CORES=7 SIGNOFF_JOBS=2`` (80 min 49 s):
+SIGNOFF PASS on releases 1.0, 2.0 and 2.1 with every own script passing,
+release 1.1 OPEN on its pending ``tool:`` row as before, releases 1.0's
+and 2.0's starts equal to their manifests, and ``runs/signoff.csv``
+unchanged in their rows. Release 2.2's sign-off gave SIGNOFF PASS (29
+checks, setup +7.3 ps, hold +9.3 ps), but its own scripts stopped at the
+clock tree:
+
+.. code-block:: text
+
+   clk_core at SS: 9568 register clock pins from 303.7 to 356.6 ps, mean 310.8 ps (spread 52.9 ps)
+   fail: clk_core skew 52.9 ps is over 40.0 ps
+   FAIL clock_tree
+
+84 registers on leaves 56 to 66 came 45 ps late. Their branch ran through
+``clkbuf_4_11_0_clk_core``, a BUFx4 that the tree builder had given one
+load nearby. After the build, ``flow/macro_clock_gates.tcl`` hung the
+gates of ``u_coef_ram``'s read clock and ``u_oro_ram``'s write clock on
+that net, since it gave those pins the arrival nearest the registers'
+mean. The gate of ``u_coef_ram`` stands 90 um away, so the net grew to
+117.5 um, mostly on M6 and M7, and the BUFx4 took 74 ps. The choice looked
+at the pin's arrival alone.
+
+The tree stage now tries each of the 48 nearest feeds straight and
+through a tap buffer at the feed's driver, and takes only feeds whose
+other loads move by at most 0.5% of the period (4 ps on clk_core, 25 ps on
+clk_cfg; commit 257e97e). A first try without the tap found no such feed
+near ``u_coef_ram``'s read pin that came within 100 ps of the mean.
+
+.. code-block:: text
+
+   layout                      pins from the mean     feeds' loads     clk_core spread SS / TT / FF
+   5195ccf (pin arrival only)  -3.1 to +2.9 ps        up to +45 ps     52.9 / 40.7 / 34.3 ps
+   257e97e (loads held)        -3.8 to +5.9 ps        +0.6 to +3.1 ps  14.7 / 18.1 / 24.2 ps
+
+Eight of the ten pins go through a tap. ``u_coef_ram``'s write pin keeps
+clk_cfg's root, +70.7 ps from clk_cfg's registers, which spread over
+11.3 ps at SS. The sign-off's slack check on 257e97e's layout: setup
++7.8 ps at SS, hold +6.7 ps at FF.
+
+The directed check
+==================
+
+``tests/handshake/`` holds the directed check: eight cases of the two
+handshakes on release 2.2's RTL, with ``tests/handshake/cde_sync2_delay.sv``
+in place of the synchronizer (a crossing delay of 0, 450, 600 and 790 ps,
+and first stages that can take a change one edge late), each case ending on
+one verdict. A swap or restore passes only if the core loaded its page,
+valid bit and taps on a rise after the request rose and then drained; an
+``ERR_CLEAR`` only if its ``cfg_ack`` came after the core cleared with that
+write's mask; every case ends with clk_core running and nothing pending.
+
+.. code-block:: text
+
+   RTL                         make test-handshake-lp-exact   make test-handshake-lp
+                               (7 cases, exact first stages)  (8 cases, exact and 6 late seeds)
+   before any mend             13 passed, 15 failed           104 passed, 120 failed
+                               (race at 450 to 790 ps;
+                               clearstale, cfgreset_drain and
+                               cfgreset_clear at every delay)
+   first mend (433105a)        21 passed, 7 failed            174 passed, 50 failed
+                               (race at 450 to 790 ps,
+                               clearstale at every delay)
+   laid out (5195ccf)          28 passed, 0 failed (33 s)     209 passed, 15 failed
+
+On the first mend:
+
+.. code-block:: text
+
+   FAIL x600 race: swap to page 0 (request up at 2482.500 ns) completed at 2712.500 ns with no load of the core since the request rose; last load at 2467.900 ns, page 1 valid 1
+   FAIL x600 clearstale: ERR_CLEAR mask 010 (taken at 347.500 ns) acknowledged at 357.500 ns with no clear of that mask in the core since; last core clear at 346.500 ns, mask 000 (and 2 more errors)
+
+``make test-handshake-lp`` fails on the layout's RTL, and stays in as a
+listed miss: ``race_late`` at 450, 600 and 790 ps, exact and on seeds 1, 4
+and 5, and ``race`` on seed 4. In ``race_late`` the core's level, raised
+as it takes the old request again at P + 0.4 ns (P: the clk_cfg edge that
+takes the restore's acknowledge), reaches ``u_cfg``'s first stage at P +
+1.0 ns; the model takes it late at P + 5 ns, so two edges of the history
+pass with the level read low, and the swap starts on the old drain. A flop
+takes a change late only when it comes within its aperture of the edge, and
+the crossing budgets bring the level 1 ns or more before that edge; the
+design rests on that. A third edge in the histories passes every run of the
+model, but delays a restore after a second reset of clk_core alone by one
+clk_cfg edge, which the 48-edge bound at 800 ps has no room for. The
+``race`` failures on seed 4 end the same way, with ``u_core_swap_sync``
+late three times; when its late edges came was not logged. CI runs ``make
+test-handshake-lp-exact``.
+
+The check does not cover the data path, the ``in_sob`` window, the
+restore's bound, the bounds after a reset of clk_cfg, clk_cfg or clk_core
+at other periods, late reset synchronizers, a clk_core reset during a
+clear, an error in the clear cycle, ``ERR_SAT``, or the request that a
+stopped core sees rise with no valid page after a reset of clk_cfg alone.
+It reads the design's internal names, so a rename fails its build.
