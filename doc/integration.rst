@@ -691,11 +691,11 @@ it (one arc from the read clock, no condition on ``ren_in``). No unit uses
 a word outside the cycle after its own read (specification, Power
 (release 2.2)).
 
-Power. 75.20 mW on the workload at TT, against release 2.1's 88.12 mW:
-standard cells 42.94 against 43.24, the register files' Liberty power
+Power. 74.79 mW on the workload at TT, against release 2.1's 88.12 mW:
+standard cells 42.53 against 43.24, the register files' Liberty power
 18.93 against 31.56, the drop-analysis power 13.33 as before. Every figure
 is an estimate on the register files' abstract Liberty models (run record
-17).
+18).
 
 Scan. The chains, their lengths and inversions are made afresh for the
 new layout (``checks/scan_chains.py``). The new gates' own stuck-at faults

@@ -41,18 +41,19 @@ the goal of at most 81.0 mW on the workload at TT on release 2.1's
 ``[power]`` table, and holds ports, pins, pin order and outline to release
 2.0's final layout (``[frozen]``).
 
-A clone of 96403c2 with an empty build folder gave, in one ``make signoff
-SIGNOFF_ARGS=--record`` (105 min 24 s), SIGNOFF PASS on
-``signoff/cde_slice.toml``, ``signoff/cde_slice_1g25.toml``,
-``signoff/cde_slice_1g25_eco2.toml`` and ``signoff/cde_slice_1g25_lp.toml``
-(29 checks passed; lock, antenna, rebuilt and levels not applicable in the
-clone, record written), release 1.1 open on its pending ``tool:`` row as
-before, and every own script passing on all five layouts. Releases 1.0's
-and 2.0's starts equal their manifests, and ``runs/signoff.csv``, recorded
-again, is unchanged. ``signoff run signoff/cde_slice_1g25_lp.toml --release`` on 96403c2
-then gave SIGNOFF PASS: 31 checks, lock 2 of 2, faults 11 of 11, record 21
-of 21, goals 7 of 7, the figures the recorded run's to the last digit (run record 17, The clean run and The release
-run).
+A clone of 257e97e with an empty build folder gave SIGNOFF PASS in ``make
+lp-signoff SIGNOFF_ARGS=--record`` (26 min 57 s, release 2.0's layout built
+first for the ``[frozen]`` boundary): 29 checks passed (lock, antenna,
+rebuilt and levels not applicable in the clone, record written), and every
+own script passed on its layout. Releases 1.0, 2.0 and 2.1, whose files
+are the same at 257e97e, gave SIGNOFF PASS in one ``make signoff`` on a
+clean clone of 5195ccf, release 1.1 open on its pending ``tool:`` row as
+before, with every own script passing on their layouts, releases 1.0's
+and 2.0's starts equal to their manifests and their rows of
+``runs/signoff.csv`` unchanged. ``signoff run
+signoff/cde_slice_1g25_lp.toml --release`` on 5530ec8 then gave SIGNOFF PASS: 31 checks, lock 2 of 2,
+faults 11 of 11, record 21 of 21, goals 7 of 7, in 16 min 54 s at -j 6
+(run record 18).
 
 Contents
 --------
@@ -62,26 +63,31 @@ Contents
 netlist, Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt
 mix, the leakage before and after the return to RVT, and the power report
 at TT by group, unit, register file and clock pin
-(``reports/power_breakdown.txt``). Built on the clean clone of 96403c2
-after its ``make signoff``: 14 files, the views' check and the hand-off
-SDCs' check passing (92 items; shift setup within 7.8 ps of the sign-off's
-at SS and 3.4 ps at FF, hold within 0.9 ps); its ``MANIFEST`` is
-``runs/17_handoff_release_2_2.manifest``.
+(``reports/power_breakdown.txt``). Built on the clean clone of 257e97e
+after its sign-off: 14 files. The views' check passed (0 failed items).
+The hand-off SDCs' check failed on shift-mode hold against the sign-off,
+5.1 ps apart at SS and 2.4 ps at FF against its 2 ps (``signoff/pending``,
+``lp-handoff-sdc``), so the files were gathered by the target's remaining
+steps; its ``MANIFEST`` is
+``runs/18_handoff_release_2_2.manifest``.
 
 What differs from release 2.1:
 
 - ``ID`` revision 3;
 - ten ``ICGx1`` clock gates, one at each register-file clock pin, 31 clock
   gates in all; a port that is not accessed sees no clock edge;
-- a new layout in the same die and pins: 50,267 cells against 52,765;
-- power on the workload at TT 75.20 mW against 88.12 (estimates).
+- the handshake rule: ``u_ctrl``'s synchronized requests return to
+  ``u_cfg`` through two more synchronizers, and 6 more clk_cfg flops hold
+  the requests' histories (212 clk_cfg flops against 202);
+- a new layout in the same die and pins: 50,612 cells against 52,765;
+- power on the workload at TT 74.79 mW against 88.12 (estimates).
 
 Figures
 -------
 
-Release 2.2's figures come from its recorded sign-off on the working
-build (run record 17, The sign-off) unless the source names another;
-release 2.1's from run record 16.
+Release 2.2's figures come from its recorded sign-off on the clean clone
+of 257e97e (run record 18) unless the source names another; release 2.1's
+from run record 16.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +98,11 @@ release 2.1's from run record 16.
      - source
    * - power on the workload at TT (goal at most 81.0 mW)
      - 88.12 mW
-     - 75.20 mW
+     - 74.79 mW
      - sign-off power
    * - standard cells: clock, sequential, combinational
      - 7.90, 19.78, 15.55 (43.24) mW
-     - 8.42, 19.72, 14.79 (42.94) mW
+     - 7.90, 19.65, 14.98 (42.53) mW
      - ``tools/power_breakdown.py``
    * - register files: Liberty, drop-analysis power
      - 31.56, 13.33 mW
@@ -108,31 +114,31 @@ release 2.1's from run record 16.
      - ``tools/power_breakdown.py``
    * - setup at SS, functional
      - +13.1 ps
-     - +13.0 ps
+     - +7.8 ps
      - sign-off slack
    * - setup at TT, FF, functional, every path but ``out_*``
      - +233.3, +281.0 ps
-     - +232.2, +283.2 ps
+     - +227.7, +295.3 ps
      - sign-off slack
    * - ``out_*`` setup at SS
      - +76.9 ps
-     - +108.2 ps
+     - +83.2 ps
      - sign-off slack
    * - hold at FF, SS, TT, functional
      - +8.0, +28.2, +18.2 ps
-     - +10.0, +26.7, +16.0 ps
+     - +6.7, +12.8, +10.9 ps
      - sign-off slack
    * - scan shift, setup at SS, hold at FF
      - +318.0, +8.0 ps
-     - +296.1, +10.0 ps
+     - +306.5, +6.7 ps
      - sign-off slack
    * - port registers from the mean clock, SS
      - 8.8 ps
-     - 9.9 ps (at most 40)
+     - 5.1 ps (at most 40; 11.8 ps at FF)
      - sign-off clocks
    * - clk_core spread over every sink at SS
      - 29.3 ps
-     - 17.8 ps (limit 40.0 ps; insertion 305.1 to 322.9 ps)
+     - 14.7 ps (limit 40.0 ps; insertion 304.0 to 318.7 ps)
      - ``checks/clock_tree.tcl``
    * - clock gates
      - 21
@@ -140,54 +146,58 @@ release 2.1's from run record 16.
      - final netlist
    * - static drop, VDD and VSS
      - 2.34%, 2.28%
-     - 2.06%, 1.46%
+     - 2.04%, 1.45%
      - sign-off ir
    * - Vt mix final, RVT / LVT / SLVT
      - 87.33 / 8.57 / 4.10%
-     - 82.89 / 11.08 / 6.03%
+     - 83.46 / 10.83 / 5.72%
      - ``checks/vt_mix.py``
    * - leakage at TT, before / after the return to RVT
      - 0.7064 / 0.6764 mW (release 2.0's cells)
-     - 0.6991 / 0.6815 mW
+     - 0.6994 / 0.6804 mW
      - ``make lp-leakage``
    * - leakage at SS, before / after
      - 1.0864 / 0.8928 mW
-     - 1.0371 / 0.9239 mW
+     - 1.0390 / 0.9171 mW
      - ``make lp-leakage``
    * - cells synthesized, placed
      - 44,706, 52,765
-     - 44,437, 50,267
+     - 44,463, 50,612
      - sign-off record
    * - cell area
      - 8,193.3 um2
-     - 7,911.5 um2
+     - 7,930.1 um2
      - sign-off record
    * - utilization, floorplan / routed
      - 54.2 / 60.3%
-     - 54.18 / 58.5%
+     - 54.22 / 58.6%
      - ``checks/utilization.py``, sign-off record
    * - wire length
      - 226,948 um
-     - 216,756 um
+     - 220,090 um
      - sign-off record
    * - DRC windows drawn
      - 180 of 180 (18 draws, all pass)
-     - 180 of 180 (19 draws, all pass)
+     - @@DRC@@
      - ``tools/drc_windows.py``, run record 17
 
-Cells by unit and threshold, and power by unit, are in run record 17.
+Cells by unit and threshold, and power by unit, of release 2.2's first layout are in run record 17.
 
 Closed and open
 ---------------
 
 Closed for release 2.2:
 
-- the power goal: 75.20 mW on the workload at TT against at most 81.0,
-  with the standard cells at 42.94 mW against release 2.1's 43.24
+- the power goal: 74.79 mW on the workload at TT against at most 81.0,
+  with the standard cells at 42.53 mW against release 2.1's 43.24
   (estimates on the register files' Liberty);
+- the handshakes after a reset of clk_cfg alone: the bench's run
+  ``cfg_reset`` fails on the RTL before the mend and passes, also with the
+  metastable synchronizer models; ``make test-handshake-lp-exact`` passes
+  28 of 28 and fails on both earlier RTLs; the review H-1 to H-4;
 - the review P-1 to P-10 in ``doc/design_review.rst`` with their states;
 - the gating: ``make test-gating-lp`` holds all 31 gates to their rules in
-  every cycle of the 11 bench runs at both edge-tap counts, and ``make
+  every cycle of the 12 bench runs at both edge-tap counts, and ``make
   test-lp-mutants`` kills 40 of the 40 mutants of the new enables; the
   planted faults of ``make test-lp-mutants-weak`` fail as they must;
 - equivalence: the sign-off's ``equiv`` decides every register, and
@@ -196,18 +206,27 @@ Closed for release 2.2:
   domain's reset on, in the RTL and the layout's netlist (``make
   lp-xcheck``, 40 of 40), the check seen to fail on a planted undriven
   read enable (``make lp-xcheck-rf-selftest``);
-- each gate's enable taken ahead of the pin's buffers, with +199.4 ps of
-  setup at SS or more and +102.8 ps of hold at FF (``make
+- each gate's enable taken ahead of the pin's buffers, with +164.7 ps of
+  setup at SS or more and +88.9 ps of hold at FF (``make
   lp-gate-enables``);
 - the sign-off on a clean checkout and the release run, both SIGNOFF PASS,
-  every own script passing on all five layouts;
-- DRC drawn in all 180 windows of the layout, 19 draws, all passing;
-- the hand-off with its manifest; CI green (run record 17, CI).
+  every own script passing on the layout;
+- DRC drawn in @@DRCCLOSED@@;
+- the hand-off with its manifest; CI green (run record 18, CI).
 
 Open for release 2.2:
 
-- nothing that a check judges; the known weaknesses below stand;
-- the pending list holds no row of release 2.2's configuration.
+- nothing that the sign-off judges; the known weaknesses below stand;
+- the hand-off SDCs' check (``signoff/pending``, ``lp-handoff-sdc``): the
+  project's timer reads hold on ``in_data`` into ``u_in``'s port registers
+  5.1 ps under the sign-off's at SS and 2.4 ps at FF, in both modes, where
+  the hand-off SDCs equal the project's to 0.001 ps; the check holds shift
+  mode to the sign-off within 2 ps (run record 18, Hand-off);
+- ``make test-handshake-lp`` fails (209 of 224): its synchronizer model
+  takes late a change that came 4 ns before the edge, and the race case
+  then completes a swap on the old drain; it stays, outside CI, as a
+  listed miss (run record 18, The directed check);
+- the pending list holds no row of release 2.2's sign-off configuration.
 
 Known weaknesses
 ----------------
@@ -233,8 +252,11 @@ None of these is a failing check.
   setting for it; a flow that reads the database by another command would
   not get it.
 - At the tree's estimate, ``u_coef_ram``'s write pin on clk_cfg stood
-  +69.7 ps from clk_cfg's registers' mean; routed and extracted, clk_cfg's
-  spread over every sink is 16.8 ps.
+  +70.7 ps from clk_cfg's registers' mean; routed and extracted, clk_cfg's
+  spread over every sink is 11.3 ps.
+- The tree stage hangs eight of the ten gates on taps (run record 18, The
+  clock tree); the sign-off's clocks check did not see the 52.9 ps spread
+  that the earlier choice gave, which only the project's own check found.
 - The sign-off's mutants check leaves three survivors (29 of 30, 18 of 20
   of control; numbers 9, 93 and 102 in release 2.2's draw): the faults of
   release 1.0's survivors 8, 93 and 103 in code that release 2.2 does not
@@ -243,6 +265,23 @@ None of these is a failing check.
 - In release 2.2's gating check alone, the windows of ``u_ctrl``'s and
   ``u_cfg``'s earlier swap gates are wider than release 1.0's check gave
   them (run record 17, Gating, mutants and bench).
+- The handshake rule rests on timing: the core's view of a fall reaches
+  ``u_cfg`` within five clk_core periods through the crossings' budgets,
+  under one clk_cfg period, so clk_cfg's period must stay above 4.0 ns. A
+  third edge in the histories would not rest on it, but would delay a
+  restore after a second reset of clk_core alone by one clk_cfg edge,
+  which the 48-edge bound has no room for.
+- The bench has no crossing delays. The races that need them are held by
+  the directed check alone, which reads internal names.
+- Run ``cfg_reset`` places its stops by cycle counts: a change of
+  ``T_DRAIN`` or of the synchronizers' depth could move them out of the
+  drain or the clear's window. In its restore case the last blocks pass on
+  the RTL before the mend too; the fault shows there in ``STATUS`` and the
+  completion time.
+- The interface's new exceptions to the swap and clear timing were counted
+  through the RTL, not simulated, and no bound was checked at clk_cfg
+  periods other than 5 ns or at two edge taps.
+- Hold at FF is +6.7 ps in the sign-off, under the flow's aim of 10 ps.
 
 Release 2.1
 ===========
@@ -1397,9 +1436,11 @@ clock-gating checker on all 31 gates in every run of its bench (``make
 test-gating-lp``), the 40 mutants of its ten new enables (``make
 test-lp-mutants``, whose first step runs every run of the bench on the
 unmutated design), and its flow through global placement with the
-floorplan check, the equivalence proof and ``--early`` (lane 8). No run of
-an earlier release is dropped for release 2.2: each runs a different RTL
-or bench. Nine lanes in all (``test.mk``).
+floorplan check, the equivalence proof and ``--early`` (lane 8), and the
+directed check of its handshakes with exact synchronizers (``make
+test-handshake-lp-exact``, lane 5). No run of an earlier release is
+dropped for release 2.2: each runs a different RTL or bench. Nine lanes in
+all (``test.mk``).
 
 CI's time. Run one step after another, CI took 1952 s on f913e9b (over the
 20 minutes that release 2.1 allows), and 2462 s on a clean clone of f913e9b
@@ -1418,7 +1459,8 @@ f17a212 with an empty HOME passed 31 of 31 in 329 s (5 min 29 s; 58 min
 of CPU), beside release 1.0's sign-off of a clean ``make signoff``; with
 the four-state check of the register-file clocks and its self-test in
 lane 8, on a clean clone of a7bad46 alone, 33 of 33 in 534 s (8 min 54 s;
-run record 17, CI).
+run record 17, CI); with the directed check of the handshakes in lane 5,
+@@CI@@.
 
 ``make signoff`` rebuilds release 1.0's layout from synthesis to GDS (about
 6 minutes) and the views, runs the whole sign-off (about 11 minutes at 10

@@ -208,3 +208,64 @@ at other periods, late reset synchronizers, a clk_core reset during a
 clear, an error in the clear cycle, ``ERR_SAT``, or the request that a
 stopped core sees rise with no valid page after a reset of clk_cfg alone.
 It reads the design's internal names, so a rename fails its build.
+
+The sign-off
+============
+
+A clone of 257e97e with an empty build folder, ``make lp-signoff
+SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` (26 min 57 s, release 2.0's layout
+built first for the ``[frozen]`` boundary): SIGNOFF PASS, 29 checks
+(lock, antenna, rebuilt and levels not applicable in the clone, record
+written), and every own script passed: equivalence of the final netlist,
+scan flush 18 of 18, the four-state check 40 of 40 on RTL and netlist,
+utilization, Vt mix, scan chains, floorplan, clock tree, views and spare
+cells. Its DEF and netlist are byte for byte those of the working build;
+the GDS differs only in the date fields of its library and structure
+records.
+
+.. code-block:: text
+
+   figure                                  release 2.2, rr 17   release 2.2, 257e97e
+   power_mw (goal at most 81.0)            75.20                74.79
+     standard cells                        42.94                42.53
+       clock / sequential / combinational  8.42 / 19.72 / 14.79 7.90 / 19.65 / 14.98
+     register files, Liberty               18.93                18.93
+   setup, func, SS / TT / FF (ps)          +13.0 / +232.2 / +283.2   +7.8 / +227.7 / +295.3
+   out_* setup, func, SS (ps)              +108.2               +83.2
+   hold, func, FF / SS / TT (ps)           +10.0 / +26.7 / +16.0     +6.7 / +12.8 / +10.9
+   setup, shift, SS (ps)                   +296.1               +306.5
+   port registers from the mean, SS / FF   9.9 ps               5.1 / 11.8 ps (at most 40)
+   clock slew at registers, TT             17.2 ps              17.8 ps (at most 60)
+   clk_core spread, every sink, SS         17.8 ps              14.7 ps (limit 40)
+   static drop VDD / VSS                   2.06 / 1.46%         2.04 / 1.45%
+   wire length                             216,756 um           220,090 um
+   placed cells                            50,267               50,612
+   synthesized cells                       44,437               44,463
+   cell area                               7,911.5 um2          7,930.1 um2
+   utilization, routed                     58.5%                58.6%
+   Vt mix RVT / LVT / SLVT                 82.89 / 11.08 / 6.03%     83.46 / 10.83 / 5.72%
+   leakage at TT, before / after           0.6991 / 0.6815 mW   0.6994 / 0.6804 mW
+   leakage at SS, before / after           1.0371 / 0.9239 mW   1.0390 / 0.9171 mW
+   clk_cfg flops on chain 7                202                  212
+   mutants, all / control                  96.7 / 90.0%         96.7 / 90.0%
+   coverage, lines / branches              100 / 99.5%          100 / 99.5%
+
+Hold at FF falls to +6.7 ps, on ``in_data[51]`` into ``u_in``'s port
+register; it meets the target and stays under the flow's aim of 10 ps. The
+one branch not covered is the ``else`` of the patched ``cde_cfg.sv`` at
+line 260. Each gate's enable
+meets its setup with +164.7 ps at SS or more (``u_coef_ram``'s read) and
+its hold with +88.9 ps at FF or more (``make lp-gate-enables``).
+
+The reset window of release 2.2's models (``checks/reset_window.py``):
+
+.. code-block:: text
+
+   SS: rst_n setup to clk_cfg -66.1 to -51.5 ps, SDFHx1_ASAP7_75t_R setup 36.1 + hold 2.9 = aperture 39.0 ps, window 105.2 ps
+   FF: rst_n setup to clk_cfg -35.6 to -26.5 ps, SDFHx1_ASAP7_75t_R setup 17.1 + hold 1.3 = aperture 18.3 ps, window 53.9 ps
+   window 105.2 ps (20 ps clock and data transitions)
+
+The same on the clean run of 5195ccf gave 116.5, 117.0, 137.0 and 137.1 ps
+for releases 1.0, 1.1, 2.0 and 2.1. Without views the script fails
+(``FAIL reset_window: build/cde_slice_1g25/views/cde_slice_SS.lib does not
+exist``).

@@ -33,3 +33,6 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 17_release_2_2_power B gate then the pin buffer (sign-off PASS; standard cells 0.34 mW over release 2.1),final,13.2,0.0,10.8,0,0,,53672
 17_release_2_2_power C repair keeps the logic (sign-off PASS; 75.20 mW),final,13.0,0.0,10.0,0,0,7911.5,50267
 17_release_2_2_power clean run of 96403c2 (sign-off PASS),final,13.0,0.0,10.0,0,0,7911.5,50267
+18_release_2_2_handshake first mend 433105a (sign-off slack PASS),final,10.8,0.0,9.5,0,0,,
+18_release_2_2_handshake histories 5195ccf clean run (sign-off PASS; own clock_tree FAIL 52.9 ps),final,7.3,0.0,9.3,0,0,,
+18_release_2_2_handshake tapped gate feeds 257e97e clean run (sign-off PASS),final,7.8,0.0,6.7,0,0,7930.1,50612
