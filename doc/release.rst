@@ -178,8 +178,8 @@ from run record 16.
      - sign-off record
    * - DRC windows drawn
      - 180 of 180 (18 draws, all pass)
-     - @@DRC@@
-     - ``tools/drc_windows.py``, run record 17
+     - 180 of 180 (22 draws, all pass)
+     - ``tools/drc_windows.py``, run record 18
 
 Cells by unit and threshold, and power by unit, of release 2.2's first layout are in run record 17.
 
@@ -211,7 +211,7 @@ Closed for release 2.2:
   lp-gate-enables``);
 - the sign-off on a clean checkout and the release run, both SIGNOFF PASS,
   every own script passing on the layout;
-- DRC drawn in @@DRCCLOSED@@;
+- DRC drawn in all 180 windows of the layout, 22 draws, all passing;
 - the hand-off with its manifest; CI green (run record 18, CI).
 
 Open for release 2.2:
@@ -1460,7 +1460,8 @@ of CPU), beside release 1.0's sign-off of a clean ``make signoff``; with
 the four-state check of the register-file clocks and its self-test in
 lane 8, on a clean clone of a7bad46 alone, 33 of 33 in 534 s (8 min 54 s;
 run record 17, CI); with the directed check of the handshakes in lane 5,
-@@CI@@.
+on a clean clone of 1cadb48 with an empty HOME,
+34 of 34 in 471 s (7 min 51 s, beside DRC draws; run record 18, CI).
 
 ``make signoff`` rebuilds release 1.0's layout from synthesis to GDS (about
 6 minutes) and the views, runs the whole sign-off (about 11 minutes at 10

@@ -269,3 +269,97 @@ The same on the clean run of 5195ccf gave 116.5, 117.0, 137.0 and 137.1 ps
 for releases 1.0, 1.1, 2.0 and 2.1. Without views the script fails
 (``FAIL reset_window: build/cde_slice_1g25/views/cde_slice_SS.lib does not
 exist``).
+
+The release run
+===============
+
+``signoff run signoff/cde_slice_1g25_lp.toml -j 6 --release --out
+build/signoff_release_lp`` in a checkout of 5530ec8 beside the project's
+shared lock, on the clean clone's build folder of 257e97e (so the lock is
+judged): SIGNOFF PASS in 16 min 54 s, beside DRC draws and the hand-off.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  faults       11 of 11 items passed
+   PASS  record       21 of 21 items passed
+   figures: power_mw=74.792 setup_slack_ns=0.007821 hold_slack_ns=0.006747 synth_cells=44463
+            cell_area_um2=7930.1 wire_length_um=2.2009e+05
+   SIGNOFF PASS cde_slice_1g25_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures are the recorded run's to the last digit.
+
+Hand-off
+========
+
+``make lp-handoff`` on the clean clone of 257e97e after its sign-off: the
+views' check passed (0 failed items), and the hand-off SDCs' check failed
+in shift mode against the sign-off:
+
+.. code-block:: text
+
+   ok    shift SS setup against the sign-off: here   300.835 ps, sign-off   306.530 ps, apart  -5.695 ps (within 15.0)
+   fail  shift SS hold  against the sign-off: here     7.711 ps, sign-off    12.789 ps, apart  -5.078 ps (within 2.0)
+   ok    shift FF setup against the sign-off: here   560.701 ps, sign-off   562.965 ps, apart  -2.264 ps (within 15.0)
+   fail  shift FF hold  against the sign-off: here     4.391 ps, sign-off     6.747 ps, apart  -2.356 ps (within 2.0)
+   FAIL handoff_sdc
+
+The worst hold in both readings is on ``in_data`` into ``u_in``'s port
+registers. The project's own timer reads the same 7.711 ps in functional
+mode at SS, where the hand-off SDCs and the project's agree to 0.001 ps,
+and the sign-off reads 12.789 ps there. So the gap is between the two
+timers' readings of that path, with the hand-off files true to the
+project's constraints; on release 2.2's first layout it was 0.9 ps. Which
+reading is right was not analysed. The row ``lp-handoff-sdc`` in
+``signoff/pending`` holds it. The hand-off was then gathered by the
+target's remaining steps (the views, the GDS, the Vt mix, the leakage, the
+power report, ``flow/handoff_manifest.py``): 14 files, committed as
+``runs/18_handoff_release_2_2.manifest``. Its "uncommitted changes" are the
+clone's ``runs/signoff.csv``, which the recorded sign-off wrote.
+
+Leakage (``make lp-leakage``): 0.6994 mW before and 0.6804 mW after the
+return to RVT at TT, 1.0390 and 0.9171 mW at SS.
+
+CI
+==
+
+``.ci/run`` on a clean clone of 1cadb48 with an empty HOME, beside DRC
+draws, passed 34 of 34 steps in 471 s (7 min 51 s), within CI's 20
+minutes. Its longest steps: ``test-signoff-eco`` 386 s, ``test-gating-lp``
+361 s, ``test-signoff`` 312 s, ``test-meta-eco`` 259 s, ``test-eco2``
+254 s. Release 2.2's new step ``test-handshake-lp-exact`` took 24 s;
+``test-lp-mutants`` killed 40 of its 40 mutants. A first clone of af82912,
+run with every variable of the environment cleared, failed 20 of 33 steps
+on the missing ``FLOW_HOME``; CI keeps the machine's environment and
+empties HOME alone, and that clone then passed 33 of 33 in 470 s.
+
+DRC windows
+===========
+
+``signoff run signoff/cde_slice_1g25_lp.toml --only drc [--seed N] -j 3``
+on the working build's layout of 257e97e, whose DEF equals the clean
+clone's byte for byte and whose GDS differs from it only in date fields
+(folders ``build/signoff_drc_lp_N``, two at a time, 388 to 583 s each).
+Run record 17's 19 seeds covered 177 of the 180 windows here. Draws of
+seeds 300 to 429, stopped once their windows were clipped and placed with
+``tools/drc_windows.py``'s reading, found seeds 337, 351 and 369 for the
+three left (x19y5, x0y3, x7y3), which were then drawn in full.
+
+.. code-block:: text
+
+   build/signoff_drc_lp_none  drc pass 3 of 3 items, 418 s, 28231 stock markers; 36 windows, 36 new, 36 covered
+   build/signoff_drc_lp_1  drc pass 3 of 3 items, 448 s, 26870 stock markers; 36 windows, 26 new, 62 covered
+   ...
+   build/signoff_drc_lp_234  drc pass 3 of 3 items, 421 s, 26061 stock markers; 36 windows, 0 new, 177 covered
+   build/signoff_drc_lp_337  drc pass 3 of 3 items, 583 s, 27885 stock markers; 36 windows, 1 new, 178 covered
+   build/signoff_drc_lp_351  drc pass 3 of 3 items, 552 s, 27408 stock markers; 36 windows, 1 new, 179 covered
+   build/signoff_drc_lp_369  drc pass 3 of 3 items, 443 s, 27741 stock markers; 36 windows, 1 new, 180 covered
+   covered 180 of 180 windows (20 x 9) in 22 draws
+   never drawn: none
+
+Every draw passed 3 of 3 items; the stock markers lie in the rules that
+stock blocks break too, which the sign-off does not judge.

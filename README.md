@@ -47,7 +47,7 @@ Release 2.2's routed layout at 1.25 GHz (commit 257e97e), in release 2.0's die, 
 | clk_core spread over every sink at SS, ps (44.4 at 888.9 ps, 40.0 at 800 ps) | 39.9 (rr 11) | 40.0 (rr 13) | 29.2 (rr 15) | 29.3 (rr 16) | 14.7 (rr 18) |
 | layers: signals M1 to M7, power M8 and M9 | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 18) |
 | DRC and LVS (no class beyond a stock block's) | pass (rr 11) | pass (rr 13) | pass (rr 15) | pass (rr 16) | pass (rr 18) |
-| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | 180 in 19 draws (rr 17) |
+| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | 180 in 22 draws (rr 18) |
 | equivalence, every register decided | pass (rr 11) | 149 undecided (rr 16) | pass (rr 15) | pass (rr 16) | pass (rr 18) |
 | full scan: clk_core chains x flops, clk_cfg chain | 7 x 1,360, 191 (rr 11) | 7 x 1,360, 199 (rr 13) | 7 x 1,366 to 1,367, 199 (rr 15) | as 2.0 (rr 16) | 7 x 1,366 to 1,367, 212 (rr 18) |
 | bench; coverage, lines / branches (>= 90%) | 7 runs; 99.7 / 99.0% (rr 13) | 10 runs; 99.7 / 99.0% (rr 13) | 14 of 14 items; pass (rr 15) | 15 of 15 items; 100 / 99.5% (rr 16) | 12 runs, 16 of 16 items; 100 / 99.5% (rr 18) |
