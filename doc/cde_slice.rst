@@ -479,7 +479,8 @@ the request rise at most three clk_core edges after that plus the
 crossing's budget, and loads the tag at the next. In all, the load comes at
 most 6 x 5 ns + 10 x 0.889 ns = 38.9 ns after ``rst_n`` rises, which is
 within 44 clk_core periods. The bound holds for any clk_cfg period up to
-5 ns, since a faster clk_cfg only shortens the six clk_cfg periods. Every block whose ``in_sob`` is sampled at or
+5 ns (in release 2.2, above five clk_core periods), since a faster clk_cfg
+only shortens the six clk_cfg periods. Every block whose ``in_sob`` is sampled at or
 after the 48th rising clk_core edge after ``rst_n`` rises is therefore
 tagged with the active page and bit-exact, with four edges to spare. A
 block before it comes out as zeros, as after any reset without a page, or

@@ -277,7 +277,8 @@ above, and ``ERR_SAT`` (release 2.1) by an output block that saturated
 accesses. ``ERR_ABORT`` and ``ERR_STRAY`` are set at the second rising
 clk_core edge after the edge that samples the beat that causes them. A
 ``STATUS`` read whose data is taken at the fourth rising clk_cfg edge after
-that, or later, shows them. A bit stays set until the host writes a 1 to it
+that, or later, and not before the third rising clk_cfg edge after ``u_cfg``
+leaves reset (the fourth if a first stage settles late), shows them. A bit stays set until the host writes a 1 to it
 in ``ERR_CLEAR``. The write's ``cfg_ack`` rises after the bits are clear in
 both domains, so a ``STATUS`` read after it shows the cleared state, or a
 bit set again by an event that came after the clear. ``ERR_SAT`` follows
@@ -315,7 +316,8 @@ overlap discards, idle cycles and blocks that give no output (dropped, or
 cut by a reset) never set it. A ``STATUS`` read whose data is taken at the
 fourth rising clk_cfg edge after that clk_core edge, or later, shows it: two
 edges of the two-flop synchronizer, one more if its first stage settles
-late, and the read register's.
+late, and the read register's; just after a reset seen by clk_cfg, not
+before the edge that Sticky errors gives.
 
 A block whose saturated sample was driven but whose last beat was cut by a
 reset of clk_core does not set ``ERR_SAT``; that reset clears the bit in
