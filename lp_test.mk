@@ -2,7 +2,7 @@
 # gates, the mutants of those gates, and release 2.2's bench with every run of rev/2.2/design.json.
 
 .PHONY: test-gating-lp test-gating-lp-edge2 test-lp-mutants test-lp-mutants-weak test-lp-bench test-handshake-lp \
-  test-handshake-lp-exact
+  test-handshake-lp-exact test-lp-cfg-reset
 
 LP_DESIGN := rev/2.2/design.json
 # clk_core of the 1.25 GHz grade
@@ -43,6 +43,24 @@ test-lp-mutants-weak: lp-src
 test-lp-bench: lp-src
 	ECO2_SRC=$(LP_SRC) BENCH_DESIGN=$(LP_DESIGN) BENCH_COPY_TARGET=lp-src BENCH_BUILD_DIR=$(LP_BENCH_BUILD) \
 	  BENCH_PERIOD_NS=$(LP_TEST_PERIOD_NS) BENCH_JOBS=$(LP_TEST_JOBS) bash tests/eco2/run_bench.sh
+
+# run cfg_reset alone at both edge-tap counts and at clk_core periods of 800 and 888.9 ps: its sweeps place
+# their stops by clk_core cycles around the end of a withdrawn request's drain, which moves with the period.
+# The four builds run side by side, two threads each; every one is judged.
+LP_CFG_RESET_BUILD := build/bench_lp_cfg_reset
+LP_CFG_RESET_PERIODS_NS := 0.8 0.8889
+test-lp-cfg-reset: lp-src
+	@status=0; for taps in 4 2; do for period in $(LP_CFG_RESET_PERIODS_NS); do \
+	  ECO2_SRC=$(LP_SRC) BENCH_DESIGN=tests/lp/cfg_reset.json BENCH_COPY_TARGET=lp-src \
+	    BENCH_BUILD_DIR=$(LP_CFG_RESET_BUILD)/p$$period BENCH_PERIOD_NS=$$period BENCH_JOBS=2 \
+	    bash tests/eco2/run_bench.sh $$taps > $(LP_CFG_RESET_BUILD).e$$taps.p$$period.log 2>&1 & \
+	done; done; wait; \
+	for taps in 4 2; do for period in $(LP_CFG_RESET_PERIODS_NS); do \
+	  log=$(LP_CFG_RESET_BUILD).e$$taps.p$$period.log; \
+	  line=$$(grep -E '^(PASS|FAIL) ' $$log | cut -c1-160); \
+	  echo "clk_core $$period ns: $${line:-FAIL e$$taps: no verdict, see $$log}"; \
+	  grep -q '^1 passed, 0 failed$$' $$log || status=1; \
+	done; done; exit $$status
 
 # the swap/restore and error-clear handshakes, eight directed cases that judge themselves, through a synchronizer
 # model with crossing delays of 0 to 790 ps and late first stages (tests/handshake/run.sh). It fails: a first
