@@ -61,20 +61,20 @@ cde_slice_1g25_lp,bench_latency_cycles,115
 cde_slice_1g25_lp,bench_samples_per_block,44
 cde_slice_1g25_lp,bench_traffic_end_ns,1742
 cde_slice_1g25_lp,bench_traffic_start_ns,1231
-cde_slice_1g25_lp,cell_area_um2,7930.13
+cde_slice_1g25_lp,cell_area_um2,7954.78
 cde_slice_1g25_lp,core_area_um2,15808.2
 cde_slice_1g25_lp,die_area_um2,16998.7
 cde_slice_1g25_lp,excepted_endpoints,344
 cde_slice_1g25_lp,exceptions,14
-cde_slice_1g25_lp,hold_slack_ns,0.006747
+cde_slice_1g25_lp,hold_slack_ns,0.007851
 cde_slice_1g25_lp,max_delays_ns,0.8
 cde_slice_1g25_lp,period_ns,0.8
-cde_slice_1g25_lp,power_mw,74.7917
-cde_slice_1g25_lp,setup_slack_ns,0.007821
-cde_slice_1g25_lp,synth_cells,44463
+cde_slice_1g25_lp,power_mw,74.8777
+cde_slice_1g25_lp,setup_slack_ns,0.012879
+cde_slice_1g25_lp,synth_cells,44464
 cde_slice_1g25_lp,throughput_vs_taps,48
 cde_slice_1g25_lp,timed_endpoints,40194
-cde_slice_1g25_lp,wire_length_um,220090
+cde_slice_1g25_lp,wire_length_um,218441
 cde_slice_eco1,bench_edge_taps,4
 cde_slice_eco1,bench_latency_cycles,115
 cde_slice_eco1,bench_samples_per_block,44
