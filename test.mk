@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 # its lock and design checks (test-signoff-lp), its clock-gating checker on every gate (test-gating-lp), the
 # mutants of its new gates' enables, whose first step runs every run of its bench on the unmutated design
 # (test-lp-mutants), the directed check of its handshakes with exact synchronizers (test-handshake-lp-exact),
+# its bench's run cfg_reset at clk_core periods of 800 and 888.9 ps at both edge-tap counts (test-lp-cfg-reset),
 # and its flow through global placement with its floorplan check, equivalence proof,
 # early sign-off, and the four-state check with its register-file clocks and their planted fault (lane 8). No run of an earlier release is dropped for it: each runs a different RTL or bench.
 # CI (.ci/run) makes the patched copies first (TEST_PREP), then runs the lanes side by side, each lane's steps

@@ -393,12 +393,16 @@ Two cases need the rule: a reset of clk_cfg alone with clk_core stopped
 inside a drain, and a core that takes the old request again as it leaves a
 reset of its own while ``u_cfg`` drops that request. With the rule the next
 request waits until the core sees the old one low, so the core sees the new
-one rise, loads its page and taps and drains in full. An acknowledge comes a
-whole drain after a rise, so none is left over for the new request. In
-normal operation the level falls one clk_core cycle before the acknowledge,
-so the rule lengthens no bound. In earlier releases the core could take the
-new request for the one that it held, load nothing and acknowledge it at the
-end of the old drain.
+one rise, loads its page and taps and drains in full. The old request's
+drain runs on after the core sees that request low, and the new request may
+rise in the cycle in which that drain ends: in release 2.2 the end of a
+drain acknowledges nothing in a cycle of a rise, so the core acknowledges a
+request only at the end of the drain begun at its own rise. In normal
+operation the level falls one clk_core cycle before the acknowledge, so the
+rule lengthens no bound. In earlier releases the core could take the new
+request for the one that it held, load nothing and acknowledge it at the
+end of the old drain, and the end of a drain in the cycle of a rise
+acknowledged the new request at once.
 
 While ``swap pending`` is set, writes to ``BIN``, ``TAP`` and ``CTRL`` are
 not performed; they are acknowledged and set ``ERR_WRITE``.

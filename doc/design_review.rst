@@ -1049,3 +1049,20 @@ Severity is as above.
        one late edge on each crossing.
      - ``make test-lp-bench`` and the metastable models
      - pass (run record 18)
+   * - H-5
+     - Found after the hand-off of the layout of 257e97e. A reset of
+       clk_cfg alone with clk_core stopped in a swap's or a restore's
+       drain, then a new swap: the withdrawn request's drain runs on after
+       the restart, and where the core sees the new request rise in the
+       cycle in which that drain ends, that end acknowledges the new
+       request at once. ``STATUS`` shows the swap complete 56 to 62
+       clk_core cycles after the restart while blocks still read the old
+       page, and a host that rewrites that page then gets blocks that
+       match neither page. (run: the bench's sweep)
+     - A
+     - The end of a drain acknowledges nothing in a cycle of a rise, so a
+       request is acknowledged only at the end of the drain begun at its
+       own rise.
+     - the bench's run ``cfg_reset`` (its drain-end sweeps), ``make
+       test-lp-cfg-reset`` at 800 and 888.9 ps and both edge-tap counts
+     - pass; fails on the RTL before the mend (run record 19)

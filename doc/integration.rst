@@ -244,7 +244,7 @@ document (cde_slice interface, Reset).
 From release 1.1 a reset seen by clk_core alone (a pulse of two clk_core
 periods or more with no rising clk_cfg edge inside it or within the
 interface document's window of it: 117.0 ps for release 1.1, 137.0 ps for
-release 2.0, 137.1 ps for release 2.1 and 105.2 ps for release 2.2; or one
+release 2.0, 137.1 ps for release 2.1 and 181.9 ps for release 2.2; or one
 with clk_cfg stopped)
 needs no host action: the slice restores the valid page to the core, and
 blocks whose ``in_sob`` comes at or after the 48th rising clk_core edge
@@ -670,14 +670,14 @@ Clocks. Each register file's read and write clock passes its own
 ``ICGx1`` (``cde_icg``) with the port's ``ren`` or ``wen`` as enable and
 ``scan_en`` as ``SE``, and the gate drives the pin's buffer. A port that
 is not accessed sees no edge; in shift every gate is open. clk_core's
-spread over every sink, the ten register-file pins included, is 14.7 ps
-at SS (``checks/clock_tree.tcl``, run record 18); clk_core's insertion
-at SS is 304.0 to 318.7 ps, against release 2.1's 307.0 to 336.3 ps, so
-the chip's tree sees the slice's pin a few ps earlier. clk_cfg's
-insertion at SS is 176.1 to 187.4 ps, the latest at ``u_coef_ram``'s
-gated write pin, a spread of 11.3 ps. At TT and FF clk_core's
-insertion is 210.2 to 228.2 ps and 156.0 to 180.2 ps, clk_cfg's 122.4 to
-128.6 ps and 90.3 to 97.1 ps.
+spread over every sink, the ten register-file pins included, is 24.4 ps
+at SS (``checks/clock_tree.tcl``, run record 19); clk_core's insertion
+at SS is 310.3 to 334.6 ps, against release 2.1's 307.0 to 336.3 ps.
+clk_cfg's insertion at SS is 187.2 to 258.8 ps: its registers from 247.2
+ps, and ``u_coef_ram``'s gated write pin, fed from the tree's root, at
+187.2 ps, a spread of 71.6 ps. At TT and FF clk_core's insertion is 219.2
+to 234.9 ps and 166.4 to 182.7 ps, clk_cfg's 125.0 to 179.1 ps and 90.7 to
+134.1 ps.
 
 Handshakes. The swap, restore and clear requests follow the rule of the
 specification (Pages and the swap), which needs clk_cfg's period above

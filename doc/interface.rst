@@ -414,11 +414,12 @@ Requests that meet
        taken), then a new swap written before clk_core runs
      - release 2.2: the new swap's request waits until clk_core runs and
        the core sees the earlier request low (Pages, Swap timing). The core then
-       loads the new page's tag and taps and drains in full, so the swap
-       completes after that drain, and every block after it is bit-exact
-       with the new page. Earlier releases took the new request for the
-       held one: the swap could complete at the end of the old drain with
-       the old taps loaded
+       loads the new page's tag and taps and drains in full, also when it
+       sees the new request rise in the cycle in which the earlier request's
+       drain ends, so the swap completes after that drain, and every block
+       after it is bit-exact with the new page. Earlier releases took the
+       new request for the held one: the swap could complete at the end of
+       the old drain with the old taps loaded
    * - a reset seen by clk_cfg alone after the stopped core has
        acknowledged a clear of clk_core bits and before it sees the request
        fall, then a new ``ERR_CLEAR`` of clk_core bits, held through the end
@@ -479,9 +480,9 @@ data transitions (``checks/reset_window.py``).
      - 39.0 ps
      - 137.1 ps
    * - 2.2
-     - -66.1 ps
+     - -142.9 ps
      - 39.0 ps
-     - 105.2 ps
+     - 181.9 ps
 
 A reset of both domains drops every block in flight, makes no page valid, ends any pending swap and clears every
 sticky error. ``out_valid``, ``out_data``, ``cfg_ack`` and ``cfg_rdata``

@@ -17,10 +17,12 @@ places are release 2.0's (``[frozen]``); the layout is new.
 are applied to a copy; ``rev/2.2/rtl.patch`` puts two ``cde_icg`` gates in
 each register-file wrapper (enable ``wen`` or ``ren``, ``SE`` on
 ``scan_en``), returns ``u_ctrl``'s synchronized requests to ``u_cfg``,
-which starts and completes requests on the rule, and sets ``ID`` revision
-3. ``rev/2.2/tb.patch`` changes the bench's expected ``ID`` and adds run
-``cfg_reset``: three resets of clk_cfg alone with clk_core stopped in a
-handshake. The copy is synthesized by units as the
+which starts and completes requests on the rule, has ``u_ctrl`` take no
+drain's end as an acknowledge in a cycle of a rise of its request, and
+sets ``ID`` revision 3. ``rev/2.2/tb.patch`` changes the bench's expected
+``ID`` and adds run ``cfg_reset``: three resets of clk_cfg alone with
+clk_core stopped in a handshake, and sweeps of clk_core's stop over the end
+of a withdrawn request's drain. The copy is synthesized by units as the
 grade is and laid out with the grade's flow, the gates' tree stage
 (``flow/cts_gated.tcl``: each gate stands at its pin and drives the pin's
 buffer, fed from the tree net nearest the registers' mean among those
@@ -28,8 +30,9 @@ whose own loads it delays by 0.5% of the period at most) and release 2.2's
 settings (``rev/2.2/flow_settings.tcl``: the repair sizes and buffers but
 rebuilds no logic, and that share). The specification's Power section gives the
 breakdown, each saving with its derivation and cost, and the register
-files' clocking; run record 17 has the power attempts, and run record 18
-the handshake rule and the layout signed off. Every
+files' clocking; run record 17 has the power attempts, run record 18 the
+handshake rule, and run record 19 the drain-end mend and the layout signed
+off. Every
 power figure rests on the register files' abstract Liberty models and is
 an estimate.
 
@@ -41,19 +44,19 @@ the goal of at most 81.0 mW on the workload at TT on release 2.1's
 ``[power]`` table, and holds ports, pins, pin order and outline to release
 2.0's final layout (``[frozen]``).
 
-A clone of 257e97e with an empty build folder gave SIGNOFF PASS in ``make
-lp-signoff SIGNOFF_ARGS=--record`` (26 min 57 s, release 2.0's layout built
+A clone of 53241b1 with an empty build folder gave SIGNOFF PASS in ``make
+lp-signoff SIGNOFF_ARGS=--record`` (31 min 31 s, release 2.0's layout built
 first for the ``[frozen]`` boundary): 29 checks passed (lock, antenna,
-rebuilt and levels not applicable in the clone, record written), and every
-own script passed on its layout. Releases 1.0, 2.0 and 2.1, whose files
-are the same at 257e97e, gave SIGNOFF PASS in one ``make signoff`` on a
-clean clone of 5195ccf, release 1.1 open on its pending ``tool:`` row as
-before, with every own script passing on their layouts, releases 1.0's
-and 2.0's starts equal to their manifests and their rows of
-``runs/signoff.csv`` unchanged. ``signoff run
-signoff/cde_slice_1g25_lp.toml --release`` on 5530ec8 then gave SIGNOFF PASS: 31 checks, lock 2 of 2,
-faults 11 of 11, record 21 of 21, goals 7 of 7, in 16 min 54 s at -j 6
-(run record 18).
+rebuilt, levels and record not applicable in the clone, record written),
+and every own script passed on its layout. Releases 1.0, 2.0 and 2.1,
+whose files are the same at 53241b1, gave SIGNOFF PASS in one ``make
+signoff`` on a clean clone of 5195ccf, release 1.1 open on its pending
+``tool:`` row as before, with every own script passing on their layouts,
+releases 1.0's and 2.0's starts equal to their manifests and their rows of
+``runs/signoff.csv`` unchanged (run record 18). ``signoff run
+signoff/cde_slice_1g25_lp.toml --release`` on 016013b then gave SIGNOFF
+PASS: 31 checks, lock 2 of 2, faults 11 of 11, record 21 of 21, goals 7
+of 7, in 23 min 57 s at -j 6 (run record 19).
 
 Contents
 --------
@@ -63,13 +66,13 @@ Contents
 netlist, Liberty and SPEF at SS and FF, SDCs by mode and corner, the Vt
 mix, the leakage before and after the return to RVT, and the power report
 at TT by group, unit, register file and clock pin
-(``reports/power_breakdown.txt``). Built on the clean clone of 257e97e
+(``reports/power_breakdown.txt``). Built on the clean clone of 53241b1
 after its sign-off: 14 files. The views' check passed (0 failed items).
 The hand-off SDCs' check failed on shift-mode hold against the sign-off,
-5.1 ps apart at SS and 2.4 ps at FF against its 2 ps (``signoff/pending``,
+4.1 ps apart at SS against its 2 ps (0.7 ps at FF; ``signoff/pending``,
 ``lp-handoff-sdc``), so the files were gathered by the target's remaining
 steps; its ``MANIFEST`` is
-``runs/18_handoff_release_2_2.manifest``.
+``runs/19_handoff_release_2_2.manifest``.
 
 What differs from release 2.1:
 
@@ -79,14 +82,16 @@ What differs from release 2.1:
 - the handshake rule: ``u_ctrl``'s synchronized requests return to
   ``u_cfg`` through two more synchronizers, and 6 more clk_cfg flops hold
   the requests' histories (212 clk_cfg flops against 202);
-- a new layout in the same die and pins: 50,612 cells against 52,765;
-- power on the workload at TT 74.79 mW against 88.12 (estimates).
+- the swap's acknowledge only at the end of the drain begun at its
+  request's own rise;
+- a new layout in the same die and pins: 50,660 cells against 52,765;
+- power on the workload at TT 74.88 mW against 88.12 (estimates).
 
 Figures
 -------
 
 Release 2.2's figures come from its recorded sign-off on the clean clone
-of 257e97e (run record 18) unless the source names another; release 2.1's
+of 53241b1 (run record 19) unless the source names another; release 2.1's
 from run record 16.
 
 .. list-table::
@@ -98,15 +103,15 @@ from run record 16.
      - source
    * - power on the workload at TT (goal at most 81.0 mW)
      - 88.12 mW
-     - 74.79 mW
+     - 74.88 mW
      - sign-off power
    * - standard cells: clock, sequential, combinational
      - 7.90, 19.78, 15.55 (43.24) mW
-     - 7.90, 19.65, 14.98 (42.53) mW
+     - 8.01, 19.66, 14.92 (42.60) mW
      - ``tools/power_breakdown.py``
    * - register files: Liberty, drop-analysis power
      - 31.56, 13.33 mW
-     - 18.93, 13.33 mW
+     - 18.95, 13.33 mW
      - ``tools/power_breakdown.py``
    * - the ten register-file clock pins
      - 30.81 mW
@@ -114,31 +119,31 @@ from run record 16.
      - ``tools/power_breakdown.py``
    * - setup at SS, functional
      - +13.1 ps
-     - +7.8 ps
+     - +12.9 ps
      - sign-off slack
    * - setup at TT, FF, functional, every path but ``out_*``
      - +233.3, +281.0 ps
-     - +227.7, +295.3 ps
+     - +233.3, +301.6 ps
      - sign-off slack
    * - ``out_*`` setup at SS
      - +76.9 ps
-     - +83.2 ps
+     - +93.7 ps
      - sign-off slack
    * - hold at FF, SS, TT, functional
      - +8.0, +28.2, +18.2 ps
-     - +6.7, +12.8, +10.9 ps
+     - +7.9, +24.5, +11.2 ps
      - sign-off slack
    * - scan shift, setup at SS, hold at FF
      - +318.0, +8.0 ps
-     - +306.5, +6.7 ps
+     - +304.0, +7.9 ps
      - sign-off slack
    * - port registers from the mean clock, SS
      - 8.8 ps
-     - 5.1 ps (at most 40; 11.8 ps at FF)
+     - 7.4 ps (at most 40; 7.1 ps at FF)
      - sign-off clocks
    * - clk_core spread over every sink at SS
      - 29.3 ps
-     - 14.7 ps (limit 40.0 ps; insertion 304.0 to 318.7 ps)
+     - 24.4 ps (limit 40.0 ps; insertion 310.3 to 334.6 ps)
      - ``checks/clock_tree.tcl``
    * - clock gates
      - 21
@@ -150,36 +155,36 @@ from run record 16.
      - sign-off ir
    * - Vt mix final, RVT / LVT / SLVT
      - 87.33 / 8.57 / 4.10%
-     - 83.46 / 10.83 / 5.72%
+     - 83.55 / 10.84 / 5.61%
      - ``checks/vt_mix.py``
    * - leakage at TT, before / after the return to RVT
      - 0.7064 / 0.6764 mW (release 2.0's cells)
-     - 0.6994 / 0.6804 mW
+     - 0.7009 / 0.6811 mW
      - ``make lp-leakage``
    * - leakage at SS, before / after
      - 1.0864 / 0.8928 mW
-     - 1.0390 / 0.9171 mW
+     - 1.0482 / 0.9217 mW
      - ``make lp-leakage``
    * - cells synthesized, placed
      - 44,706, 52,765
-     - 44,463, 50,612
+     - 44,464, 50,660
      - sign-off record
    * - cell area
      - 8,193.3 um2
-     - 7,930.1 um2
+     - 7,954.8 um2
      - sign-off record
    * - utilization, floorplan / routed
      - 54.2 / 60.3%
-     - 54.22 / 58.6%
+     - 54.21 / 58.8%
      - ``checks/utilization.py``, sign-off record
    * - wire length
      - 226,948 um
-     - 220,090 um
+     - 218,441 um
      - sign-off record
    * - DRC windows drawn
      - 180 of 180 (18 draws, all pass)
-     - 180 of 180 (22 draws, all pass)
-     - ``tools/drc_windows.py``, run record 18
+     - 180 of 180 (31 draws, all pass)
+     - ``tools/drc_windows.py``, run record 19
 
 Cells by unit and threshold, and power by unit, of release 2.2's first layout are in run record 17.
 
@@ -188,13 +193,18 @@ Closed and open
 
 Closed for release 2.2:
 
-- the power goal: 74.79 mW on the workload at TT against at most 81.0,
-  with the standard cells at 42.53 mW against release 2.1's 43.24
+- the power goal: 74.88 mW on the workload at TT against at most 81.0,
+  with the standard cells at 42.60 mW against release 2.1's 43.24
   (estimates on the register files' Liberty);
 - the handshakes after a reset of clk_cfg alone: the bench's run
   ``cfg_reset`` fails on the RTL before the mend and passes, also with the
   metastable synchronizer models; ``make test-handshake-lp-exact`` passes
   28 of 28 and fails on both earlier RTLs; the review H-1 to H-4;
+- a new request that rises in the cycle in which a withdrawn request's
+  drain ends: the sweeps of run ``cfg_reset`` fail on the RTL before the
+  mend at 800 and 888.9 ps and both edge-tap counts and pass after (``make
+  test-lp-cfg-reset``); the other eleven runs are unchanged; the review
+  H-5;
 - the review P-1 to P-10 in ``doc/design_review.rst`` with their states;
 - the gating: ``make test-gating-lp`` holds all 31 gates to their rules in
   every cycle of the 12 bench runs at both edge-tap counts, and ``make
@@ -206,26 +216,27 @@ Closed for release 2.2:
   domain's reset on, in the RTL and the layout's netlist (``make
   lp-xcheck``, 40 of 40), the check seen to fail on a planted undriven
   read enable (``make lp-xcheck-rf-selftest``);
-- each gate's enable taken ahead of the pin's buffers, with +164.7 ps of
-  setup at SS or more and +88.9 ps of hold at FF (``make
+- each gate's enable taken ahead of the pin's buffers, with +192.5 ps of
+  setup at SS or more and +104.0 ps of hold at FF (``make
   lp-gate-enables``);
 - the sign-off on a clean checkout and the release run, both SIGNOFF PASS,
   every own script passing on the layout;
-- DRC drawn in all 180 windows of the layout, 22 draws, all passing;
-- the hand-off with its manifest; CI green (run record 18, CI).
+- DRC drawn in all 180 windows of the layout, 31 draws, all passing;
+- the hand-off with its manifest; CI green (run record 19, CI).
 
 Open for release 2.2:
 
 - nothing that the sign-off judges; the known weaknesses below stand;
 - the hand-off SDCs' check (``signoff/pending``, ``lp-handoff-sdc``): the
   project's timer reads hold on ``in_data`` into ``u_in``'s port registers
-  5.1 ps under the sign-off's at SS and 2.4 ps at FF, in both modes, where
+  4.1 ps under the sign-off's at SS (0.7 ps at FF), in both modes, where
   the hand-off SDCs equal the project's to 0.001 ps; the check holds shift
-  mode to the sign-off within 2 ps (run record 18, Hand-off);
-- ``make test-handshake-lp`` fails (209 of 224): its synchronizer model
-  takes late a change that came 4 ns before the edge, and the race case
-  then completes a swap on the old drain; it stays, outside CI, as a
-  listed miss (run record 18, The directed check);
+  mode to the sign-off within 2 ps (run record 19, Hand-off);
+- ``make test-handshake-lp`` fails (209 of 224, as before the drain-end
+  mend): its synchronizer model takes late a change that came 4 ns before
+  the edge, and the race case then completes a swap on the old drain,
+  with no rise seen by the core; it stays, outside CI, as a listed miss
+  (run record 18, The directed check; run record 19, The test);
 - the pending list holds no row of release 2.2's sign-off configuration.
 
 Known weaknesses
@@ -252,11 +263,15 @@ None of these is a failing check.
   setting for it; a flow that reads the database by another command would
   not get it.
 - At the tree's estimate, ``u_coef_ram``'s write pin on clk_cfg stood
-  +70.7 ps from clk_cfg's registers' mean; routed and extracted, clk_cfg's
-  spread over every sink is 11.3 ps.
-- The tree stage hangs eight of the ten gates on taps (run record 18, The
-  clock tree); the sign-off's clocks check did not see the 52.9 ps spread
-  that the earlier choice gave, which only the project's own check found.
+  +14.8 ps from clk_cfg's registers' mean of 203.3 ps; routed and
+  extracted, the registers sit at 247.2 to 258.8 ps at SS and the pin at
+  187.2 ps, a spread over every sink of 71.6 ps (the project's limit for
+  clk_cfg 250 ps). clk_cfg's tree came out five levels deep, and the
+  tree's estimate of it was 53 ps short.
+- The tree stage hangs nine of the ten gates on taps, ``u_coef_ram``'s
+  write gate straight on clk_cfg's root (run record 18, The clock tree);
+  the sign-off's clocks check did not see the 52.9 ps spread that an
+  earlier choice gave, which only the project's own check found.
 - The sign-off's mutants check leaves three survivors (29 of 30, 18 of 20
   of control; numbers 9, 93 and 102 in release 2.2's draw): the faults of
   release 1.0's survivors 8, 93 and 103 in code that release 2.2 does not
@@ -275,13 +290,20 @@ None of these is a failing check.
   the directed check alone, which reads internal names.
 - Run ``cfg_reset`` places its stops by cycle counts: a change of
   ``T_DRAIN`` or of the synchronizers' depth could move them out of the
-  drain or the clear's window. In its restore case the last blocks pass on
-  the RTL before the mend too; the fault shows there in ``STATUS`` and the
-  completion time.
+  drain or the clear's window, and its drain-end sweeps' windows were set
+  from the rise times of a probed copy of the bench at 800 and 888.9 ps.
+  In its restore case the last blocks pass on the RTL before the mend too;
+  the fault shows there in ``STATUS`` and the completion time. The sweeps'
+  rewrite of the old page finds blocks that match neither page at some
+  stops only; the completion time fails at every stop that meets the fault.
+- The reset window of release 2.2's models is 181.9 ps, the widest of the
+  five layouts: clk_cfg's tree came out five levels deep, and its
+  registers sit about 70 ps later than on the layout before (run record
+  19, The layout).
 - The interface's new exceptions to the swap and clear timing were counted
   through the RTL, not simulated, and no bound was checked at clk_cfg
   periods other than 5 ns or at two edge taps.
-- Hold at FF is +6.7 ps in the sign-off, under the flow's aim of 10 ps.
+- Hold at FF is +7.9 ps in the sign-off, under the flow's aim of 10 ps.
 
 Release 2.1
 ===========
@@ -537,6 +559,15 @@ None of these is a failing check.
   bits held through that reset can be acknowledged with clk_core stopped
   and clear nothing (interface, Requests that meet). Release 2.2 mends
   both in a new layout; this release keeps its layout and the fault.
+- ``u_ctrl`` takes the end of a drain as the swap's acknowledge also in a
+  cycle in which its synchronized request rises. A drain runs on after its
+  request falls, so a request that the core sees rise in the cycle in
+  which a withdrawn request's drain ends completes at once, while blocks
+  still read the old page. It needs a request withdrawn by a reset of
+  clk_cfg alone, and clk_core stopped and run again so that the new rise
+  meets that cycle. This
+  release's bench has no case for it. Release 2.2 mends it in its layout
+  of 53241b1; this release keeps its layout and the fault.
 
 Release 2.0
 ===========
@@ -810,6 +841,15 @@ None of these is a failing check.
   bits held through that reset can be acknowledged with clk_core stopped
   and clear nothing (interface, Requests that meet). Release 2.2 mends
   both in a new layout; this release keeps its layout and the fault.
+- ``u_ctrl`` takes the end of a drain as the swap's acknowledge also in a
+  cycle in which its synchronized request rises. A drain runs on after its
+  request falls, so a request that the core sees rise in the cycle in
+  which a withdrawn request's drain ends completes at once, while blocks
+  still read the old page. It needs a request withdrawn by a reset of
+  clk_cfg alone, and clk_core stopped and run again so that the new rise
+  meets that cycle. This
+  release's bench has no case for it. Release 2.2 mends it in its layout
+  of 53241b1; this release keeps its layout and the fault.
 
 Limits of the release
 ---------------------
@@ -1062,6 +1102,15 @@ None of these is a failing check.
   bits held through that reset can be acknowledged with clk_core stopped
   and clear nothing (interface, Requests that meet). Release 2.2 mends
   both in a new layout; this release keeps its layout and the fault.
+- ``u_ctrl`` takes the end of a drain as the swap's acknowledge also in a
+  cycle in which its synchronized request rises. A drain runs on after its
+  request falls, so a request that the core sees rise in the cycle in
+  which a withdrawn request's drain ends completes at once, while blocks
+  still read the old page. It needs a request withdrawn by a reset of
+  clk_cfg alone, and clk_core stopped and run again so that the new rise
+  meets that cycle. This
+  release's bench has no case for it. Release 2.2 mends it in its layout
+  of 53241b1; this release keeps its layout and the fault.
 
 Release 1.0
 ===========
@@ -1356,6 +1405,15 @@ None of these is a failing check.
   bits held through that reset can be acknowledged with clk_core stopped
   and clear nothing (interface, Requests that meet). Release 2.2 mends
   both in a new layout; this release keeps its layout and the fault.
+- ``u_ctrl`` takes the end of a drain as the swap's acknowledge also in a
+  cycle in which its synchronized request rises. A drain runs on after its
+  request falls, so a request that the core sees rise in the cycle in
+  which a withdrawn request's drain ends completes at once, while blocks
+  still read the old page. It needs a request withdrawn by a reset of
+  clk_cfg alone, and clk_core stopped and run again so that the new rise
+  meets that cycle. This
+  release's bench has no case for it. Release 2.2 mends it in its layout
+  of 53241b1; this release keeps its layout and the fault.
 
 Limits of the release
 ---------------------
@@ -1438,7 +1496,9 @@ test-lp-mutants``, whose first step runs every run of the bench on the
 unmutated design), and its flow through global placement with the
 floorplan check, the equivalence proof and ``--early`` (lane 8), and the
 directed check of its handshakes with exact synchronizers (``make
-test-handshake-lp-exact``, lane 5). No run of an earlier release is
+test-handshake-lp-exact``, lane 5), and its bench's run ``cfg_reset`` at
+clk_core periods of 800 and 888.9 ps at both edge-tap counts (``make
+test-lp-cfg-reset``, lane 3). No run of an earlier release is
 dropped for release 2.2: each runs a different RTL or bench. Nine lanes in
 all (``test.mk``).
 
@@ -1461,7 +1521,10 @@ the four-state check of the register-file clocks and its self-test in
 lane 8, on a clean clone of a7bad46 alone, 33 of 33 in 534 s (8 min 54 s;
 run record 17, CI); with the directed check of the handshakes in lane 5,
 on a clean clone of 1cadb48 with an empty HOME,
-34 of 34 in 471 s (7 min 51 s, beside DRC draws; run record 18, CI).
+34 of 34 in 471 s (7 min 51 s, beside DRC draws; run record 18, CI); with
+``test-lp-cfg-reset`` in lane 3, on a clean clone of 016013b with an empty
+HOME, 35 of 35 in 480 s (8 min 0 s, beside DRC draws; run record 19,
+CI).
 
 ``make signoff`` rebuilds release 1.0's layout from synthesis to GDS (about
 6 minutes) and the views, runs the whole sign-off (about 11 minutes at 10

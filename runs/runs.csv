@@ -36,3 +36,5 @@ run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cel
 18_release_2_2_handshake first mend 433105a (sign-off slack PASS),final,10.8,0.0,9.5,0,0,,
 18_release_2_2_handshake histories 5195ccf clean run (sign-off PASS; own clock_tree FAIL 52.9 ps),final,7.3,0.0,9.3,0,0,,
 18_release_2_2_handshake tapped gate feeds 257e97e clean run (sign-off PASS),final,7.8,0.0,6.7,0,0,7930.1,50612
+19_release_2_2_drain_end layout of 53241b1 (flow's own reading after route),final,10.0,0.0,5.8,0,0,,
+19_release_2_2_drain_end clean run of 53241b1 (sign-off PASS; release run PASS),final,12.9,0.0,7.9,0,0,7954.8,50660

@@ -13,45 +13,45 @@ clk_core at 1.125 GHz (releases 1.0 and 1.1) and at 1.25 GHz (releases 2.0,
 
 ![cde_slice release 2.2, routed](doc/img/cde_slice_1g25_lp_final.png)
 
-Release 2.2's routed layout at 1.25 GHz (commit 257e97e), in release 2.0's die, pins and register-file places.
+Release 2.2's routed layout at 1.25 GHz (commit 53241b1), in release 2.0's die, pins and register-file places.
 
 ## Targets and results
 
 | target (limit) | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 |
 |---|---|---|---|---|---|
-| sign-off verdict | PASS, release bars (rr 11) | OPEN on equiv (rr 13, 16) | PASS, release bars (rr 15) | PASS, release bars (rr 16) | PASS, release bars (rr 18) |
-| clk_core period (888.9 ps at 1.125 GHz, 800 ps at 1.25 GHz) | 888.9 ps (rr 11) | 888.9 ps (rr 13) | 800 ps (rr 15) | 800 ps (rr 16) | 800 ps (rr 18) |
-| setup at SS, functional, ps (>= 0) | +13.9 (rr 11) | +13.9 (rr 13) | +13.6 (rr 15) | +13.1 (rr 16) | +7.8 (rr 18) |
-| setup at TT / FF, all but `out_*`, ps (>= 0) | +262.5 / +367.8 (rr 11) | n/r | +233.6 / +281.0 (rr 15) | +233.3 / +281.0 (rr 16) | +227.7 / +295.3 (rr 18) |
-| setup at TT / FF, worst path, ps (>= 0) | +249.3 / +318.7 (rr 09) | +249.0 / +318.5 (rr 13) | +182.7 / +238.9 (rr 15) | n/r | +181.9 / +236.0 (rr 18) |
-| `out_*` setup at SS, ps (>= 0) | +122.9 (rr 15) | n/r | +77.3 (rr 15) | +76.9 (rr 16) | +83.2 (rr 18) |
-| hold at FF, functional, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | +8.0 (rr 16) | +6.7 (rr 18) |
-| hold at SS / TT, functional, ps (>= 0) | +31.8 / +18.9 (rr 11) | +31.8 / +20.3 (rr 13) | +29.0 / +18.2 (rr 15) | +28.2 / +18.2 (rr 16) | +12.8 / +10.9 (rr 18) |
-| clk_cfg at 5 ns, 150 ps uncertainty | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 18) |
-| scan shift at 10 ns, setup at SS, ps (>= 0) | +502.4 (rr 11) | +395.4 (rr 13) | +318.0 (rr 15) | +318.0 (rr 16) | +306.5 (rr 18) |
-| scan shift, hold at FF, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | met (rr 16) | +6.7 (rr 18) |
-| port budgets: in 355 ps, out 400 ps, config 2.5 ns; port registers from the mean clock | met, 30.8 ps (rr 11) | met (rr 13) | met, 8.9 ps (rr 15) | met (rr 16) | met, 11.8 ps (rr 18) |
-| latency, cycles (<= 130) | 115 (rr 11) | 115 (rr 13) | 115 (rr 15) | 115 (rr 16) | 115 (rr 18) |
-| new samples a 16-cycle block (>= 48 - 4) | 44 (rr 11) | 44 (rr 13) | 44 (rr 15) | 44 (rr 16) | 44 (rr 18) |
-| edge taps (2 to 4) | 4 (rr 11) | 4 (rr 13) | 4 (rr 15) | 4 (rr 16) | 4 (rr 18) |
-| cells, synthesized / placed (<= 84,000) | 41,981 / 48,010 (rr 11) | 42,232 / 48,173 (rr 13) | 44,686 / 52,765 (rr 15) | 44,706 / 52,765 (rr 16) | 44,463 / 50,612 (rr 18) |
-| die area, um2 (<= 17,000) | 16,998.7 (rr 11) | 16,998.7 (rr 13) | 16,998.7 (rr 15) | 16,998.7 (rr 16) | 16,998.7 (rr 18) |
-| outline (about 2.2:1, long edge south, fixed at RTL freeze) | core 186.5 x 84.8 um, 2.20:1 (rr 01) | held to 1.0 (rr 13) | 0 changes to 1.0 (rr 15) | 0 changes to 2.0 (rr 16) | 0 changes to 2.0 (rr 18) |
-| utilization, floorplan / routed (53%; 53 to 62% at 1.25 GHz) | 52.9 / 56.9% (rr 11) | as 1.0 (rr 13) | 54.2 / 60.3% (rr 15) | as 2.0 (rr 16) | 54.2 / 58.6% (rr 18) |
-| SLVT share of cells (<= 35%) | 3.46% (rr 11) | 3.45% (rr 13) | 4.10% (rr 15) | 4.10% (rr 16) | 5.72% (rr 18) |
-| RVT share of cells (>= 30%) | 89.31% (rr 11) | 89.34% (rr 13) | 87.33% (rr 15) | 87.33% (rr 16) | 83.46% (rr 18) |
-| leakage at TT, before / after the return to RVT, mW (on record) | 0.688 / 0.668 (rr 11) | - / 0.668 (rr 13) | 0.706 / 0.676 (rr 15) | - / 0.6764 (L) | 0.699 / 0.680 (rr 18) |
-| leakage at SS, before / after, mW (on record) | 0.965 / 0.838 (rr 11) | - / 0.838 (rr 13) | 1.086 / 0.893 (rr 15) | - / 0.8928 (L) | 1.039 / 0.917 (rr 18) |
-| power on the workload at TT, mW (2.2: <= 81.0) | 76.4 (rr 11) | 76.44 (rr 13) | 88.1 (rr 15) | 88.12 (rr 16) | 74.79 (rr 18) |
-| static drop, VDD / VSS (<= 3%), estimate | 2.08 / 2.03% (rr 11) | 2.08 / 2.03% (rr 13) | 2.34 / 2.28% (rr 15) | 2.34 / 2.28% (rr 16) | 2.04 / 1.45% (rr 18) |
-| clk_core spread over every sink at SS, ps (44.4 at 888.9 ps, 40.0 at 800 ps) | 39.9 (rr 11) | 40.0 (rr 13) | 29.2 (rr 15) | 29.3 (rr 16) | 14.7 (rr 18) |
-| layers: signals M1 to M7, power M8 and M9 | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 18) |
-| DRC and LVS (no class beyond a stock block's) | pass (rr 11) | pass (rr 13) | pass (rr 15) | pass (rr 16) | pass (rr 18) |
-| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | 180 in 22 draws (rr 18) |
-| equivalence, every register decided | pass (rr 11) | 149 undecided (rr 16) | pass (rr 15) | pass (rr 16) | pass (rr 18) |
-| full scan: clk_core chains x flops, clk_cfg chain | 7 x 1,360, 191 (rr 11) | 7 x 1,360, 199 (rr 13) | 7 x 1,366 to 1,367, 199 (rr 15) | as 2.0 (rr 16) | 7 x 1,366 to 1,367, 212 (rr 18) |
-| bench; coverage, lines / branches (>= 90%) | 7 runs; 99.7 / 99.0% (rr 13) | 10 runs; 99.7 / 99.0% (rr 13) | 14 of 14 items; pass (rr 15) | 15 of 15 items; 100 / 99.5% (rr 16) | 12 runs, 16 of 16 items; 100 / 99.5% (rr 18) |
-| mutants killed, all / control logic | 29 of 30, 18 of 20 (rr 02) | 29 of 30, 18 of 20 (rr 13) | pass (rr 15) | pass (rr 16) | 29 of 30, 18 of 20 (rr 18) |
+| sign-off verdict | PASS, release bars (rr 11) | OPEN on equiv (rr 13, 16) | PASS, release bars (rr 15) | PASS, release bars (rr 16) | PASS, release bars (rr 19) |
+| clk_core period (888.9 ps at 1.125 GHz, 800 ps at 1.25 GHz) | 888.9 ps (rr 11) | 888.9 ps (rr 13) | 800 ps (rr 15) | 800 ps (rr 16) | 800 ps (rr 19) |
+| setup at SS, functional, ps (>= 0) | +13.9 (rr 11) | +13.9 (rr 13) | +13.6 (rr 15) | +13.1 (rr 16) | +12.9 (rr 19) |
+| setup at TT / FF, all but `out_*`, ps (>= 0) | +262.5 / +367.8 (rr 11) | n/r | +233.6 / +281.0 (rr 15) | +233.3 / +281.0 (rr 16) | +233.3 / +301.6 (rr 19) |
+| setup at TT / FF, worst path, ps (>= 0) | +249.3 / +318.7 (rr 09) | +249.0 / +318.5 (rr 13) | +182.7 / +238.9 (rr 15) | n/r | +192.2 / +246.8 (rr 19) |
+| `out_*` setup at SS, ps (>= 0) | +122.9 (rr 15) | n/r | +77.3 (rr 15) | +76.9 (rr 16) | +93.7 (rr 19) |
+| hold at FF, functional, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | +8.0 (rr 16) | +7.9 (rr 19) |
+| hold at SS / TT, functional, ps (>= 0) | +31.8 / +18.9 (rr 11) | +31.8 / +20.3 (rr 13) | +29.0 / +18.2 (rr 15) | +28.2 / +18.2 (rr 16) | +24.5 / +11.2 (rr 19) |
+| clk_cfg at 5 ns, 150 ps uncertainty | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 19) |
+| scan shift at 10 ns, setup at SS, ps (>= 0) | +502.4 (rr 11) | +395.4 (rr 13) | +318.0 (rr 15) | +318.0 (rr 16) | +304.0 (rr 19) |
+| scan shift, hold at FF, ps (>= 0) | +10.6 (rr 11) | +10.6 (rr 13) | +8.0 (rr 15) | met (rr 16) | +7.9 (rr 19) |
+| port budgets: in 355 ps, out 400 ps, config 2.5 ns; port registers from the mean clock | met, 30.8 ps (rr 11) | met (rr 13) | met, 8.9 ps (rr 15) | met (rr 16) | met, 7.4 ps (rr 19) |
+| latency, cycles (<= 130) | 115 (rr 11) | 115 (rr 13) | 115 (rr 15) | 115 (rr 16) | 115 (rr 19) |
+| new samples a 16-cycle block (>= 48 - 4) | 44 (rr 11) | 44 (rr 13) | 44 (rr 15) | 44 (rr 16) | 44 (rr 19) |
+| edge taps (2 to 4) | 4 (rr 11) | 4 (rr 13) | 4 (rr 15) | 4 (rr 16) | 4 (rr 19) |
+| cells, synthesized / placed (<= 84,000) | 41,981 / 48,010 (rr 11) | 42,232 / 48,173 (rr 13) | 44,686 / 52,765 (rr 15) | 44,706 / 52,765 (rr 16) | 44,464 / 50,660 (rr 19) |
+| die area, um2 (<= 17,000) | 16,998.7 (rr 11) | 16,998.7 (rr 13) | 16,998.7 (rr 15) | 16,998.7 (rr 16) | 16,998.7 (rr 19) |
+| outline (about 2.2:1, long edge south, fixed at RTL freeze) | core 186.5 x 84.8 um, 2.20:1 (rr 01) | held to 1.0 (rr 13) | 0 changes to 1.0 (rr 15) | 0 changes to 2.0 (rr 16) | 0 changes to 2.0 (rr 19) |
+| utilization, floorplan / routed (53%; 53 to 62% at 1.25 GHz) | 52.9 / 56.9% (rr 11) | as 1.0 (rr 13) | 54.2 / 60.3% (rr 15) | as 2.0 (rr 16) | 54.2 / 58.8% (rr 19) |
+| SLVT share of cells (<= 35%) | 3.46% (rr 11) | 3.45% (rr 13) | 4.10% (rr 15) | 4.10% (rr 16) | 5.61% (rr 19) |
+| RVT share of cells (>= 30%) | 89.31% (rr 11) | 89.34% (rr 13) | 87.33% (rr 15) | 87.33% (rr 16) | 83.55% (rr 19) |
+| leakage at TT, before / after the return to RVT, mW (on record) | 0.688 / 0.668 (rr 11) | - / 0.668 (rr 13) | 0.706 / 0.676 (rr 15) | - / 0.6764 (L) | 0.701 / 0.681 (rr 19) |
+| leakage at SS, before / after, mW (on record) | 0.965 / 0.838 (rr 11) | - / 0.838 (rr 13) | 1.086 / 0.893 (rr 15) | - / 0.8928 (L) | 1.048 / 0.922 (rr 19) |
+| power on the workload at TT, mW (2.2: <= 81.0) | 76.4 (rr 11) | 76.44 (rr 13) | 88.1 (rr 15) | 88.12 (rr 16) | 74.88 (rr 19) |
+| static drop, VDD / VSS (<= 3%), estimate | 2.08 / 2.03% (rr 11) | 2.08 / 2.03% (rr 13) | 2.34 / 2.28% (rr 15) | 2.34 / 2.28% (rr 16) | 2.04 / 1.45% (rr 19) |
+| clk_core spread over every sink at SS, ps (44.4 at 888.9 ps, 40.0 at 800 ps) | 39.9 (rr 11) | 40.0 (rr 13) | 29.2 (rr 15) | 29.3 (rr 16) | 24.4 (rr 19) |
+| layers: signals M1 to M7, power M8 and M9 | met (rr 11) | met (rr 13) | met (rr 15) | met (rr 16) | met (rr 19) |
+| DRC and LVS (no class beyond a stock block's) | pass (rr 11) | pass (rr 13) | pass (rr 15) | pass (rr 16) | pass (rr 19) |
+| DRC windows drawn, of 180 | 168 in 27 draws (rr 11) | 180 in 81 draws (rr 14) | 180 in 40 draws (rr 16) | 180 in 18 draws (rr 16) | 180 in 31 draws (rr 19) |
+| equivalence, every register decided | pass (rr 11) | 149 undecided (rr 16) | pass (rr 15) | pass (rr 16) | pass (rr 19) |
+| full scan: clk_core chains x flops, clk_cfg chain | 7 x 1,360, 191 (rr 11) | 7 x 1,360, 199 (rr 13) | 7 x 1,366 to 1,367, 199 (rr 15) | as 2.0 (rr 16) | 7 x 1,366 to 1,367, 212 (rr 19) |
+| bench; coverage, lines / branches (>= 90%) | 7 runs; 99.7 / 99.0% (rr 13) | 10 runs; 99.7 / 99.0% (rr 13) | 14 of 14 items; pass (rr 15) | 15 of 15 items; 100 / 99.5% (rr 16) | 12 runs, 16 of 16 items; 100 / 99.5% (rr 19) |
+| mutants killed, all / control logic | 29 of 30, 18 of 20 (rr 02) | 29 of 30, 18 of 20 (rr 13) | pass (rr 15) | pass (rr 16) | 29 of 30, 18 of 20 (rr 19) |
 
 Keys:
 
@@ -77,24 +77,30 @@ spares, masks) are in [`doc/release.rst`](doc/release.rst).
 Release 2.2 is release 2.1's function with each register file's read and
 write clock gated by its own access and the handshake rule of its swap,
 restore and clear requests (`lp.mk`, `rev/2.2/`, `ID` revision 3), in a new
-layout in release 2.0's die, pins and register-file places. It is signed
-off: a clean checkout of 257e97e gave SIGNOFF PASS on release 2.2 in `make
-lp-signoff` (29 checks) with every own script passing, and the release run
-gave SIGNOFF PASS (31 checks, faults 11 of 11, record 21 of 21); releases
-1.0, 2.0 and 2.1 gave SIGNOFF PASS in one `make signoff` on a clean
-checkout of 5195ccf, whose files for them are main's. Its hand-off manifest is `runs/18_handoff_release_2_2.manifest`
-(run record 18, layout of 257e97e). Power on the workload at TT is 74.79 mW
-against the goal of 81.0 and release 2.1's 88.12: estimates on the register
-files' abstract Liberty. Setup at SS is +7.8 ps and hold at FF +6.7 ps.
-Open: nothing that the sign-off judges. Open rows of its own: the hand-off
-SDCs' check (`lp-handoff-sdc`), which finds shift-mode hold 5.1 ps apart
-from the sign-off's at SS against its 2 ps, a gap between the two timers'
-readings of one input path. The directed check of its handshakes with late
+layout in release 2.0's die, pins and register-file places. A swap or
+restore is acknowledged only at the end of the drain begun at its own
+request's rise. It is signed off: a clean checkout of 53241b1 gave SIGNOFF
+PASS on release 2.2 in `make lp-signoff` (29 checks) with every own script
+passing, and the release run on 016013b gave SIGNOFF PASS (31 checks,
+faults 11 of 11, record 21 of 21); releases 1.0, 2.0 and 2.1, whose files
+are the same at 53241b1, gave SIGNOFF PASS in one `make signoff` on a
+clean checkout of 5195ccf. Its
+hand-off manifest is `runs/19_handoff_release_2_2.manifest` (run record
+19, layout of 53241b1). Power on the workload at TT is 74.88 mW against
+the goal of 81.0 and release 2.1's 88.12: estimates on the register files'
+abstract Liberty. Setup at SS is +12.9 ps and hold at FF +7.9 ps. Its
+models' reset window is 181.9 ps (interface, Reset). Open: nothing that
+the sign-off judges. Open rows of its own: the hand-off SDCs' check
+(`lp-handoff-sdc`), which finds shift-mode hold 4.1 ps apart from the
+sign-off's at SS against its 2 ps, a gap between the two timers' readings
+of one input path. The directed check of its handshakes with late
 synchronizer first stages (`make test-handshake-lp`) fails and stays
 outside CI as a listed miss; CI runs its exact cases. Its known weaknesses
 are in `doc/release.rst` (Release 2.2). Releases 1.0 to 2.1 keep their
-layouts and the handshake fault after a reset of clk_cfg alone, listed
-among their known weaknesses.
+layouts, the handshake fault after a reset of clk_cfg alone and the
+acknowledge at a drain's end in the cycle of a new rise, both listed among
+their known weaknesses. No ECO or metal-change script of release 2.2
+exists: each mend was a new layout.
 
 Release 2.1 adds `ERR_SAT` (`STATUS` bit 8, `ID` revision 2) to release 2.0
 as a change in metal with 71 of its 480 spare cells. It is signed off: a
@@ -162,8 +168,10 @@ benches, the sign-off's lock, design, bench, coverage and mutants checks of
 releases 1.0 and 1.1, the lock and design checks of releases 2.1 and 2.2,
 release 2.1's patched bench and mutants of its new lines, the edge-tap,
 clock-gating and metastable benches, release 2.2's clock-gating check on
-all 31 gates, the mutants of its ten new enables and the directed check of
-its handshakes with exact synchronizers, and the flow through
+all 31 gates, the mutants of its ten new enables, its bench's run
+`cfg_reset` at clk_core periods of 800 and 888.9 ps at both edge-tap
+counts, the directed check of its handshakes with exact synchronizers,
+and the flow through
 global placement of releases 1.0, 2.0 and 2.2 with their floorplan checks,
 equivalence proofs and `signoff run --early` (release 1.0 also the scan
 flush and the four-state reset check). One run is left out:
@@ -211,7 +219,7 @@ link to a cache folder. Other targets:
   `lp-views`, `lp-equiv`, `lp-scan-flush`, `lp-xcheck`,
   `lp-xcheck-rf-selftest` (seen to fail), `lp-gate-enables`,
   `lp-own-checks`, `lp-power`, `lp-leakage`, `lp-margin`, `lp-picture`,
-  `test-signoff-lp`, `test-lp-bench`, `test-gating-lp`,
+  `test-signoff-lp`, `test-lp-bench`, `test-lp-cfg-reset`, `test-gating-lp`,
   `test-gating-lp-edge2`, `test-lp-mutants`, `test-lp-mutants-weak` (seen
   to fail), `test-handshake-lp` (fails, a listed miss),
   `test-handshake-lp-exact`;
