@@ -179,8 +179,8 @@ The release run
 
 ``signoff run signoff/cde_slice_1g25_lp.toml -j 6 --release --out
 build/signoff_release_lp`` in a checkout of 016013b beside the project's
-shared lock, on the clean clone's build folder of 53241b1 (so the lock is
-judged): SIGNOFF PASS in 23 min 57 s, beside DRC draws, the hand-off and
+locked limits, on the clean clone's build folder of 53241b1 (so the lock
+is judged): SIGNOFF PASS in 23 min 57 s, beside DRC draws, the hand-off and
 release 2.2's gating check at two edge taps.
 
 .. code-block:: text
